@@ -126,7 +126,8 @@ every tile's next buffer is committed. The start may therefore be written
 before the loads that it waits for. During a pass the four tiles run in
 lock-step, one block step of 32 cycles after another, one sample a cycle.
 At every step each tile takes its next block, or an idle block once it is
-past its pass block count or while it waits for its second buffer. The pass
+past its pass block count. While any tile waits for its second buffer, every
+tile takes an idle step. The pass
 ends when every tile is past its count, and the merge has written the
 contribution of the last step.
 
@@ -209,6 +210,8 @@ packer fills a first buffer to a(4) = 32 whenever the count exceeds 32.
 Each tile has a next-buffer pointer, A after reset. A pass starts each tile
 at its next buffer and leaves the pointer at the buffer after the last one
 the tile used, so passes of up to 32 blocks alternate between A and B. A
+count of zero uses the first buffer for its segment table alone, and moves
+the pointer like any other pass that stays in one buffer. A
 committed buffer is reopened for writes once the tile has read its last
 block's weights and map entry, and a buffer that a pass does not use (a count
 of zero) once the pass has started. A tile's activation bank is reopened
@@ -338,8 +341,10 @@ Where requests meet
      - A tile whose count exceeds its first buffer's a(4) needs its second
        buffer at the start of the step of the last block in the first one,
        when the prefetch is ordered. If the buffer is committed by that
-       cycle, no step is lost. Otherwise the tile takes an idle step and
-       the decision is taken again at the next step boundary.
+       cycle, no step is lost. Otherwise every tile takes an idle step
+       together, and the decision is taken again at the next step boundary.
+       The whole array waits, so block j of every tile still runs in the
+       same step and the pack rule between tiles keeps holding.
    * - A load beat for a buffer that the pass uses
      - The beat waits until the buffer is reopened. A buffer committed for
        the next pass stays closed until that pass has used it.

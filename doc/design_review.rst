@@ -1,0 +1,146 @@
+Design review
+=============
+
+The architecture plan was reviewed before any design work, by reading only,
+with the requirements and the plan as the sole input. The review worked
+concrete cases through the plan step by step, recomputed its budgets, and
+reported only faults that it could show with a failing case. The plan was then
+fixed as the table states, and the specification describes the fixed design.
+The last column names the testbench run (``+test=NAME``) or the flow run that
+must show each fix. Their results are kept with the verification reference and
+the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 10 30 22
+
+   * - ID
+     - Finding and failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - R1
+     - The shadow swap ignored the row skew. Row r sees sample s in cycle
+       s + r of a step, so a single swap at the boundary multiplies samples
+       32 − r to 31 of row r by the next block's weights. 28 of the 256
+       products of each column were wrong at every boundary, and the map
+       fields switched 9 cycles early.
+     - serious
+     - The swap travels down the array with the skew, shadow row r is
+       reloaded only after its own swap, and the map entry travels with the
+       samples to the output register.
+     - dense_steps
+   * - R2
+     - The sequencer could not find the end of a buffer or of a pass. Four
+       segment starts give no end, so stale blocks ran. A buffer loaded for
+       the next pass was taken by the current one, with no commit the idle
+       steps never ended, and a commit in the last step raced the shadow
+       prefetch.
+     - serious
+     - Five-entry segment table, pass block count per tile (0 to 64), pass
+       end when every tile is past its count, crossing only with a count
+       over 32 and decided at the start of the last block's step, commit
+       closing the buffer, and a buffer committed for the next pass held
+       for that pass.
+     - sparse_preload, stream
+   * - R3
+     - ROWS below 8 dropped inputs. At ROWS = 6 a pass multiplied 96 of its
+       128 inputs, and the rest were never used before the drain.
+     - serious if ROWS < 8
+     - A pass covers 16·ROWS inputs, a start adds onto the accumulators,
+       and a larger layer runs as several passes.
+     - accumulate, at the chosen ROWS, and the model's self-test at ROWS
+       6, 7 and 8
+   * - R4
+     - The accumulators were never cleared after power-up or a core reset.
+       The register files have no reset, and columns dropped at pack time
+       are drained without ever being written (unknown values, or stale
+       sums after a reset in mid-pass).
+     - serious
+     - A clear sweep after every core reset (128 cycles, all banks, full
+       mask) holds any start until it ends and shows in ``STATUS``.
+       Undrained results are lost by a core reset.
+     - core_reset, and the four-state reset simulation
+   * - R5
+     - A short core reset in mid-handshake repeated a register access.
+       The acknowledge fell while ``cfg_req`` was high, the core answered
+       the held request again, and every later access took the previous
+       one's acknowledge.
+     - serious
+     - The core side of the handshake is reset by ``cfg_rst_n``
+       synchronized into ``core_clk``. A core reset only delays a request
+       not yet taken, and an access taken before it is acknowledged with
+       its effect lost.
+     - cfg_reset
+   * - R6
+     - The 464 tile output bits could not cross the 12 um centre channel.
+       At its east end they need 464 horizontal tracks, where M4 and M6
+       give 437.
+     - serious
+     - Tile outputs on the tile's east edge, which stays east under MX.
+       tile1 and tile3 feed the merge across the vertical channel, and only
+       232 bits use the centre channel.
+     - the top's trial placement and global route (no overflow in the
+       channels)
+   * - R7
+     - The product stage does not fit 0.943 ns at the slow corner in RVT
+       (about 1,061 ps by hand), leaves about 30 ps in LVT, and SLVT for
+       every multiplier breaks the 35% limit. The drop's 17-bit product
+       adds about 50 ps.
+     - moderate, serious for the drop
+     - The weight is Booth-recoded at shadow load, the stage is budgeted
+       from a trial synthesis of both revisions' PE, and with less than
+       50 ps of slack the product is kept in carry-save form. The tile is
+       sized for that before its outline is frozen.
+     - the PE budget trial, and the tile's placement run (WNS within 5% of
+       the period, SLVT share)
+   * - R8
+     - The sustained rate across passes falls well short of 128 MACs a
+       cycle, because the drain (512 beats) and the activation reload cannot
+       overlap compute and a start through the 8 ns handshake adds about
+       40 cycles.
+     - moderate
+     - The throughput figure applies within a pass, and the specification
+       states the overhead of each pass. Drain is a command of its own,
+       passes accumulate so a layer drains once, and a start can be written
+       ahead.
+     - workload (``FIGURE cycles_per_block`` and the printed overhead)
+   * - R9
+     - Loads sent tile by tile give the port 32 bits a cycle, since a weight
+       beat holds a tile's 32-bit write bus for 4 cycles. A dense pass then
+       needs 36 port cycles per 32-cycle step, and idle steps appear.
+     - moderate
+     - The top holds one beat per tile, and the specification states the
+       interleaved order that keeps ``ld_ready`` high.
+     - workload (no idle step, ``ld_ready`` high)
+   * - R10
+     - Utilization was quoted over the outline, but it is cells, taps and
+       macros over the core. Once a core inset is taken the tile reaches 58
+       to 61%.
+     - moderate
+     - The cores are sized first (tile at least 6,130 um2, merge at least
+       9,090 um2) and the outline adds the inset.
+     - the floorplan check on the tile's and the merge's placement runs
+   * - R11
+     - With the platform's default clock wire RC the trunk from the
+       southwest pin costs about 290 ps, over the top's share of 250 ps.
+     - moderate
+     - The trunk runs on M6 and M7 with the clock wire RC set to those
+       layers (about 180 ps).
+     - the insertion and skew check on the top's clock tree run
+   * - R12
+     - The top's 2.0% share of the IR drop could not be judged without its
+       feed points.
+     - moderate
+     - The top is fed at M9 source points on an assumed bump pitch of
+       50 um per rail, stated as an assumption for chip integration.
+     - the top's sign-off IR check with those source points
+
+The review also checked the following and found them to hold:
+
+* Partial sums need 19 bits in either revision, and 20 are carried.
+* The planned latency is 20 cycles (21 for odd lanes), within the bound of 22.
+* An accumulator word is touched again only 32 cycles later.
+* The macro pins and areas agree with the kit's LEF.
+* The load and drain budgets leave about 450 ps for about 100 um of wire.
+* The cell estimates add up to 4 x 23,000 + 19,000 + 10,000 = 121,000.

@@ -1,0 +1,184 @@
+Integration
+===========
+
+The engine is delivered as a hardened top, ``ssa_top``, that contains four
+``ssa_tile`` and one ``ssa_merge``. Chip integration sees only the top. Its
+ports and protocols are specified in the interface specification, and its
+floorplan, clocking and power in the specification.
+
+Outline and pins
+----------------
+
+The outline is about 2:1. The first estimate of 324 x 158 um covers the cores
+and channels, and the insets bring it to about 332 x 164 um. It is frozen at
+RTL freeze, and both revisions use the same outline and pin placement. The
+engine uses every layer up to M9 (signals to M7, power on M7 to M9), so no
+chip wire can cross it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Interface
+     - Ports
+     - Side
+   * - Load
+     - ``ld_valid``, ``ld_ready``, ``ld_tag``, ``ld_data``
+     - West edge
+   * - Drain
+     - ``dr_valid``, ``dr_ready``, ``dr_last``, ``dr_data``
+     - East edge
+   * - Register port
+     - ``cfg_clk``, ``cfg_rst_n``, ``cfg_req``, ``cfg_we``, ``cfg_addr``,
+       ``cfg_wdata``, ``cfg_ack``, ``cfg_rdata``
+     - Southwest corner
+   * - Clock and reset
+     - ``core_clk``, ``core_rst_n``
+     - Southwest corner
+   * - Scan
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - South edge, west half
+
+Clock
+-----
+
+``core_clk`` comes from the chip spine and enters at the southwest corner.
+The insertion delay from that pin to any flop of the engine is at most 595 ps,
+and the skew across the engine's hierarchy is at most 100 ps. The top's
+Liberty view gives the latency that the chip's tree must balance. ``cfg_clk``
+enters beside it and is asynchronous to ``core_clk``, so the chip needs no
+relation between the two.
+
+Resets
+------
+
+Either reset may be asserted while the other domain runs, and the two need
+no order. Both are asynchronous and active low, and each is released on its
+own clock inside the engine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset alone
+     - Effect
+   * - ``core_rst_n``
+     - Ends any pass or drain, clears commits, pending commands and
+       registers, and loses results not yet drained. ``ld_ready`` and
+       ``dr_valid`` stay low during the reset. After release the merge
+       clears the accumulators before a pass can start. A register request
+       not yet taken waits and is served after the reset.
+   * - ``cfg_rst_n``
+     - Lowers ``cfg_ack`` and takes no request while it is low. An access
+       already taken by the core side is completed. Passes, loads, drains
+       and registers are not disturbed.
+
+The cycle counts after each release are given in the interface
+specification, section Resets.
+
+Port timing
+-----------
+
+Every data port is registered at the engine's pins. Budgets count from the
+mean clock arrival at the engine's port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Ports
+     - Clock
+     - Input and output delay
+     - Left inside the engine
+   * - ``ld_*``
+     - ``core_clk``, 0.943 ns
+     - 425 ps
+     - 518 ps
+   * - ``dr_*``
+     - ``core_clk``, 0.943 ns
+     - 380 ps
+     - 563 ps
+   * - ``cfg_*``
+     - ``cfg_clk``, 8 ns
+     - 4 ns
+     - 4 ns
+
+The engine's constraints take the setup uncertainty of 30 ps from its own
+part and assume a ``BUFx4_ASAP7_75t_R`` driver and a load of 10 fF at every
+port.
+
+On the register port the master raises ``cfg_req`` with ``cfg_we``,
+``cfg_addr`` and ``cfg_wdata`` stable and holds them until it sees
+``cfg_ack`` high. ``cfg_req`` passes through a synchronizer into
+``core_clk``, and the other inputs are read in the core domain only after it.
+``cfg_ack`` and ``cfg_rdata`` come from ``cfg_clk`` registers. An access
+takes about five ``cfg_clk`` cycles.
+
+Scan
+----
+
+The engine has 24 chains, from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to
+15 are in the tiles (four each, tile 0 first), 16 to 19 in the merge, 20 to
+22 in the top's ``core_clk`` domain and 23 in its ``cfg_clk`` domain. In shift
+mode both clocks run at 10 ns with ``scan_en`` high, and ``core_rst_n`` and
+``cfg_rst_n`` must be held high. The order and length of every chain are in
+the scan definition handed over with each level.
+
+Power
+-----
+
+The partitions' grids end on M6, and the top carries power on M7 to M9. The
+chip connects at M9. The static IR drop of the engine is at most 3% per rail,
+from its M9 source points to the cells. It is shared as 1.0% inside each
+partition and 2.0% in the top, and the chip's own drop above the source points
+is outside that figure. The top's drop is computed with source points on an
+assumed bump pitch of 50 um per rail, which chip integration must confirm.
+Each SRAM macro is assumed to draw 4 mW (96 mW for the 24 macros).
+
+Views
+-----
+
+The Makefile builds the views from the repository for each level
+(``ssa_tile``, ``ssa_merge``, ``ssa_top``) and each revision (base and final
+RTL drop).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Contents
+   * - GDS
+     - Layout of the level
+   * - LEF
+     - Abstract with pins, obstructions and supply pins
+   * - Liberty
+     - Timing model at the slow corner (SS, 0.63 V, 100 C) and the fast
+       corner (FF, 0.77 V, 0 C)
+   * - Netlist
+     - Verilog after scan stitching and routing
+   * - SPEF
+     - Extracted parasitics of the routed level
+   * - SDC
+     - Constraints of the functional and the shift mode
+   * - Scan definition
+     - Order and length of the level's chains
+
+The macros have typical timing views only, so timing that rests on them is
+an estimate. Sign-off records go with each set of views.
+
+Open until sign-off
+-------------------
+
+* No view has been built yet. Every figure above is a budget or an
+  estimate, not a measurement.
+* The outline and the pin placement are fixed at RTL freeze, after the first
+  synthesis.
+* ROWS stays at 8 until the first synthesis decides it.
+* The form of the product stage (carry-save or not) follows from the PE
+  budget trial.
+* Insertion delay and skew are known only once the top's clock tree is
+  built.
+* The top's IR drop rests on the assumed bump pitch of 50 um.
+* The final RTL drop waits on the approval of its quantization flow, and
+  both revisions are delivered.

@@ -1,0 +1,232 @@
+Reference model
+===============
+
+The reference model packs a dense INT8 weight matrix into the engine's load
+format and computes, from the load beats alone, the results that the drain
+port must deliver. It is bit-exact for every result and for the ``ERROR``
+bits of a pass, but it does not model cycles, stalls or resets. It is plain
+Python 3 with no package beyond the standard library, and it is written from
+the interface specification, the partition specification and the
+compressed-sparse-column format of the Eyeriss v2 reference article (section
+on the CSC format).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Contents
+   * - ``model/pack.py``
+     - Packing of one pass, checks of the pack rules, the plain matrix
+       product.
+   * - ``model/beats.py``
+     - Load beats of a pass and their order.
+   * - ``model/engine.py``
+     - The engine seen at its ports: memories written by load beats, passes,
+       pack-rule breaches and drains.
+   * - ``model/make_cases.py``
+     - The generator of ``tests/cases/``.
+   * - ``model/selftest.py``
+     - The model's self-test.
+
+Packing
+-------
+
+A pass covers 16·ROWS inputs. Tile t, input block i and row r hold input
+k = 4·ROWS·t + ROWS·i + r of the pass. In each ROWS x 64 sub-matrix the
+all-zero columns are dropped, and the kept columns are grouped into packed
+blocks of at most four. Unused fields of a block are invalid with all bits
+zero, and their weights are zero.
+
+The packer plans one block step at a time for all four tiles, so that block k
+of every tile meets the others in step k. A tile works through its input
+blocks in order and takes every block from its current input block, which
+keeps the blocks of an input block together as the segment table needs.
+Within a step the tiles choose one after another. A tile takes up to four
+columns on different lanes, ordered by the number of its columns still left
+on the lane (most first), then by whether another tile has already claimed
+the lane in this step, then by column number. A column on a lane claimed in
+this step with another slot is never taken, and every chosen column claims
+its lane and slot. The chosen columns fill fields 0 upward in the order in
+which they were taken. This keeps both pack rules by construction.
+
+Because a claim binds the tiles that choose later, every order of the tiles
+is tried, once with claimed lanes preferred and once with them avoided. The
+plan kept is the one that leaves the smallest bound on the rest of the pass
+(the largest over the tiles, then the sum), where a tile's bound is the sum
+over its remaining input blocks of the larger of a quarter of its columns,
+rounded up, and the largest number of its columns on one lane. Ties go to the
+first plan in the order avoided before preferred and tiles in lexicographic
+order. A tile for which no column fits takes an empty block, with every field
+invalid, to stay in step. Such blocks occur in the ``accumulate``,
+``workload`` and ``small`` cases.
+
+Blocks 0 to 31 of a tile go to its first buffer and blocks 32 to 63 to the
+other one, whose segment table starts again at block 0. Each buffer's segment
+table counts the blocks of each input block that it holds. The pass block
+count is sent in the first buffer's segment beat, and the count field of the
+second buffer's segment beat is zero. A pass that needs more than 64 blocks
+in a tile is refused.
+
+The pack rules hold for the alignment in which block k of every tile runs in
+step k. A second buffer committed late gives the tile idle steps before its
+block 32, so when two tiles cross, their blocks from 32 on must name one slot
+per lane between them. The generator checks this for the ``stream`` case.
+
+Load beats
+----------
+
+The beats of a pass are sent in three groups, each interleaved over the tiles
+in the order 0, 1, 2, 3, 0 and so on, skipping a tile that has no beat left:
+
+1. each tile's first buffer: weight beats (two per block), map beats (one per
+   four blocks), and the segment beat with the commit flag,
+2. each tile's activation bank: 64 beats, the commit flag on the last,
+3. the second buffer of each tile whose count exceeds 32, as in group 1.
+
+Weights of the next pass thus never queue behind activation beats, which
+wait for the running pass to end. A tile starts a case at buffer A and
+alternates between the buffers as the interface specification states. A
+count of zero is taken as a pass of up to 32 blocks, so the tile's next pass
+goes to its other buffer.
+
+Pass and drain
+--------------
+
+The engine takes a tile's blocks from its first buffer and, for a count
+above that buffer's a(4), from block 0 of the other buffer on. The input
+block of a block follows from the segment table, and a column's partial sum
+over the ROWS rows of a sample is checked to fit in 20 bits. Block k of every
+tile runs in step k. In each step the engine first drops, within every tile,
+each valid column whose lane a lower-numbered column of the tile already
+names (lane conflict), and then drops, for every lane, the columns of the
+tiles whose slot differs from that of the lowest-numbered tile with a column
+on the lane (slot conflict). The remaining partial sums are added to Y[s][n]
+with n = 16·slot + lane, wrapping at 32 bits. A drain produces the 512 beats
+in the order of the interface specification (section Drain) and clears the
+results.
+
+When a lane conflict and a slot conflict fall on the same lane in one step,
+the order of the two rules decides the outcome, and the specification does
+not give it. The ``breach`` case therefore keeps its lane conflicts on lanes
+that no other tile uses in that step.
+
+Case files
+----------
+
+The files under ``tests/cases/`` are generated and are changed only through
+their generator. ``python3 model/make_cases.py`` rewrites every case folder,
+and ``--rows N`` packs for ROWS = N (6 to 8). The committed
+cases are packed for ROWS = 8 and must be regenerated if ROWS changes. The
+files are read with ``$readmemh``, one value a line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - File
+     - Line
+     - Contents
+   * - ``beats.hex``
+     - 35 digits
+     - One load beat, {``ld_tag[11:0]``, ``ld_data[127:0]``}, in sending
+       order. The beats of a pass follow those of the pass before.
+   * - ``passes.hex``
+     - 8 digits
+     - One pass. Bits 15:0 its number of beats, bit 16 a drain follows,
+       bits 23:20 the ``ERROR`` value expected after the pass, bits 31:24 the
+       largest pass block count of its tiles. Other bits are zero.
+   * - ``drain.hex``
+     - 32 digits
+     - ``dr_data`` of one drain beat, 512 lines for each drain in order.
+
+The expected ``ERROR`` value assumes that the register is not cleared during
+the case. The generator refuses a case of more than 2,048 beats, 4 passes or
+2 drains, so a testbench can size its arrays by these numbers (``drain.hex``
+has at most 1,024 lines).
+
+Cases
+-----
+
+Every case starts from reset, with every tile at buffer A. Each case has its
+own fixed seed, and every pass that keeps the pack rules is checked against
+the plain matrix product when it is generated. Block counts below are those
+of tiles 0 to 3 at ROWS = 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 8 24 10 43
+
+   * - Case
+     - Seed
+     - Blocks per pass
+     - Beats
+     - Contents
+   * - ``dense_steps``
+     - 1101
+     - 32/32/32/32
+     - 548
+     - Every block has four valid columns, and no map entry or weight block
+       repeats within a tile (review finding R1). Samples 0 and 1 carry
+       activations of -128 and 127 and two columns carry weights of -128 and
+       127, so partial sums reach 131,072 and -130,048.
+   * - ``sparse_preload``
+     - 2203
+     - 18/0/10/27, 12/22/5/11
+     - 759
+     - Two passes with a drain after each, the second in the other buffers
+       (R2). Input blocks without columns occur. In the second pass every
+       unused or ignored bit of the load format is random.
+   * - ``stream``
+     - 3307
+     - 64/22/21/12, 40/15/38/19
+     - 1045
+     - Passes that use both buffers, with a drain after each. In the first
+       only tile 0 crosses, with both buffers full. In the second tiles 0 and
+       2 cross, from B to A for tile 2, on lanes 0 to 7 and 8 to 15 from input
+       block 2 on.
+   * - ``accumulate``
+     - 4409
+     - 23/22/26/20, 16/23/18/24, 26/24/23/20, 27/23/18/22
+     - 1843
+     - One layer of 64·ROWS inputs as four accumulating passes and one drain
+       (R3), also checked against the product over the whole layer.
+   * - ``workload``
+     - 5501
+     - 29/27/28/29, 31/28/29/30, 23/19/22/23, 20/23/24/22
+     - 1961
+     - Two layers of two passes, with drains after passes 2 and 4. In the
+       sub-matrices 58% of the columns are zero in the first layer and 69% in
+       the second.
+   * - ``breach``
+     - 6607
+     - 13/12/14/15
+     - 383
+     - A lane conflict of two columns (tile 1, step 2) and of three (tile 3,
+       step 4). Slot conflicts in step 5, where tiles 0 and 2 name slot 1 and
+       tiles 1 and 3 are dropped, and in step 6, where tile 0 is off the lane,
+       tiles 1 and 3 name slot 2 and tile 2 is dropped. ``ERROR`` is 3.
+   * - ``small``
+     - 7703
+     - 4/1/6/4
+     - 295
+     - One short pass and a drain.
+
+Self-test
+---------
+
+``python3 -m model.selftest`` runs in a few seconds and prints one line per
+check. It packs random layers at ROWS = 6, 7 and 8 (two passes each, input
+blocks from empty to dense, counts above 32 included), checks the pack rules,
+runs the beats through the engine and compares the drain with the plain
+matrix product. It repeats this at ROWS = 6 with every unused bit random,
+compares a segment beat, a map beat and the drain order with values worked
+out by hand, and evaluates a small hand-made breach with known results. It
+then checks that a flipped weight bit gives a mismatch, that a lane named
+twice breaks the pack rules and that a beat after its buffer's commit is
+refused. It exits with status 1 if any check fails.
+
+The model does not cover timing: idle steps, the late-commit decision, the
+prefetch, the pipeline latency, the register port and resets are left to the
+testbench. The 32-bit wrap of the accumulators is modelled, but no case comes
+near it.

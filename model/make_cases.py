@@ -1,0 +1,337 @@
+import argparse
+import random
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+
+from model.beats import beat_line, pass_beats
+from model.engine import Engine, drain_image, wrap32
+from model.pack import (BUFFER_BLOCKS, COLUMNS, INPUT_BLOCKS, LANES, SAMPLES, TILES, check_crossing,
+                        check_pack, dense_product, input_index, pack_pass)
+
+CASES = {}
+MAX_BEATS = 2048
+MAX_PASSES = 4
+MAX_DRAINS = 2
+
+
+def case(seed):
+    def register(function):
+        CASES[function.__name__] = (seed, function)
+        return function
+    return register
+
+
+class CaseError(Exception):
+    pass
+
+
+def require(condition, message):
+    if not condition:
+        raise CaseError(message)
+
+
+def random_weight(rng):
+    while True:
+        value = max(-128, min(127, round(rng.gauss(0, 40))))
+        if value:
+            return value
+
+
+def fill_column(weights, rows, tile, input_block, column, rng, zero_share=0.3):
+    values = [0 if rng.random() < zero_share else random_weight(rng) for _ in range(rows)]
+    if not any(values):
+        values[rng.randrange(rows)] = random_weight(rng)
+    for row, value in enumerate(values):
+        weights[input_index(rows, tile, input_block, row)][column] = value
+
+
+def make_weights(rng, rows, kept, zero_share=0.3):
+    # kept columns per tile and input block
+    weights = [[0] * COLUMNS for _ in range(16 * rows)]
+    for tile in range(TILES):
+        for input_block in range(INPUT_BLOCKS):
+            for column in kept[tile][input_block]:
+                fill_column(weights, rows, tile, input_block, column, rng, zero_share)
+    return weights
+
+
+def random_kept(rng, sizes, lanes=range(LANES)):
+    choices = [column for column in range(COLUMNS) if column % LANES in lanes]
+    return [sorted(rng.sample(choices, size)) for size in sizes]
+
+
+def make_activations(rng, rows):
+    return [[rng.randrange(-128, 128) for _ in range(16 * rows)] for _ in range(SAMPLES)]
+
+
+class Case:
+    def __init__(self, rows):
+        self.engine = Engine(rows)
+        self.beats = []
+        self.passes = []
+        self.drains = []
+        self.counts = []
+        self.expected = [[0] * COLUMNS for _ in range(SAMPLES)]
+
+    def add_pass(self, pack, activations, weights=None, drain=False, junk=None):
+        beats = pass_beats(pack, activations, self.engine.next_buffer, junk)
+        for tag, data in beats:
+            self.engine.load(tag, data)
+        counts = self.engine.start()
+        require(counts == [item.count for item in pack.tiles], "engine and pack disagree on block counts")
+
+        # dense reference
+        if weights is not None:
+            product = dense_product(activations, weights)
+            for sample in range(SAMPLES):
+                for column in range(COLUMNS):
+                    self.expected[sample][column] = wrap32(self.expected[sample][column] + product[sample][column])
+            require(self.engine.accumulators == self.expected, "engine differs from the matrix product")
+
+        if drain:
+            self.drains.append(self.engine.drain())
+            self.expected = [[0] * COLUMNS for _ in range(SAMPLES)]
+        self.beats += beats
+        self.passes.append(len(beats) | int(drain) << 16 | self.engine.error << 20 | max(counts) << 24)
+        self.counts.append(counts)
+
+    def write(self, folder):
+        folder.mkdir(parents=True, exist_ok=True)
+        for stale in folder.iterdir():
+            stale.unlink()
+        (folder / "beats.hex").write_text("".join(beat_line(beat) + "\n" for beat in self.beats))
+        (folder / "passes.hex").write_text("".join(f"{line:08x}\n" for line in self.passes))
+        lines = [f"{beat:032x}\n" for drain in self.drains for beat in drain]
+        (folder / "drain.hex").write_text("".join(lines))
+
+
+def checked_pack(weights, rows):
+    pack = pack_pass(weights, rows)
+    faults = check_pack(pack)
+    require(not faults, "pack rules broken: " + "; ".join(faults[:3]))
+    return pack
+
+
+def pass_weights(weights, rows, index):
+    return weights[16 * rows * index:16 * rows * (index + 1)]
+
+
+def pass_activations(activations, rows, index):
+    return [line[16 * rows * index:16 * rows * (index + 1)] for line in activations]
+
+
+@case(seed=1101)
+def dense_steps(rng, rows):
+    activations = make_activations(rng, rows)
+    activations[0] = [-128] * 16 * rows
+    activations[1] = [127] * 16 * rows
+
+    # two slots per lane in every input block allow exactly 8 full blocks per input block; the
+    # draw is repeated until the packer finds such a pack with no map entry used twice in a tile
+    while True:
+        kept = [[sorted(LANES * slot + lane for lane in range(LANES) for slot in rng.sample(range(4), 2))
+                 for _ in range(INPUT_BLOCKS)] for _ in range(TILES)]
+        weights = make_weights(rng, rows, kept, zero_share=0)
+
+        # extreme partial sums
+        for tile, input_block, value in ((0, 1, -128), (3, 2, 127)):
+            column = kept[tile][input_block][0]
+            for row in range(rows):
+                weights[input_index(rows, tile, input_block, row)][column] = value
+
+        pack = checked_pack(weights, rows)
+        if all(dense_blocks(item) for item in pack.tiles):
+            break
+
+    result = Case(rows)
+    result.add_pass(pack, activations, weights, drain=True)
+    return result
+
+
+def dense_blocks(item):
+    if item.count != BUFFER_BLOCKS:
+        return False
+    if not all(entry.valid for block in item.blocks for entry in block.fields):
+        return False
+    if len({block.entry() for block in item.blocks}) != item.count:
+        return False
+    return len({str(block.weights) for block in item.blocks}) == item.count
+
+
+@case(seed=2203)
+def sparse_preload(rng, rows):
+    sizes = [
+        [[20, 16, 24, 12], [0, 0, 0, 0], [8, 0, 12, 16], [32, 28, 24, 24]],
+        [[0, 24, 16, 8], [28, 28, 20, 12], [4, 4, 4, 4], [12, 0, 0, 30]],
+    ]
+    result = Case(rows)
+    for index, table in enumerate(sizes):
+        kept = [random_kept(rng, table[tile]) for tile in range(TILES)]
+        weights = make_weights(rng, rows, kept)
+        pack = checked_pack(weights, rows)
+        require(all(item.count < BUFFER_BLOCKS for item in pack.tiles), "a tile needs its second buffer")
+        require(len({item.count for item in pack.tiles}) == TILES, "equal counts")
+        junk = random.Random(rng.getrandbits(32)) if index == 1 else None
+        result.add_pass(pack, make_activations(rng, rows), weights, drain=True, junk=junk)
+    return result
+
+
+@case(seed=3307)
+def stream(rng, rows):
+    result = Case(rows)
+
+    # tile 0 alone crosses
+    kept = [[list(range(COLUMNS))] * INPUT_BLOCKS]
+    kept += [random_kept(rng, sizes) for sizes in ([28, 24, 20, 16], [12, 20, 28, 24], [16, 8, 20, 4])]
+    weights = make_weights(rng, rows, kept)
+    pack = checked_pack(weights, rows)
+    require(pack.tiles[0].count == 2 * BUFFER_BLOCKS, "tile 0 not at 64 blocks")
+    require(all(item.count <= BUFFER_BLOCKS for item in pack.tiles[1:]), "another tile crosses")
+    result.add_pass(pack, make_activations(rng, rows), weights, drain=True)
+
+    # tiles 0 and 2 cross, on lanes 0 to 7 and 8 to 15 from input block 2 on, so their second
+    # buffers agree whatever idle steps a late commit inserts
+    kept = [
+        random_kept(rng, [56, 56]) + random_kept(rng, [24, 24], range(8)),
+        random_kept(rng, [16, 20, 12, 8]),
+        random_kept(rng, [48, 56]) + random_kept(rng, [28, 20], range(8, 16)),
+        random_kept(rng, [24, 8, 28, 12]),
+    ]
+    weights = make_weights(rng, rows, kept)
+    pack = checked_pack(weights, rows)
+    crossing = [tile for tile, item in enumerate(pack.tiles) if item.count > BUFFER_BLOCKS]
+    require(crossing == [0, 2], f"crossing tiles {crossing}")
+    faults = check_crossing(pack)
+    require(not faults, "second buffers disagree: " + "; ".join(faults[:3]))
+    result.add_pass(pack, make_activations(rng, rows), weights, drain=True)
+    return result
+
+
+@case(seed=4409)
+def accumulate(rng, rows):
+    kept = [random_kept(rng, [rng.randrange(12, 31) for _ in range(4 * INPUT_BLOCKS)]) for _ in range(TILES)]
+    weights = [[0] * COLUMNS for _ in range(64 * rows)]
+    for index in range(4):
+        part = make_weights(rng, rows, [kept[tile][4 * index:4 * index + 4] for tile in range(TILES)])
+        weights[16 * rows * index:16 * rows * (index + 1)] = part
+    activations = [[rng.randrange(-128, 128) for _ in range(64 * rows)] for _ in range(SAMPLES)]
+
+    result = Case(rows)
+    for index in range(4):
+        part = pass_weights(weights, rows, index)
+        pack = checked_pack(part, rows)
+        require(all(item.count <= BUFFER_BLOCKS for item in pack.tiles), "a tile needs its second buffer")
+        result.add_pass(pack, pass_activations(activations, rows, index), part, drain=index == 3)
+
+    total = dense_product(activations, weights)
+    require(result.drains[0] == drain_image(total), "layer result differs from the matrix product")
+    return result
+
+
+@case(seed=5501)
+def workload(rng, rows):
+    # two layers, the second sparser
+    result = Case(rows)
+    for low, high in ((24, 31), (14, 27)):
+        for index in range(2):
+            sizes = [[rng.randrange(low, high) for _ in range(INPUT_BLOCKS)] for _ in range(TILES)]
+            weights = make_weights(rng, rows, [random_kept(rng, line) for line in sizes])
+            pack = checked_pack(weights, rows)
+            require(all(item.count <= BUFFER_BLOCKS for item in pack.tiles), "a tile needs its second buffer")
+            result.add_pass(pack, make_activations(rng, rows), weights, drain=index == 1)
+    return result
+
+
+def free_lane(pack, step):
+    used = {entry.lane for item in pack.tiles for entry in item.blocks[step].fields if entry.valid}
+    free = [lane for lane in range(LANES) if lane not in used]
+    require(free, f"no free lane at step {step}")
+    return free[0]
+
+
+def valid_fields(pack, tile, step):
+    fields = [entry for entry in pack.tiles[tile].blocks[step].fields if entry.valid]
+    require(fields, f"tile {tile} step {step} has no valid column")
+    return fields
+
+
+@case(seed=6607)
+def breach(rng, rows):
+    kept = [random_kept(rng, [12, 12, 12, 12]) for _ in range(TILES)]
+    weights = make_weights(rng, rows, kept)
+    pack = checked_pack(weights, rows)
+    require(all(item.count > 6 for item in pack.tiles), "too few blocks")
+
+    # lane conflicts go on a lane that no other tile names in the step, to keep them apart from slot conflicts
+    lane = free_lane(pack, 2)
+    fields = valid_fields(pack, 1, 2)
+    require(len(fields) >= 2, "tile 1 step 2 needs two columns")
+    fields[0].lane = lane
+    fields[-1].lane = lane
+    fields[-1].slot = (fields[0].slot + 1) % 4
+
+    lane = free_lane(pack, 4)
+    fields = valid_fields(pack, 3, 4)
+    require(len(fields) >= 3, "tile 3 step 4 needs three columns")
+    base = fields[0].slot
+    for offset, entry in enumerate(fields[:3]):
+        entry.lane = lane
+        entry.slot = (base + offset) % 4
+
+    # slot conflicts
+    for step, slots in ((5, [1, 3, 1, 0]), (6, [None, 2, 0, 2])):
+        lane = free_lane(pack, step)
+        for tile, slot in enumerate(slots):
+            if slot is not None:
+                entry = valid_fields(pack, tile, step)[0]
+                entry.lane = lane
+                entry.slot = slot
+
+    require(check_pack(pack), "breach pack keeps the rules")
+    result = Case(rows)
+    result.add_pass(pack, make_activations(rng, rows), drain=True)
+    require(result.engine.error == 3, "breach does not set both error bits")
+    return result
+
+
+@case(seed=7703)
+def small(rng, rows):
+    kept = [random_kept(rng, sizes) for sizes in ([4, 0, 3, 2], [0, 0, 2, 0], [4, 4, 4, 4], [0, 3, 0, 4])]
+    weights = make_weights(rng, rows, kept)
+    pack = checked_pack(weights, rows)
+    result = Case(rows)
+    result.add_pass(pack, make_activations(rng, rows), weights, drain=True)
+    return result
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test cases under tests/cases.")
+    parser.add_argument("--rows", type=int, default=8, help="PE rows per tile (6 to 8)")
+    parser.add_argument("--output", type=Path, default=Path(__file__).resolve().parent.parent / "tests" / "cases")
+    parser.add_argument("cases", nargs="*", help="cases to write (default all)")
+    arguments = parser.parse_args()
+
+    names = arguments.cases or list(CASES)
+    for name in names:
+        if name not in CASES:
+            parser.error(f"unknown case {name}")
+
+    for name in names:
+        seed, function = CASES[name]
+        result = function(random.Random(seed), arguments.rows)
+
+        # the testbench sizes its arrays by these limits
+        require(len(result.beats) <= MAX_BEATS, f"{name}: {len(result.beats)} beats")
+        require(len(result.passes) <= MAX_PASSES, f"{name}: {len(result.passes)} passes")
+        require(len(result.drains) <= MAX_DRAINS, f"{name}: {len(result.drains)} drains")
+
+        result.write(arguments.output / name)
+        counts = " ".join("/".join(str(count) for count in line) for line in result.counts)
+        print(f"{name:15} beats {len(result.beats):5}  drains {len(result.drains)}  "
+              f"error {result.engine.error}  blocks {counts}")
+
+
+if __name__ == "__main__":
+    main()

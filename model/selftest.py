@@ -1,0 +1,168 @@
+import random
+import sys
+
+from .beats import WEIGHT, beat_line, buffer_beats, make_tag, pass_beats, split_tag
+from .engine import Engine, EngineError, drain_image
+from .pack import (COLUMNS, INPUT_BLOCKS, SAMPLES, TILES, Block, Field, Pack, TilePack, check_pack,
+                   dense_product, input_index, pack_pass)
+
+failures = []
+
+
+def report(name, passed, detail=""):
+    print(f"{'ok  ' if passed else 'FAIL'} {name}{': ' + detail if detail else ''}")
+    if not passed:
+        failures.append(name)
+
+
+def random_layer(rng, rows, passes):
+    # per input block a column density from empty to dense, and scattered zero weights
+    weights = [[0] * COLUMNS for _ in range(16 * rows * passes)]
+    for index in range(passes):
+        for tile in range(TILES):
+            for input_block in range(INPUT_BLOCKS):
+                density = rng.choice([0.0, 0.1, 0.3, 0.5, 0.8, 1.0])
+                for column in range(COLUMNS):
+                    if rng.random() >= density:
+                        continue
+                    for row in range(rows):
+                        if rng.random() < 0.7:
+                            k = 16 * rows * index + input_index(rows, tile, input_block, row)
+                            weights[k][column] = rng.randrange(-128, 128)
+    activations = [[rng.randrange(-128, 128) for _ in range(16 * rows * passes)] for _ in range(SAMPLES)]
+    return weights, activations
+
+
+def run_layer(engine, weights, activations, rows, passes, corrupt=None, junk=None):
+    counts = []
+    for index in range(passes):
+        part = weights[16 * rows * index:16 * rows * (index + 1)]
+        inputs = [line[16 * rows * index:16 * rows * (index + 1)] for line in activations]
+        pack = pack_pass(part, rows)
+        faults = check_pack(pack)
+        if faults:
+            return None, faults
+        beats = pass_beats(pack, inputs, engine.next_buffer, junk)
+        if corrupt:
+            beats = corrupt(beats)
+        for tag, data in beats:
+            engine.load(tag, data)
+        counts.append(engine.start())
+    return engine.drain(), counts
+
+
+def layer_check(rows, seed, passes, junk=False):
+    rng = random.Random(seed)
+    weights, activations = random_layer(rng, rows, passes)
+    engine = Engine(rows)
+    filler = random.Random(seed + 1) if junk else None
+    drained, counts = run_layer(engine, weights, activations, rows, passes, junk=filler)
+    if drained is None:
+        report(f"rows {rows} seed {seed}", False, "; ".join(counts[:3]))
+        return
+    expected = drain_image(dense_product(activations, weights))
+    largest = max(max(line) for line in counts)
+    name = f"rows {rows} seed {seed}, {passes} passes, largest count {largest}"
+    report(name + (", unused bits filled" if junk else ""), drained == expected)
+
+
+def flip_weight(beats):
+    # a weight byte of a block that the pass uses, in the first weight beat with a nonzero byte
+    changed = list(beats)
+    for index, (tag, data) in enumerate(changed):
+        if split_tag(tag)[0] == WEIGHT and data:
+            position = next(bit for bit in range(0, 128, 8) if data >> bit & 0xFF)
+            changed[index] = (tag, data ^ 0x01 << position)
+            return changed
+    raise AssertionError("no weight beat")
+
+
+def negative_check():
+    rows = 8
+    rng = random.Random(91)
+    weights, activations = random_layer(rng, rows, 1)
+    expected = drain_image(dense_product(activations, weights))
+    drained, _ = run_layer(Engine(rows), weights, activations, rows, 1, corrupt=flip_weight)
+    differ = sum(1 for left, right in zip(drained, expected) if left != right)
+    report("a flipped weight bit is seen as a mismatch", differ > 0, f"{differ} drain beats differ")
+
+    pack = pack_pass(weights[:16 * rows], rows)
+    block = next(block for block in pack.tiles[0].blocks if sum(entry.valid for entry in block.fields) >= 2)
+    valid = [entry for entry in block.fields if entry.valid]
+    valid[1].lane = valid[0].lane
+    report("a lane named twice breaks the pack rules", bool(check_pack(pack)))
+
+    engine = Engine(rows)
+    engine.load(make_tag(WEIGHT, 0, 0, True), 0)
+    try:
+        engine.load(make_tag(WEIGHT, 0, 1), 0)
+        report("a beat after its buffer's commit is refused", False)
+    except EngineError:
+        report("a beat after its buffer's commit is refused", True)
+
+
+def block(rows, weight, fields):
+    return Block(0, [[weight] * 4 for _ in range(rows)], [Field(True, slot, lane) for slot, lane in fields])
+
+
+def breach_check():
+    # every activation 1, so a column's partial sum is ROWS times its weight
+    rows = 8
+    tiles = [
+        TilePack([block(rows, 1, [(1, 5), (0, 9)])]),
+        TilePack([block(rows, 2, [(2, 5), (0, 7), (3, 7)])]),
+        TilePack([block(rows, 4, [(1, 5)])]),
+        TilePack([block(rows, 8, [(3, 12), (0, 12), (0, 9)])]),
+    ]
+    for item in tiles:
+        item.blocks[0].fields += [Field() for _ in range(4 - len(item.blocks[0].fields))]
+    pack = Pack(rows, tiles)
+    activations = [[1] * 16 * rows for _ in range(SAMPLES)]
+
+    engine = Engine(rows)
+    for tag, data in pass_beats(pack, activations, [0] * TILES):
+        engine.load(tag, data)
+    engine.start()
+
+    # lane 5: tiles 0 and 2 in slot 1, tile 1 dropped. lane 7: tile 1's second column dropped.
+    # lane 12: tile 3's second column dropped. lane 9: tiles 0 and 3 in slot 0.
+    expected = [0] * COLUMNS
+    expected[16 + 5] = 8 * (1 + 4)
+    expected[7] = 8 * 2
+    expected[48 + 12] = 8 * 8
+    expected[9] = 8 * (1 + 8)
+    result = engine.accumulators
+    passed = all(line == expected for line in result) and engine.error == 3
+    report("breach outcome on a hand-made pack", passed, f"ERROR {engine.error}")
+
+
+def format_check():
+    # literal values worked out by hand from the load and drain formats
+    blocks = [Block(input_block, [[0] * 4] * 8, [Field(), Field(True, 2, 11), Field(), Field()])
+              for input_block in (0, 0, 0, 1, 1, 1, 1, 3, 3)]
+    beats = buffer_beats(2, 1, blocks, 8, 9)
+    report("segment beat", beat_line(beats[-1]) == "e03" + f"{0x090907070300:032x}")
+    report("map beat", beats[-3] == (0xA12, 0x3580 << 96 | 0x3580 << 64 | 0x3580 << 32 | 0x3580))
+
+    results = [[(sample * COLUMNS + column) * (-1) ** column for column in range(COLUMNS)] for sample in range(SAMPLES)]
+    image = drain_image(results)
+    passed = image[17] >> 32 & 0xFFFFFFFF == (-69) & 0xFFFFFFFF and image[511] >> 96 == (-2047) & 0xFFFFFFFF
+    report("drain order", passed)
+
+
+def main():
+    for rows in (6, 7, 8):
+        layer_check(rows, 100 + rows, 2)
+    layer_check(6, 206, 1, junk=True)
+    layer_check(8, 7, 1)
+    format_check()
+    breach_check()
+    negative_check()
+    if failures:
+        print(f"selftest FAILED: {len(failures)} checks")
+        sys.exit(1)
+    print("selftest passed")
+
+
+if __name__ == "__main__":
+    main()
