@@ -102,7 +102,8 @@ several passes and is drained once.
 
 The four tiles run in lock-step. A block step lasts 32 cycles, one sample a
 cycle, and at every step each tile takes its next block, or an idle block
-once it is past its count or while it waits for its second buffer. The first
+once it is past its count. While any tile waits for its second buffer, the
+whole array takes an idle step. The first
 step is preceded by a prefetch step of 32 cycles that fills the shadow
 weights. The pass ends when every tile is past its count and the merge has
 written the last step. Within a pass each tile retires one packed block every
@@ -131,8 +132,10 @@ crosses to its other buffer only when its count exceeds the first buffer's
 a(4), and the packer then fills the first buffer to 32 blocks. The decision
 is taken at the start of the step of the tile's last block in the first
 buffer, when the next prefetch is ordered. If the second buffer is not
-committed by then, the tile takes an idle step and the decision is taken again
-at the next step boundary.
+committed by then, every tile takes an idle step and the decision is taken
+again at the next step boundary. Because the whole array waits, block j of
+every tile still runs in the same step, which the pack rule between tiles
+relies on.
 
 A commit closes a buffer, its map half and its segment table to writes until
 the pass has read the buffer's last block. A buffer committed for the next
