@@ -1,0 +1,108 @@
+{
+  "top": "ssa_top",
+  "files": [
+    "rtl/common/ssa_pkg.sv",
+    "rtl/common/ssa_clock_gate.sv",
+    "rtl/common/ssa_regfile_128x64.sv",
+    "rtl/common/ssa_reset_sync.sv",
+    "rtl/common/ssa_sram_256x32.sv",
+    "rtl/common/ssa_sram_64x28.sv",
+    "rtl/common/ssa_sync.sv",
+    "rtl/tile/ssa_column_map.sv",
+    "rtl/tile/ssa_pe.sv",
+    "rtl/tile/ssa_pe_array.sv",
+    "rtl/tile/ssa_tile.sv",
+    "rtl/tile/ssa_tile_control.sv",
+    "rtl/tile/ssa_tile_output.sv",
+    "rtl/tile/ssa_weight_buffer.sv",
+    "rtl/merge/ssa_merge_pkg.sv",
+    "rtl/merge/ssa_accumulator.sv",
+    "rtl/merge/ssa_drain_read.sv",
+    "rtl/merge/ssa_lane_adder.sv",
+    "rtl/merge/ssa_lane_match.sv",
+    "rtl/merge/ssa_merge.sv",
+    "rtl/merge/ssa_merge_input.sv",
+    "rtl/merge/ssa_sample_pairing.sv",
+    "rtl/top/ssa_block_sequencer.sv",
+    "rtl/top/ssa_cfg_bridge.sv",
+    "rtl/top/ssa_drain_port.sv",
+    "rtl/top/ssa_load_unpack.sv",
+    "rtl/top/ssa_register_file.sv",
+    "rtl/top/ssa_reset_control.sv",
+    "rtl/top/ssa_strip_feed.sv",
+    "rtl/top/ssa_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ssa_top_tb",
+    "files": [
+      "tb/ssa_bench_pkg.sv",
+      "tb/ssa_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=dense_steps",
+      "+test=sparse_preload",
+      "+test=stream",
+      "+test=accumulate",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=backpressure",
+      "+test=breach",
+      "+test=registers"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/engine.py",
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram7_64x28",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/ssa_top/config.mk",
+    "sdc": [
+      "constraints/ssa_top/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_block",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Eyeriss v2 reference article, section on the CSC format"
+    ]
+  }
+}
