@@ -1,0 +1,10 @@
+run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
+ssa_tile-place-1,ssa_tile,detailed placement,40.5,0.0,-9.2,not run,not run,3909
+ssa_merge-synth-1,ssa_merge,synthesis (SLVT check failed),not run,not run,not run,not run,not run,not measured
+ssa_merge-place-2,ssa_merge,detailed placement,-22.6,-39.4,-12.3,not run,not run,6495
+ssa_tile-place-2,ssa_tile,detailed placement,25.0,0.0,-9.6,not run,not run,3914
+ssa_tile-place-3,ssa_tile,detailed placement,89.8,0.0,-11.5,0,not run,3704
+ssa_merge-place-3,ssa_merge,detailed placement,27.7,0.0,-11.8,0,not run,6254
+ssa_tile-place-4,ssa_tile,floorplan (stopped),not run,not run,not run,not run,not run,not measured
+ssa_merge-place-4,ssa_merge,detailed placement,37.0,0.0,-11.8,0,not run,6250
+ssa_tile-place-5,ssa_tile,detailed placement,71.6,0.0,-9.4,0,not run,3709
