@@ -6,6 +6,86 @@ synth = "build/ssa_tile/results/asap7/ssa_tile/base/1_2_yosys.v"
 odb = "build/ssa_tile/results/asap7/ssa_tile/base/6_final.odb"
 gds = "build/ssa_tile/results/asap7/ssa_tile/base/6_final.gds"
 
+# partition port budgets (constraints/ssa_tile/func.sdc): a quarter of the period after uncertainty
+# inside the partition at each end; rst and scan_en fan out unregistered and get half
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.01, 0.456]
+output_ns = [-0.01, 0.456]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+against = "mean"
+
+[[timing.port]]
+name = "wr_*"
+modes = ["func"]
+input_ns = [0.01, 0.684]
+output_ns = [-0.01, 0.684]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+against = "mean"
+optional = true
+
+[[timing.port]]
+name = "pf_*"
+modes = ["func"]
+input_ns = [0.01, 0.684]
+output_ns = [-0.01, 0.684]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+against = "mean"
+optional = true
+
+[[timing.port]]
+name = "act_*"
+modes = ["func"]
+input_ns = [0.01, 0.684]
+output_ns = [-0.01, 0.684]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+against = "mean"
+optional = true
+
+[[timing.port]]
+name = "out_*"
+modes = ["func"]
+input_ns = [0.01, 0.684]
+output_ns = [-0.01, 0.684]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+against = "mean"
+optional = true
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.01, 0.684]
+output_ns = [-0.01, 0.684]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+against = "mean"
+optional = true
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+input_ns = [0.01, 0.684]
+output_ns = [-0.01, 0.684]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+against = "mean"
+optional = true
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.01, 7.477]
+output_ns = [-0.01, 7.477]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+against = "mean"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ssa_tile/func.sdc"]
