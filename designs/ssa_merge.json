@@ -2,12 +2,7 @@
   "top": "ssa_merge",
   "files": [
     "rtl/common/ssa_pkg.sv",
-    "rtl/common/ssa_clock_gate.sv",
     "rtl/common/ssa_regfile_128x64.sv",
-    "rtl/common/ssa_reset_sync.sv",
-    "rtl/common/ssa_sram_256x32.sv",
-    "rtl/common/ssa_sram_64x28.sv",
-    "rtl/common/ssa_sync.sv",
     "rtl/merge/ssa_merge_pkg.sv",
     "rtl/merge/ssa_accumulator.sv",
     "rtl/merge/ssa_drain_read.sv",
@@ -33,9 +28,7 @@
   "bench": {
     "top": "ssa_top_tb",
     "files": [
-      "rtl/common/ssa_pkg.sv",
       "rtl/common/ssa_clock_gate.sv",
-      "rtl/common/ssa_regfile_128x64.sv",
       "rtl/common/ssa_reset_sync.sv",
       "rtl/common/ssa_sram_256x32.sv",
       "rtl/common/ssa_sram_64x28.sv",

@@ -3,11 +3,8 @@
   "files": [
     "rtl/common/ssa_pkg.sv",
     "rtl/common/ssa_clock_gate.sv",
-    "rtl/common/ssa_regfile_128x64.sv",
-    "rtl/common/ssa_reset_sync.sv",
     "rtl/common/ssa_sram_256x32.sv",
     "rtl/common/ssa_sram_64x28.sv",
-    "rtl/common/ssa_sync.sv",
     "rtl/tile/ssa_column_map.sv",
     "rtl/tile/ssa_pe.sv",
     "rtl/tile/ssa_pe_array.sv",
@@ -32,12 +29,9 @@
   "bench": {
     "top": "ssa_top_tb",
     "files": [
-      "rtl/common/ssa_pkg.sv",
       "rtl/common/ssa_clock_gate.sv",
       "rtl/common/ssa_regfile_128x64.sv",
       "rtl/common/ssa_reset_sync.sv",
-      "rtl/common/ssa_sram_256x32.sv",
-      "rtl/common/ssa_sram_64x28.sv",
       "rtl/common/ssa_sync.sv",
       "rtl/merge/ssa_merge_pkg.sv",
       "rtl/merge/ssa_accumulator.sv",

@@ -133,8 +133,9 @@ contribution of the last step.
 
 A pass is started 32 cycles before its first step so that the first block's
 weights are in the shadow registers. With N blocks in the fullest tile and no
-idle step, a pass takes 32·(N + 1) cycles plus the pipeline latency of 20
-cycles. Within a pass every tile retires one block every 32 cycles, which is
+idle step, a pass takes 32·(N + 1) + 25 cycles, as ``PASS_CYCLES`` counts
+it. The 25 cycles cover the pipeline of 20 cycles from a bank read to
+its accumulator write, and the cycles that begin the pass and report its end. Within a pass every tile retires one block every 32 cycles, which is
 16·ROWS multiply-accumulates a cycle on kept columns.
 
 A write of ``DRAIN`` to ``COMMAND`` reads all 2,048 results out of the drain

@@ -179,9 +179,10 @@ listed below.
      - Cycles
      - Derivation
    * - 32-block pass
-     - 1,076
-     - 32·(32 + 1) + 20: the prefetch step, 32 block steps and the
-       pipeline latency. 1,024 of these cycles carry blocks.
+     - 1,081
+     - 32·(32 + 1) + 25: the prefetch step, 32 block steps, the pipeline
+       latency and the cycles that begin and end the pass. 1,024 of these
+       cycles carry blocks.
    * - Activation reload
      - 256
      - 4 banks x 128 words at two words a beat, one beat a cycle when the
@@ -195,9 +196,9 @@ listed below.
      - About five ``cfg_clk`` cycles (40 ns) for the handshake. None if the
        start is written during the previous pass.
 
-Back-to-back accumulating passes thus take 1,076 + 256 = 1,332 cycles for
+Back-to-back accumulating passes thus take 1,081 + 256 = 1,337 cycles for
 1,024 cycles of blocks, which is 77% of the rate within a pass. A pass that is
-followed by a drain takes 1,076 + 512 = 1,588 cycles, or 64%. A start that is
+followed by a drain takes 1,081 + 512 = 1,593 cycles, or 64%. A start that is
 written only once the engine is idle adds about 42 cycles and lowers these to
 75% and 63%. The weights of the next pass do not add to the overhead. A full
 buffer with its map and segment beats is 73 beats per tile, 292 for the four
