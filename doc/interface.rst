@@ -229,7 +229,8 @@ memories. A weight or map beat takes four cycles of the tile's 32-bit write
 bus, an activation beat two cycles of the bank's write port, and a segment
 beat one cycle. Beats sent in the order tile 0, 1, 2, 3, 0, 1 and so on keep
 ``ld_ready`` high at one beat a cycle, as long as no beat waits for a closed
-target. Beats sent to one tile back to back run at its memory's rate, and
+target. While a pass runs, a map beat can lose one cycle when one of its
+writes meets the tile's prefetch, and ``ld_ready`` then falls for one cycle. Beats sent to one tile back to back run at its memory's rate, and
 ``ld_ready`` falls in between.
 
 Drain

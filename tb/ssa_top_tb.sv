@@ -1,0 +1,1970 @@
+module ssa_top_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import ssa_bench_pkg::*;
+
+  logic core_clk;
+  logic core_rst_n;
+  logic cfg_clk;
+  logic cfg_rst_n;
+
+  logic ld_valid;
+  logic ld_ready;
+  logic [11:0] ld_tag;
+  logic [127:0] ld_data;
+
+  logic dr_valid;
+  logic dr_ready;
+  logic dr_last;
+  logic [127:0] dr_data;
+
+  logic cfg_req;
+  logic cfg_we;
+  logic [11:0] cfg_addr;
+  logic [31:0] cfg_wdata;
+  logic cfg_ack;
+  logic [31:0] cfg_rdata;
+
+  logic scan_en;
+  logic [23:0] scan_in;
+  logic [23:0] scan_out;
+
+  ssa_top dut (
+    .core_clk (core_clk),
+    .core_rst_n (core_rst_n),
+    .ld_valid (ld_valid),
+    .ld_ready (ld_ready),
+    .ld_tag (ld_tag),
+    .ld_data (ld_data),
+    .dr_valid (dr_valid),
+    .dr_ready (dr_ready),
+    .dr_last (dr_last),
+    .dr_data (dr_data),
+    .cfg_clk (cfg_clk),
+    .cfg_rst_n (cfg_rst_n),
+    .cfg_req (cfg_req),
+    .cfg_we (cfg_we),
+    .cfg_addr (cfg_addr),
+    .cfg_wdata (cfg_wdata),
+    .cfg_ack (cfg_ack),
+    .cfg_rdata (cfg_rdata),
+    .scan_en (scan_en),
+    .scan_in (scan_in),
+    .scan_out (scan_out)
+  );
+
+  // clocks
+
+  real period_ns = 0.943;
+  real core_high_ns = 0.472;
+  real core_low_ns = 0.471;
+
+  initial begin
+    core_clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.943;
+    end
+    core_high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    core_low_ns = period_ns - core_high_ns;
+    forever begin
+      #(core_low_ns) core_clk = 1'b1;
+      #(core_high_ns) core_clk = 1'b0;
+    end
+  end
+
+  // cfg_clk starts at an offset so that its edges wander across core_clk
+  initial begin
+    cfg_clk = 1'b0;
+    #2.3;
+    forever begin
+      #4.0 cfg_clk = 1'b1;
+      #4.0 cfg_clk = 1'b0;
+    end
+  end
+
+  // failures
+
+  string test_name = "";
+  int failures = 0;
+  longint cycle = 0;
+
+  function automatic void finish_run();
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d failures in run %s", failures, test_name);
+    end
+    $finish;
+  endfunction
+
+  function automatic void fail(input string message);
+    failures++;
+    $display("BENCH FAIL %0.3f ns, cycle %0d: %s", $realtime, cycle, message);
+    if (failures >= 25) begin
+      $display("stopping after %0d failures", failures);
+      finish_run();
+    end
+  endfunction
+
+  // the bench cannot go on from here
+  function automatic void fail_fatal(input string message);
+    fail(message);
+    finish_run();
+  endfunction
+
+  initial begin
+    #150000.0;
+    fail_fatal("watchdog: run did not finish within 150 us");
+  end
+
+  // case data
+
+  string case_root = "tests/cases";
+  string case_name = "";
+  logic [139:0] case_beats [BEATS_MAX];
+  logic [31:0] case_passes [PASSES_MAX];
+  logic [127:0] case_drains [DRAINS_MAX * DRAIN_BEATS];
+  int case_pass_count = 0;
+  int case_beat_count = 0;
+  int case_drain_count = 0;
+
+  int pass_first_beat [PASSES_MAX];
+  int pass_beat_count [PASSES_MAX];
+  int pass_drain [PASSES_MAX];
+  int pass_blocks [PASSES_MAX];
+  logic [3:0] pass_error [PASSES_MAX];
+  int pass_native_first [PASSES_MAX][TILES];
+  int pass_tile_count [PASSES_MAX][TILES];
+  bit pass_crossing [PASSES_MAX][TILES];
+
+  function automatic int count_lines(input string path);
+    int handle;
+    int lines;
+    string line;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      return -1;
+    end
+    lines = 0;
+    while ($fgets(line, handle) > 0) begin
+      if (line.len() > 1) begin
+        lines++;
+      end
+    end
+    $fclose(handle);
+    return lines;
+  endfunction
+
+  task automatic load_case(input string name);
+    string folder;
+    int pass_lines;
+    int beat_lines;
+    int drain_lines;
+    int first;
+
+    case_name = name;
+    folder = {case_root, "/", name};
+    pass_lines = count_lines({folder, "/passes.hex"});
+    beat_lines = count_lines({folder, "/beats.hex"});
+    drain_lines = count_lines({folder, "/drain.hex"});
+    if (pass_lines <= 0 || beat_lines <= 0 || drain_lines < 0) begin
+      fail_fatal($sformatf("case %s: missing or empty files under %s", name, folder));
+    end
+    if (pass_lines > PASSES_MAX || beat_lines > BEATS_MAX || drain_lines > DRAINS_MAX * DRAIN_BEATS) begin
+      fail_fatal($sformatf("case %s: larger than the bench's arrays", name));
+    end
+
+    $readmemh({folder, "/passes.hex"}, case_passes, 0, pass_lines - 1);
+    $readmemh({folder, "/beats.hex"}, case_beats, 0, beat_lines - 1);
+    if (drain_lines > 0) begin
+      $readmemh({folder, "/drain.hex"}, case_drains, 0, drain_lines - 1);
+    end
+
+    case_pass_count = pass_lines;
+    case_beat_count = beat_lines;
+    case_drain_count = 0;
+    first = 0;
+    for (int p = 0; p < pass_lines; p++) begin
+      pass_first_beat[p] = first;
+      pass_beat_count[p] = int'(case_passes[p][15:0]);
+      pass_drain[p] = case_passes[p][16] ? case_drain_count : -1;
+      if (case_passes[p][16]) begin
+        case_drain_count++;
+      end
+      pass_error[p] = case_passes[p][23:20];
+      pass_blocks[p] = int'(case_passes[p][31:24]);
+      first += pass_beat_count[p];
+    end
+    if (first != beat_lines || case_drain_count * DRAIN_BEATS != drain_lines) begin
+      fail_fatal($sformatf("case %s: %0d beats and %0d drain lines, passes.hex gives %0d and %0d",
+                           name, beat_lines, drain_lines, first, case_drain_count * DRAIN_BEATS));
+    end
+    analyse_case();
+    $display("case %s: %0d passes, %0d beats, %0d drains", name, case_pass_count, case_beat_count, case_drain_count);
+  endtask
+
+  // Walks the case from a reset with the next-buffer rule of the load format, so that every pass
+  // is known to commit the buffers it starts with, and replays can be moved to other buffers.
+  function automatic void analyse_case();
+    int next [TILES];
+    int largest;
+    for (int t = 0; t < TILES; t++) begin
+      next[t] = 0;
+    end
+    for (int p = 0; p < case_pass_count; p++) begin
+      largest = 0;
+      for (int t = 0; t < TILES; t++) begin
+        bit segment_found;
+        bit first_committed;
+        bit other_committed;
+        int count;
+        int end_block;
+        segment_found = 0;
+        first_committed = 0;
+        other_committed = 0;
+        count = 0;
+        end_block = 0;
+        for (int i = pass_first_beat[p]; i < pass_first_beat[p] + pass_beat_count[p]; i++) begin
+          logic [11:0] tag;
+          tag = case_beats[i][139:128];
+          if (beat_tile(tag) == t && beat_target(tag) != TARGET_BANK) begin
+            if (beat_target(tag) == next[t]) begin
+              if (beat_kind(tag) == KIND_SEGMENT) begin
+                segment_found = 1;
+                count = int'(case_beats[i][46:40]);
+                end_block = int'(case_beats[i][39:32]);
+              end
+              if (beat_commit(tag)) begin
+                first_committed = 1;
+              end
+            end else if (beat_commit(tag)) begin
+              other_committed = 1;
+            end
+          end
+        end
+        if (!segment_found || !first_committed) begin
+          fail_fatal($sformatf("case %s pass %0d: tile %0d does not commit buffer %s, its next buffer",
+                               case_name, p, t, next[t] == 0 ? "A" : "B"));
+        end
+        pass_native_first[p][t] = next[t];
+        pass_tile_count[p][t] = count;
+        pass_crossing[p][t] = count > end_block;
+        if (pass_crossing[p][t] && !other_committed) begin
+          fail_fatal($sformatf("case %s pass %0d: tile %0d crosses to a buffer that the pass does not commit",
+                               case_name, p, t));
+        end
+        if (!pass_crossing[p][t]) begin
+          next[t] = 1 - next[t];
+        end
+        if (count > largest) begin
+          largest = count;
+        end
+      end
+      if (largest != pass_blocks[p]) begin
+        fail_fatal($sformatf("case %s pass %0d: block count %0d in passes.hex, %0d in the segment beats",
+                             case_name, p, pass_blocks[p], largest));
+      end
+    end
+  endfunction
+
+  // reset tracking
+
+  int released_edges = 0;
+  int reset_edges = 0;
+  bit trace = 0;
+  bit core_reset_acted = 0;
+  bit ld_ready_flagged = 0;
+  bit dr_valid_flagged = 0;
+  bit first_beat_check = 0;
+  longint core_release_cycle = 0;
+
+  int cfg_reset_edges = 0;
+  bit cfg_reset_acted = 0;
+  bit cfg_ack_flagged = 0;
+
+  // load driver
+
+  beat_t load_queue [$];
+  beat_t staged [$];
+  beat_t load_presented;
+  bit load_presented_valid = 0;
+  longint load_offered_cycle = 0;
+  bit load_flush = 0;
+  int load_gap_percent = 0;
+  bit load_noise = 0;
+
+  int history_tile [8];
+  int history_kind [8];
+  longint history_cycle [8];
+  int history_count = 0;
+  int rate_violations = 0;
+
+  longint slot_last_accept [PASSES_MAX];
+  longint slot_first_activation [PASSES_MAX];
+  longint slot_last_activation [PASSES_MAX];
+  longint slot_activation_cycles [PASSES_MAX][$];
+  longint first_accept_cycle = -1;
+  int beats_accepted = 0;
+
+  int bench_next [TILES];
+  bit previous_used [TILES][2];
+  int slot_first_buffer [PASSES_MAX][TILES];
+  bit slot_commits [PASSES_MAX][TILES][3];
+  longint slot_commit_cycle [PASSES_MAX][TILES][3];
+  bit slot_commit_early [PASSES_MAX][TILES][3];
+
+  // drain monitor
+
+  int drain_expect [$];
+  int drain_beat = 0;
+  int drain_mismatches = 0;
+  bit drain_hold_valid = 0;
+  logic [128:0] drain_hold_value = '0;
+  longint drain_first_valid = -1;
+  bit drain_unexpected_flagged = 0;
+  int drains_completed = 0;
+  longint drain_started [64];
+  longint drain_finished [64];
+  longint drain_cycles_sum = 0;
+  int drain_cycles_count = 0;
+  longint last_drain_cycle = 0;
+  int drain_ready_percent = 100;
+
+  // core_clk monitor
+
+  always @(posedge core_clk) begin
+    core_monitor();
+  end
+
+  function automatic void core_monitor();
+    bit in_window;
+
+    cycle++;
+    if (!core_rst_n) begin
+      released_edges = 0;
+      reset_edges++;
+      if (reset_edges >= 8) begin
+        core_reset_acted = 1;
+      end
+    end else begin
+      reset_edges = 0;
+      if (released_edges < 1000000) begin
+        released_edges++;
+      end
+    end
+
+    if (trace && core_reset_acted && (reset_edges > 0 && reset_edges <= 3 || released_edges > 0 && released_edges <= 4)) begin
+      $display("trace %0d: core_rst_n %0d, %0d edges in reset, %0d after the release, ld_valid %0d ld_ready %0d dr_valid %0d",
+               cycle, core_rst_n, reset_edges, released_edges, ld_valid, ld_ready, dr_valid);
+    end
+
+    // ld_ready and dr_valid stay low from the assertion through the second edge after the release
+    in_window = !core_rst_n || released_edges <= 2;
+    if (core_reset_acted && in_window) begin
+      if (ld_ready && !ld_ready_flagged) begin
+        ld_ready_flagged = 1;
+        fail($sformatf("ld_ready high during a core reset or at the two edges after it (%0d edges after the release)",
+                       released_edges));
+      end
+      if (dr_valid && !dr_valid_flagged) begin
+        dr_valid_flagged = 1;
+        fail($sformatf("dr_valid high during a core reset or at the two edges after it (%0d edges after the release)",
+                       released_edges));
+      end
+    end
+
+    if (core_reset_acted && core_rst_n && released_edges == 3 && first_beat_check) begin
+      first_beat_check = 0;
+      if (!(ld_valid && ld_ready)) begin
+        fail("a load beat offered since the release of core_rst_n was not taken at the third edge after it");
+      end
+    end
+
+    if (ld_valid && ld_ready && core_reset_acted) begin
+      if (!load_presented_valid) begin
+        fail_fatal("bench: a beat was taken that the driver did not present");
+      end
+      accept_beat(load_presented);
+      load_presented_valid = 0;
+    end
+
+    drain_monitor(in_window);
+  endfunction
+
+  function automatic void accept_beat(input beat_t beat);
+    int slot;
+    bit streaming;
+    bit round_robin;
+    bit held_map;
+
+    slot = beat.pass;
+    if (beat_commit(beat.tag)) begin
+      slot_commit_cycle[slot][beat_tile(beat.tag)][beat_target(beat.tag)] = cycle;
+    end
+    if (trace) begin
+      $display("trace %0d: beat of pass %0d, tile %0d, kind %0d, address %02h%s, offered at %0d", cycle, slot,
+               beat_tile(beat.tag), beat_kind(beat.tag), beat.tag[7:1], beat_commit(beat.tag) ? ", commit" : "", load_offered_cycle);
+    end
+    slot_last_accept[slot] = cycle;
+    if (beat_kind(beat.tag) == KIND_ACTIVATION) begin
+      if (slot_first_activation[slot] < 0) begin
+        slot_first_activation[slot] = cycle;
+      end
+      slot_last_activation[slot] = cycle;
+      slot_activation_cycles[slot].push_back(cycle);
+    end
+    if (first_accept_cycle < 0) begin
+      first_accept_cycle = cycle;
+    end
+    beats_accepted++;
+
+    // A beat offered right behind eight beats taken back to back, round robin over the four
+    // tiles, must be taken at once while its target is open.
+    if (!beat.may_block && load_gap_percent == 0 && history_count >= 8 && load_offered_cycle == history_cycle[7] + 1) begin
+      streaming = 1;
+      for (int k = 1; k < 8; k++) begin
+        if (history_cycle[k] != history_cycle[k - 1] + 1) begin
+          streaming = 0;
+        end
+      end
+      round_robin = beat_tile(beat.tag) == history_tile[4];
+      for (int k = 1; k < 4; k++) begin
+        for (int j = k + 1; j < 5; j++) begin
+          if (history_tile[k] == history_tile[j]) begin
+            round_robin = 0;
+          end
+        end
+      end
+      for (int k = 5; k < 8; k++) begin
+        if (history_tile[k] != history_tile[k - 4]) begin
+          round_robin = 0;
+        end
+      end
+      // A map write that meets the prefetch read of its tile is held for that cycle, which the
+      // port may pass on as one lost cycle within the next two rounds while a pass runs.
+      held_map = 0;
+      for (int k = 0; k < 8; k++) begin
+        held_map |= history_kind[k] == KIND_MAP;
+      end
+      if (streaming && round_robin && cycle != load_offered_cycle && !(beat.preloaded && held_map && cycle == load_offered_cycle + 1)) begin
+        rate_violations++;
+        if (rate_violations == 1) begin
+          fail($sformatf("ld_ready fell for %0d cycles while beats alternated over the four tiles (tile %0d beat taken)",
+                         cycle - load_offered_cycle, beat_tile(beat.tag)));
+        end
+      end
+    end
+
+    for (int k = 0; k < 7; k++) begin
+      history_tile[k] = history_tile[k + 1];
+      history_kind[k] = history_kind[k + 1];
+      history_cycle[k] = history_cycle[k + 1];
+    end
+    history_tile[7] = beat_tile(beat.tag);
+    history_kind[7] = beat_kind(beat.tag);
+    history_cycle[7] = cycle;
+    if (history_count < 8) begin
+      history_count++;
+    end
+  endfunction
+
+  function automatic void drain_monitor(input bit in_window);
+    logic [127:0] expected;
+    int index;
+
+    if (!core_reset_acted || in_window) begin
+      drain_hold_valid = 0;
+      return;
+    end
+
+    // a beat not taken must stay as it was
+    if (drain_hold_valid) begin
+      if (!dr_valid) begin
+        fail($sformatf("dr_valid fell before drain beat %0d was taken", drain_beat));
+      end else if ({dr_last, dr_data} != drain_hold_value) begin
+        fail($sformatf("dr_data or dr_last changed while drain beat %0d waited for dr_ready", drain_beat));
+      end
+    end
+    drain_hold_valid = 0;
+    if (!dr_valid) begin
+      return;
+    end
+
+    if (drain_expect.size() == 0) begin
+      if (!drain_unexpected_flagged) begin
+        drain_unexpected_flagged = 1;
+        fail("dr_valid high with no drain ordered");
+      end
+      return;
+    end
+    if (drain_first_valid < 0) begin
+      drain_first_valid = cycle;
+      if (drains_completed < 64) begin
+        drain_started[drains_completed] = cycle;
+      end
+    end
+    if (!dr_ready) begin
+      drain_hold_valid = 1;
+      drain_hold_value = {dr_last, dr_data};
+      return;
+    end
+
+    index = drain_expect[0];
+    expected = index >= 0 ? case_drains[index * DRAIN_BEATS + drain_beat] : '0;
+    if (dr_data != expected) begin
+      drain_mismatches++;
+      if (drain_mismatches <= 4) begin
+        $display("  drain %0d beat %0d (sample %0d, columns %0d to %0d): expected %032h, got %032h",
+                 index, drain_beat, drain_beat / 16, 4 * (drain_beat % 16), 4 * (drain_beat % 16) + 3,
+                 expected, dr_data);
+      end
+    end
+    if (dr_last != (drain_beat == DRAIN_BEATS - 1)) begin
+      fail($sformatf("dr_last is %0d on drain beat %0d", dr_last, drain_beat));
+    end
+    drain_beat++;
+    if (drain_beat == DRAIN_BEATS) begin
+      if (drain_mismatches > 0) begin
+        fail($sformatf("drain %0d of case %s: %0d of 512 beats differ", index, case_name, drain_mismatches));
+      end
+      if (drains_completed < 64) begin
+        drain_finished[drains_completed] = cycle;
+      end
+      drains_completed++;
+      drain_cycles_sum += cycle - drain_first_valid + 1;
+      drain_cycles_count++;
+      last_drain_cycle = cycle;
+      void'(drain_expect.pop_front());
+      drain_beat = 0;
+      drain_mismatches = 0;
+      drain_first_valid = -1;
+    end
+  endfunction
+
+  // inputs change at the falling edge, away from the sampling edge
+
+  always @(negedge core_clk) begin
+    load_drive();
+    if (drain_ready_percent >= 100) begin
+      dr_ready = 1'b1;
+    end else begin
+      dr_ready = $urandom_range(99) < drain_ready_percent;
+    end
+  end
+
+  function automatic void load_drive();
+    if (load_flush) begin
+      load_presented_valid = 0;
+      load_flush = 0;
+    end
+    if (!load_presented_valid && load_queue.size() > 0) begin
+      if (load_gap_percent == 0 || $urandom_range(99) >= load_gap_percent) begin
+        load_presented = load_queue.pop_front();
+        load_presented_valid = 1;
+        load_offered_cycle = cycle + 1;
+      end
+    end
+    ld_valid = load_presented_valid;
+    if (load_presented_valid) begin
+      ld_tag = load_presented.tag;
+      ld_data = load_presented.data;
+    end else if (load_noise) begin
+      ld_tag = 12'($urandom);
+      ld_data = {$urandom, $urandom, $urandom, $urandom};
+    end else begin
+      ld_tag = '0;
+      ld_data = '0;
+    end
+  endfunction
+
+  // register port master and monitor
+
+  realtime cfg_ready_time = 0.0;
+  longint cfg_last_request_cycle = 0;
+  longint cfg_last_ack_cycle = 0;
+  bit cfg_noise = 0;
+
+  bit cfg_ack_previous = 0;
+  bit cfg_req_previous = 0;
+  bit request_open = 0;
+  bit request_acknowledged = 0;
+  bit request_write = 0;
+  bit rdata_hold_valid = 0;
+  logic [31:0] rdata_hold = '0;
+
+  always @(posedge cfg_clk) begin
+    cfg_monitor();
+  end
+
+  function automatic void cfg_monitor();
+    bit read_acknowledged;
+
+    read_acknowledged = 0;
+    if (!cfg_rst_n) begin
+      cfg_reset_edges++;
+      if (cfg_reset_edges >= 4) begin
+        cfg_reset_acted = 1;
+      end
+      // one edge is allowed for cfg_ack to fall
+      if (cfg_reset_acted && cfg_reset_edges >= 2 && cfg_ack && !cfg_ack_flagged) begin
+        cfg_ack_flagged = 1;
+        fail("cfg_ack high while cfg_rst_n is low");
+      end
+      request_open = 0;
+      rdata_hold_valid = 0;
+    end else begin
+      cfg_reset_edges = 0;
+      cfg_ack_flagged = 0;
+      if (cfg_reset_acted) begin
+        if (cfg_req && !cfg_req_previous) begin
+          request_open = 1;
+          request_acknowledged = 0;
+          request_write = cfg_we;
+        end
+        if (cfg_ack && !cfg_ack_previous) begin
+          if (!cfg_req || !request_open) begin
+            fail("cfg_ack rose with no request open");
+          end else if (request_acknowledged) begin
+            fail("a second cfg_ack for one request");
+          end
+          request_acknowledged = 1;
+          if (cfg_req && !request_write) begin
+            read_acknowledged = 1;
+            rdata_hold = cfg_rdata;
+            rdata_hold_valid = 1;
+          end
+        end
+        if (!cfg_ack && cfg_ack_previous && cfg_req) begin
+          fail("cfg_ack fell while cfg_req was high");
+        end
+        // read data may change only while a read waits for its acknowledge
+        if (rdata_hold_valid && !read_acknowledged && cfg_rdata != rdata_hold
+            && !(cfg_req && request_open && !request_write && !request_acknowledged)) begin
+          fail($sformatf("cfg_rdata changed from %08h to %08h with no read waiting", rdata_hold, cfg_rdata));
+          rdata_hold = cfg_rdata;
+        end
+        if (!cfg_req) begin
+          request_open = request_open && !request_acknowledged;
+        end
+      end
+    end
+    cfg_ack_previous = cfg_ack;
+    cfg_req_previous = cfg_req;
+  endfunction
+
+  task automatic cfg_raise(input bit write, input logic [11:0] address, input logic [31:0] data);
+    if ($realtime != cfg_ready_time) begin
+      @(negedge cfg_clk);
+    end
+    cfg_we = write;
+    cfg_addr = address;
+    cfg_wdata = data;
+    cfg_req = 1'b1;
+    cfg_last_request_cycle = cycle;
+  endtask
+
+  task automatic cfg_wait_ack(output logic [31:0] rdata);
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      waited++;
+    end while (!cfg_ack && waited < 400);
+    if (!cfg_ack) begin
+      fail_fatal($sformatf("no cfg_ack within 400 cfg_clk cycles for %s of address %03h", cfg_we ? "a write" : "a read", cfg_addr));
+    end
+    rdata = cfg_rdata;
+    cfg_last_ack_cycle = cycle;
+  endtask
+
+  task automatic cfg_lower();
+    @(negedge cfg_clk);
+    cfg_req = 1'b0;
+    if (cfg_noise) begin
+      cfg_we = 1'($urandom);
+      cfg_addr = 12'($urandom);
+      cfg_wdata = $urandom;
+    end
+  endtask
+
+  task automatic cfg_wait_ack_low();
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      waited++;
+    end while (cfg_ack && waited < 400);
+    if (cfg_ack) begin
+      fail_fatal("cfg_ack did not fall within 400 cfg_clk cycles of cfg_req falling");
+    end
+    @(negedge cfg_clk);
+    cfg_ready_time = $realtime;
+  endtask
+
+  // One process runs every ordinary register access, so that the many call sites stay small.
+  bit master_write = 0;
+  logic [11:0] master_address = '0;
+  logic [31:0] master_data = '0;
+  logic [31:0] master_rdata = '0;
+  int master_requests = 0;
+  int master_done = 0;
+
+  initial begin
+    forever begin
+      wait (master_requests != master_done);
+      cfg_raise(master_write, master_address, master_data);
+      cfg_wait_ack(master_rdata);
+      if (trace) begin
+        $display("trace %0d: %s %03h %08h, requested at %0d", cycle, master_write ? "write" : "read", master_address,
+                 master_write ? master_data : master_rdata, cfg_last_request_cycle);
+      end
+      cfg_lower();
+      cfg_wait_ack_low();
+      master_done = master_requests;
+    end
+  end
+
+  task automatic register_access(input bit write, input logic [11:0] address, input logic [31:0] data, output logic [31:0] rdata);
+    master_write = write;
+    master_address = address;
+    master_data = data;
+    master_requests++;
+    wait (master_done == master_requests);
+    rdata = master_rdata;
+  endtask
+
+  task automatic register_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    register_access(1'b1, address, data, ignored);
+  endtask
+
+  task automatic register_read(input logic [11:0] address, output logic [31:0] data);
+    register_access(1'b0, address, '0, data);
+  endtask
+
+  task automatic register_check(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask, input string what);
+    logic [31:0] value;
+    register_read(address, value);
+    if ((value & mask) != (expected & mask)) begin
+      fail($sformatf("%s: register %03h reads %08h, expected %08h under mask %08h", what, address, value, expected, mask));
+    end
+  endtask
+
+  // the next request is raised in the first cfg_clk cycle from now
+  task automatic cfg_next_cycle();
+    @(negedge cfg_clk);
+    cfg_ready_time = $realtime;
+  endtask
+
+  // resets
+
+  function automatic void core_reset_assert();
+    if (trace) begin
+      $display("trace %0d: core_rst_n falls at %0.3f ns with ld_ready %0d and dr_valid %0d", cycle, $realtime, ld_ready, dr_valid);
+    end
+    core_rst_n = 1'b0;
+    ld_ready_flagged = 0;
+    dr_valid_flagged = 0;
+    drain_expect.delete();
+    drain_beat = 0;
+    drain_mismatches = 0;
+    drain_hold_valid = 0;
+    drain_first_valid = -1;
+    load_queue.delete();
+    load_flush = 1;
+    history_count = 0;
+    for (int t = 0; t < TILES; t++) begin
+      bench_next[t] = 0;
+      previous_used[t][0] = 0;
+      previous_used[t][1] = 0;
+    end
+  endfunction
+
+  task automatic core_reset_release();
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    core_release_cycle = cycle;
+    first_beat_check = load_presented_valid || load_queue.size() > 0 || load_flush;
+  endtask
+
+  task automatic core_reset_release_after(input int hold_cycles);
+    repeat (hold_cycles) @(negedge core_clk);
+    core_reset_release();
+  endtask
+
+  function automatic void cfg_reset_assert();
+    cfg_rst_n = 1'b0;
+    cfg_req = 1'b0;
+  endfunction
+
+  task automatic reset_all();
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    repeat (5) @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    core_release_cycle = cycle;
+    repeat (2) @(negedge cfg_clk);
+  endtask
+
+  // The release is polled on the clock, because in Verilator a wait on core_rst_n itself, begun
+  // in the time step of its fall, hides that fall from the design's asynchronous resets.
+  task automatic wait_core_release();
+    while (!core_rst_n) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic wait_cycle(input longint target);
+    while (cycle < target) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  // beats
+
+  // Stages the beats of one case pass for the buffers that the bench's next-buffer pointers
+  // give, so a pass can be replayed after others. Beats of a preloaded pass whose target the
+  // running pass may hold closed are marked, which exempts them from the rate rule.
+  function automatic void stage_pass(input int pass_index, input int slot, input bit preloaded);
+    bit flip [TILES];
+    bit activation_seen;
+    activation_seen = 0;
+    staged.delete();
+    for (int t = 0; t < TILES; t++) begin
+      flip[t] = bench_next[t] != pass_native_first[pass_index][t];
+      slot_first_buffer[slot][t] = bench_next[t];
+      for (int target = 0; target < 3; target++) begin
+        slot_commits[slot][t][target] = 0;
+        slot_commit_cycle[slot][t][target] = -1;
+        slot_commit_early[slot][t][target] = 0;
+      end
+    end
+    for (int i = pass_first_beat[pass_index]; i < pass_first_beat[pass_index] + pass_beat_count[pass_index]; i++) begin
+      beat_t beat;
+      int tile;
+      int target;
+      beat.tag = case_beats[i][139:128];
+      beat.data = case_beats[i][127:0];
+      tile = beat_tile(beat.tag);
+      if (flip[tile]) begin
+        beat.tag = flip_buffer(beat.tag);
+      end
+      target = beat_target(beat.tag);
+      beat.pass = slot;
+      beat.may_block = preloaded && (target == TARGET_BANK || previous_used[tile][target]);
+      beat.preloaded = preloaded;
+      if (beat_commit(beat.tag)) begin
+        slot_commits[slot][tile][target] = 1;
+        slot_commit_early[slot][tile][target] = !activation_seen;
+      end
+      if (target == TARGET_BANK) begin
+        activation_seen = 1;
+      end
+      staged.push_back(beat);
+    end
+    for (int t = 0; t < TILES; t++) begin
+      int first;
+      first = bench_next[t];
+      previous_used[t][first] = 1;
+      previous_used[t][1 - first] = pass_crossing[pass_index][t];
+      bench_next[t] = pass_crossing[pass_index][t] ? first : 1 - first;
+    end
+    slot_last_accept[slot] = -1;
+    slot_first_activation[slot] = -1;
+    slot_last_activation[slot] = -1;
+    slot_activation_cycles[slot].delete();
+  endfunction
+
+  function automatic void push_staged();
+    foreach (staged[i]) begin
+      load_queue.push_back(staged[i]);
+    end
+  endfunction
+
+  // takes the commit beat of one target out of the staged beats
+  function automatic beat_t take_commit(input int tile, input int target);
+    beat_t beat;
+    foreach (staged[i]) begin
+      if (beat_tile(staged[i].tag) == tile && beat_target(staged[i].tag) == target && beat_commit(staged[i].tag)) begin
+        beat = staged[i];
+        staged.delete(i);
+        return beat;
+      end
+    end
+    fail_fatal($sformatf("bench: no commit beat for %s in case %s", target_name(tile, target), case_name));
+    return beat;
+  endfunction
+
+  task automatic wait_loads_taken(input int limit);
+    longint stop;
+    stop = cycle + limit;
+    while ((load_queue.size() > 0 || load_presented_valid) && cycle < stop) begin
+      @(negedge core_clk);
+    end
+    if (load_queue.size() > 0 || load_presented_valid) begin
+      fail_fatal($sformatf("load beats still waiting after %0d cycles", limit));
+    end
+  endtask
+
+  // pass checks
+
+  longint begin_low [PASSES_MAX];
+  longint begin_high [PASSES_MAX];
+  longint end_low [PASSES_MAX];
+  longint end_high [PASSES_MAX];
+  bit bracket_valid [PASSES_MAX];
+  bit idle_expected [PASSES_MAX];
+  int result_cycles [PASSES_MAX];
+  longint hold_release_cycle = 0;
+  longint start_request_cycle [PASSES_MAX];
+  longint drain_request_cycle [PASSES_MAX];
+  int drain_sequence [PASSES_MAX];
+  int result_steps [PASSES_MAX];
+
+  function automatic void check_pass_cycles(input int pass_index, input int slot, input logic [31:0] value);
+    int blocks;
+    int steps;
+    int cycles;
+    bit crossing;
+    bit late;
+    longint low;
+    longint high;
+
+    blocks = pass_blocks[pass_index];
+    steps = int'(value[31:16]);
+    cycles = int'(value[15:0]);
+    result_cycles[slot] = cycles;
+    result_steps[slot] = steps;
+
+    crossing = 0;
+    for (int t = 0; t < TILES; t++) begin
+      crossing |= pass_crossing[pass_index][t];
+    end
+    // a second buffer committed this late may miss the step of its prefetch
+    late = crossing && bracket_valid[slot] && slot_last_accept[slot] > begin_low[slot] + 900;
+
+    // The prefetch of block 32 is ordered when the step of block 31 starts, 32 + 31 * 32 cycles
+    // after the begin, and again at every step boundary until the second buffer is committed.
+    if (idle_expected[slot]) begin
+      longint decision;
+      int fewest;
+      int most;
+      decision = STEP_CYCLES + (BLOCKS_PER_BUFFER - 1) * STEP_CYCLES;
+      fewest = int'((hold_release_cycle - begin_high[slot] - decision) / STEP_CYCLES);
+      most = int'((hold_release_cycle + 40 - begin_low[slot] - decision) / STEP_CYCLES) + 2;
+      if (fewest < 1) begin
+        fewest = 1;
+      end
+      if (steps < blocks + fewest || steps > blocks + most) begin
+        fail($sformatf("pass %0d: %0d block steps for %0d blocks, expected %0d to %0d idle steps for the late commit",
+                       pass_index, steps, blocks, fewest, most));
+      end
+    end else if (late) begin
+      if (steps < blocks) begin
+        fail($sformatf("pass %0d: %0d block steps for %0d blocks", pass_index, steps, blocks));
+      end
+    end else if (blocks > 0 && steps != blocks) begin
+      fail($sformatf("pass %0d: %0d block steps for %0d blocks, and no step may be idle", pass_index, steps, blocks));
+    end
+
+    if (blocks > 0 && cycles != STEP_CYCLES * (steps + 1) + PASS_TAIL_CYCLES) begin
+      fail($sformatf("pass %0d: PASS_CYCLES gives %0d cycles for %0d steps, expected %0d", pass_index, cycles, steps,
+                     STEP_CYCLES * (steps + 1) + PASS_TAIL_CYCLES));
+    end
+
+    if (bracket_valid[slot]) begin
+      low = end_low[slot] - begin_high[slot];
+      high = end_high[slot] - begin_low[slot];
+      $display("pass %0d: %0d blocks, %0d steps, %0d cycles; the bench counts %0d to %0d cycles",
+               pass_index, blocks, steps, cycles, low, high);
+      if (cycles < low - 2 || cycles > high + 2) begin
+        fail($sformatf("pass %0d: PASS_CYCLES gives %0d cycles, the bench's own count %0d to %0d",
+                       pass_index, cycles, low, high));
+      end
+    end else begin
+      $display("pass %0d: %0d blocks, %0d steps, %0d cycles", pass_index, blocks, steps, cycles);
+    end
+  endfunction
+
+  task automatic check_pass_end(input int pass_index, input int slot);
+    logic [31:0] value;
+    register_read(ADDRESS_PASS_CYCLES, value);
+    check_pass_cycles(pass_index, slot, value);
+    register_check(ADDRESS_ERROR, 32'(pass_error[pass_index]), 32'h7, $sformatf("ERROR after pass %0d", pass_index));
+  endtask
+
+  task automatic wait_counts(input int passes, input int drains, input int limit);
+    logic [31:0] value;
+    longint stop;
+    stop = cycle + limit;
+    do begin
+      register_read(ADDRESS_COUNT, value);
+    end while ((value[15:0] != 16'(passes) || value[31:16] != 16'(drains)) && cycle < stop);
+    if (value[15:0] != 16'(passes) || value[31:16] != 16'(drains)) begin
+      fail_fatal($sformatf("COUNT reads %08h, expected %0d passes and %0d drains", value, passes, drains));
+    end
+  endtask
+
+  // clear sweep after a core reset
+  task automatic check_sweep();
+    logic [31:0] value;
+    int polls;
+    polls = 0;
+    do begin
+      register_read(ADDRESS_STATUS, value);
+      polls++;
+      if (value[STATUS_SWEEP] && cfg_last_request_cycle > core_release_cycle + SWEEP_CYCLES + 5) begin
+        fail($sformatf("STATUS shows the clear sweep %0d cycles after the release", cfg_last_request_cycle - core_release_cycle));
+      end
+      if (!value[STATUS_SWEEP] && cfg_last_ack_cycle < core_release_cycle + SWEEP_CYCLES - 5) begin
+        fail($sformatf("STATUS shows no clear sweep %0d cycles after the release", cfg_last_ack_cycle - core_release_cycle));
+      end
+    end while (value[STATUS_SWEEP] && polls < 20);
+  endtask
+
+  // the outcome of a core reset at the register port
+  task automatic check_after_core_reset(input logic [31:0] commit_mask);
+    logic [31:0] value;
+    register_read(ADDRESS_STATUS, value);
+    if ((value & ~commit_mask & 32'h00F0_001F) != 32'(1 << STATUS_SWEEP)) begin
+      fail($sformatf("STATUS reads %08h right after a core reset, expected the sweep bit alone", value));
+    end
+    register_check(ADDRESS_COUNT, 32'h0, 32'hFFFF_FFFF, "COUNT after a core reset");
+    register_check(ADDRESS_ERROR, 32'h0, 32'h7, "ERROR after a core reset");
+    register_check(ADDRESS_SCRATCH, 32'h0, 32'hFFFF_FFFF, "SCRATCH after a core reset");
+    check_sweep();
+  endtask
+
+  function automatic logic [31:0] next_buffer_bits();
+    logic [31:0] bits;
+    bits = '0;
+    for (int t = 0; t < TILES; t++) begin
+      bits[20 + t] = bench_next[t][0];
+    end
+    return bits;
+  endfunction
+
+  // passes of a case through the ports
+
+  localparam int HOLD_NONE = 0;
+  localparam int HOLD_AFTER_DRAIN = 1;
+  localparam int HOLD_INTO_PASS = 2;
+
+  bit play_preload = 0;
+  bit play_start_first = 0;
+  int play_hold_mode = HOLD_NONE;
+  int play_hold_pass = 0;
+  int play_hold_tile = 0;
+  bit play_hold_second = 0;
+
+  task automatic play(input int first, input int last);
+    int passes;
+    int next_push;
+    int next_start;
+    int ended;
+    int drains_needed;
+    int drains_ordered;
+    int drains_base;
+    int drains_before;
+    int count_base;
+    int now_ended;
+    bit pushed [PASSES_MAX];
+    bit started [PASSES_MAX];
+    bit began [PASSES_MAX];
+    bit drained [PASSES_MAX];
+    longint pending_low [PASSES_MAX];
+    longint count_low;
+    longint count_request;
+    bit drain_free;
+    bit errors_expected;
+    bit holding;
+    beat_t held;
+    int hold_target;
+    logic [31:0] status;
+    logic [31:0] count;
+    logic [31:0] value;
+    longint stop;
+
+    passes = last - first + 1;
+    next_push = first;
+    next_start = first;
+    ended = 0;
+    drains_needed = 0;
+    drains_ordered = 0;
+    drains_before = 0;
+    errors_expected = 0;
+    holding = 0;
+    drain_free = 1;
+    hold_target = 0;
+    for (int p = first; p <= last; p++) begin
+      pushed[p] = 0;
+      started[p] = 0;
+      began[p] = 0;
+      drained[p] = 0;
+      bracket_valid[p] = 0;
+      drain_sequence[p] = -1;
+      idle_expected[p] = play_hold_mode == HOLD_INTO_PASS && p == play_hold_pass;
+      if (pass_drain[p] >= 0) begin
+        drains_needed++;
+        if (p < play_hold_pass) begin
+          drains_before++;
+        end
+      end
+      if (pass_error[p] != 0) begin
+        errors_expected = 1;
+      end
+    end
+    drains_base = drains_completed;
+
+    register_read(ADDRESS_COUNT, count);
+    count_base = int'(count[15:0]);
+    count_low = cfg_last_request_cycle;
+    stop = cycle + 40000 * passes;
+
+    forever begin
+      // loads
+      if (next_push <= last) begin
+        bit allowed;
+        if (next_push == first) begin
+          allowed = 1;
+        end else if (play_preload) begin
+          allowed = began[next_push - 1];
+        end else begin
+          allowed = ended >= next_push - first;
+        end
+        if (allowed) begin
+          stage_pass(next_push, next_push, ended < next_push - first);
+          if (play_hold_mode != HOLD_NONE && next_push == play_hold_pass) begin
+            hold_target = play_hold_second ? 1 - slot_first_buffer[next_push][play_hold_tile] : slot_first_buffer[next_push][play_hold_tile];
+            held = take_commit(play_hold_tile, hold_target);
+            holding = 1;
+          end
+          push_staged();
+          pushed[next_push] = 1;
+          next_push++;
+        end
+      end
+
+      // commands
+      if (next_start <= last) begin
+        int p;
+        bit allowed;
+        p = next_start;
+        allowed = pushed[p] || play_start_first;
+        if (p > first) begin
+          allowed &= began[p - 1] && (pass_drain[p - 1] < 0 || drained[p - 1]);
+          if (!play_preload) begin
+            allowed &= ended >= p - first;
+          end
+        end
+        if (allowed) begin
+          register_write(ADDRESS_COMMAND, COMMAND_START);
+          started[p] = 1;
+          pending_low[p] = cfg_last_request_cycle;
+          start_request_cycle[p] = cfg_last_request_cycle;
+          next_start++;
+        end
+      end
+      for (int p = first; p < next_start; p++) begin
+        if (pass_drain[p] >= 0 && !drained[p]) begin
+          if (drain_free) begin
+            drain_expect.push_back(pass_drain[p]);
+            drain_sequence[p] = drains_base + drains_ordered;
+            drains_ordered++;
+            register_write(ADDRESS_COMMAND, COMMAND_DRAIN);
+            drain_request_cycle[p] = cfg_last_ack_cycle;
+            drained[p] = 1;
+            drain_free = 0;
+          end
+          break;
+        end
+      end
+
+      // observation
+      register_read(ADDRESS_STATUS, status);
+      if (!errors_expected && status[STATUS_ERROR]) begin
+        fail($sformatf("STATUS reads %08h, an ERROR bit is set", status));
+        errors_expected = 1;
+      end
+      if (status[STATUS_SWEEP] && cfg_last_request_cycle > core_release_cycle + SWEEP_CYCLES + 5) begin
+        fail($sformatf("STATUS reads %08h, the clear sweep runs long after the reset", status));
+      end
+      if (!status[STATUS_DRAIN]) begin
+        drain_free = 1;
+      end
+      if (status[STATUS_RUNNING] && status[11:8] != 4'hF) begin
+        fail($sformatf("STATUS reads %08h, a pass runs with an activation bank open", status));
+      end
+      for (int p = first; p < next_start; p++) begin
+        if (started[p] && !began[p]) begin
+          if (!status[STATUS_START_PENDING]) begin
+            began[p] = 1;
+            begin_low[p] = pending_low[p];
+            begin_high[p] = cfg_last_ack_cycle;
+          end else begin
+            pending_low[p] = cfg_last_request_cycle;
+          end
+        end
+      end
+
+      // a buffer that the running pass does not use is open again, here two steps after the begin
+      if (status[STATUS_RUNNING] && first + ended <= last && began[first + ended]
+          && cfg_last_request_cycle > begin_high[first + ended] + 2 * STEP_CYCLES) begin
+        int p;
+        p = first + ended;
+        for (int t = 0; t < TILES; t++) begin
+          int buffer;
+          buffer = slot_first_buffer[p][t];
+          if (pass_tile_count[p][t] == 0 && !(p < last && pushed[p + 1] && slot_commits[p + 1][t][buffer])
+              && status[commit_bit(t, buffer)]) begin
+            fail($sformatf("STATUS reads %08h during pass %0d, %s stays committed with a block count of zero",
+                           status, p, target_name(t, buffer)));
+          end
+        end
+      end
+
+      register_read(ADDRESS_COUNT, count);
+      count_request = cfg_last_request_cycle;
+      now_ended = int'(16'(count[15:0] - 16'(count_base)));
+      if (now_ended > ended + 1) begin
+        fail($sformatf("COUNT went from %0d to %0d passes between two reads", ended, now_ended));
+      end
+      if (now_ended > passes) begin
+        fail_fatal($sformatf("COUNT shows %0d passes ended, %0d were started", now_ended, passes));
+      end
+      while (ended < now_ended) begin
+        int p;
+        p = first + ended;
+        if (!started[p]) begin
+          fail_fatal($sformatf("COUNT shows pass %0d ended before its START was written", p));
+        end
+        if (!began[p]) begin
+          began[p] = 1;
+          begin_low[p] = pending_low[p];
+          begin_high[p] = cfg_last_ack_cycle;
+        end
+        end_low[p] = count_low > begin_low[p] ? count_low : begin_low[p];
+        end_high[p] = cfg_last_ack_cycle;
+        bracket_valid[p] = now_ended == ended + 1;
+        register_read(ADDRESS_PASS_CYCLES, value);
+        register_read(ADDRESS_COUNT, count);
+        if (int'(16'(count[15:0] - 16'(count_base))) != now_ended) begin
+          fail($sformatf("pass %0d: the next pass ended before PASS_CYCLES could be read", p));
+        end
+        check_pass_cycles(p, p, value);
+        register_check(ADDRESS_ERROR, 32'(pass_error[p]), 32'h7, $sformatf("ERROR after pass %0d", p));
+
+        // A tile that crossed reopens its first buffer once it has read the buffer's last
+        // block, so the next pass's beats for it, sent ahead of any activation beat, go in
+        // while this pass still runs.
+        if (p < last && pushed[p + 1]) begin
+          for (int t = 0; t < TILES; t++) begin
+            int buffer;
+            buffer = slot_first_buffer[p][t];
+            if (pass_crossing[p][t] && slot_commit_early[p + 1][t][buffer]
+                && (slot_commit_cycle[p + 1][t][buffer] < 0 || slot_commit_cycle[p + 1][t][buffer] >= end_low[p])) begin
+              fail($sformatf("pass %0d: %s was not reopened for pass %0d before the pass ended", p, target_name(t, buffer), p + 1));
+            end
+          end
+        end
+        ended++;
+      end
+      count_low = count_request;
+
+      // a held commit beat
+      if (holding) begin
+        bit due;
+        due = 0;
+        if (play_hold_mode == HOLD_AFTER_DRAIN) begin
+          due = started[play_hold_pass] && drains_completed - drains_base >= drains_before;
+        end else begin
+          due = began[play_hold_pass] && cycle >= begin_high[play_hold_pass] + 1100;
+        end
+        if (due) begin
+          register_read(ADDRESS_STATUS, status);
+          if (status[commit_bit(play_hold_tile, hold_target)]) begin
+            fail($sformatf("STATUS reads %08h, %s committed before its commit beat", status, target_name(play_hold_tile, hold_target)));
+          end
+          if (play_hold_mode == HOLD_AFTER_DRAIN && (status[STATUS_RUNNING] || !status[STATUS_START_PENDING])) begin
+            fail($sformatf("STATUS reads %08h, the pass must wait for %s", status, target_name(play_hold_tile, hold_target)));
+          end
+          if (play_hold_mode == HOLD_INTO_PASS && !status[STATUS_RUNNING]) begin
+            fail($sformatf("STATUS reads %08h, the pass must run while %s is loaded", status, target_name(play_hold_tile, hold_target)));
+          end
+          if (began[play_hold_pass]) begin
+            $display("commit of %s released %0d to %0d cycles after pass %0d began", target_name(play_hold_tile, hold_target),
+                     cycle - begin_high[play_hold_pass], cycle - begin_low[play_hold_pass], play_hold_pass);
+          end else begin
+            $display("commit of %s released before pass %0d began", target_name(play_hold_tile, hold_target), play_hold_pass);
+          end
+          load_queue.push_front(held);
+          hold_release_cycle = cycle;
+          holding = 0;
+        end
+      end
+
+      if (ended == passes && drains_completed - drains_base == drains_needed && !holding) begin
+        break;
+      end
+      if (cycle > stop) begin
+        fail_fatal($sformatf("case %s: %0d of %0d passes and %0d of %0d drains done after %0d cycles",
+                             case_name, ended, passes, drains_completed - drains_base, drains_needed, cycle));
+      end
+    end
+  endtask
+
+  // runs
+
+  task automatic setup_dense_steps();
+    play_start_first = 1;
+  endtask
+
+  task automatic setup_sparse_preload();
+    int largest;
+    play_preload = 1;
+    play_hold_mode = HOLD_AFTER_DRAIN;
+    play_hold_pass = case_pass_count - 1;
+    play_hold_second = 0;
+    largest = -1;
+    for (int t = 0; t < TILES; t++) begin
+      if (pass_tile_count[play_hold_pass][t] > largest) begin
+        largest = pass_tile_count[play_hold_pass][t];
+        play_hold_tile = t;
+      end
+    end
+  endtask
+
+  task automatic setup_stream();
+    int largest;
+    play_preload = 1;
+    play_hold_mode = HOLD_INTO_PASS;
+    play_hold_second = 1;
+    largest = -1;
+    for (int p = 0; p < case_pass_count; p++) begin
+      for (int t = 0; t < TILES; t++) begin
+        if (pass_crossing[p][t] && (p > play_hold_pass || pass_tile_count[p][t] > largest)) begin
+          play_hold_pass = p;
+          play_hold_tile = t;
+          largest = pass_tile_count[p][t];
+        end
+      end
+    end
+    if (largest < 0) begin
+      fail_fatal("case stream has no tile that needs its second buffer");
+    end
+  endtask
+
+  task automatic setup_accumulate();
+    play_preload = 1;
+  endtask
+
+  task automatic setup_backpressure();
+    play_preload = 1;
+    load_gap_percent = 30;
+    load_noise = 1;
+    drain_ready_percent = 55;
+    cfg_noise = 1;
+  endtask
+
+  task automatic setup_breach();
+    play_preload = 0;
+  endtask
+
+  task automatic run_breach();
+    logic [31:0] expected;
+
+    expected = 32'(pass_error[case_pass_count - 1]);
+    if (expected == 0) begin
+      fail_fatal("case breach expects no ERROR bit");
+    end
+    register_check(ADDRESS_STATUS, 32'(1 << STATUS_ERROR), 32'(1 << STATUS_ERROR), "STATUS error bit after a breach");
+    register_write(ADDRESS_ERROR, 32'h0);
+    register_check(ADDRESS_ERROR, expected, 32'hFFFF_FFFF, "ERROR after writing zero");
+    register_write(ADDRESS_ERROR, ERROR_LANE);
+    register_check(ADDRESS_ERROR, expected & ~ERROR_LANE, 32'hFFFF_FFFF, "ERROR after clearing the lane bit");
+    register_write(ADDRESS_ERROR, 32'hFFFF_FFFF);
+    register_check(ADDRESS_ERROR, 32'h0, 32'hFFFF_FFFF, "ERROR after clearing every bit");
+    register_check(ADDRESS_STATUS, 32'h0, 32'(1 << STATUS_ERROR), "STATUS error bit after clearing ERROR");
+  endtask
+
+  // The activation beats of a preloaded pass wait for the running pass to end, so the reload is
+  // measured from the first beat after the longest wait in their stream.
+  function automatic longint reload_cycles(input int slot);
+    longint gap;
+    int after;
+    gap = 0;
+    after = 0;
+    for (int i = 1; i < slot_activation_cycles[slot].size(); i++) begin
+      if (slot_activation_cycles[slot][i] - slot_activation_cycles[slot][i - 1] > gap) begin
+        gap = slot_activation_cycles[slot][i] - slot_activation_cycles[slot][i - 1];
+        after = i;
+      end
+    end
+    if (gap <= 4) begin
+      after = 0;
+    end
+    return slot_last_activation[slot] - slot_activation_cycles[slot][after] + 1;
+  endfunction
+
+  task automatic setup_workload();
+    play_preload = 1;
+    play_start_first = 1;
+  endtask
+
+  task automatic run_workload();
+    int lowest;
+    int highest;
+    int block_sum;
+    int measured [$];
+    longint own [PASSES_MAX];
+    real figure;
+    real start_overhead;
+    real reload;
+    int reload_count;
+
+    // rate from the PASS_CYCLES of the two passes with the most different block counts
+    lowest = 0;
+    highest = 0;
+    block_sum = 0;
+    start_overhead = 0.0;
+    for (int p = 0; p < case_pass_count; p++) begin
+      if (pass_blocks[p] < pass_blocks[lowest]) begin
+        lowest = p;
+      end
+      if (pass_blocks[p] > pass_blocks[highest]) begin
+        highest = p;
+      end
+      block_sum += pass_blocks[p];
+      start_overhead += real'(result_cycles[p] - STEP_CYCLES * result_steps[p]);
+    end
+    start_overhead /= real'(case_pass_count);
+    if (pass_blocks[highest] > pass_blocks[lowest]) begin
+      figure = real'(result_cycles[highest] - result_cycles[lowest]) / real'(pass_blocks[highest] - pass_blocks[lowest]);
+    end else begin
+      figure = real'(result_cycles[highest] - STEP_CYCLES - PASS_TAIL_CYCLES) / real'(pass_blocks[highest]);
+    end
+
+    // The bench's own count runs from a pass's last load beat, which lets the pending start
+    // begin, to the first beat of the drain queued behind it. Two such passes of different
+    // block counts must differ by as many cycles as their PASS_CYCLES do.
+    for (int p = 0; p < case_pass_count; p++) begin
+      int order;
+      order = drain_sequence[p];
+      if (order < 0 || start_request_cycle[p] >= slot_last_accept[p] || drain_request_cycle[p] >= end_low[p]) begin
+        continue;
+      end
+      if (p > 0 && end_high[p - 1] >= slot_last_accept[p]) begin
+        continue;
+      end
+      if (order > 0 && drain_finished[order - 1] >= slot_last_accept[p]) begin
+        continue;
+      end
+      own[p] = drain_started[order] - slot_last_accept[p];
+      $display("pass %0d: %0d cycles from its last load beat to its drain, %0d more than PASS_CYCLES", p, own[p], own[p] - result_cycles[p]);
+      measured.push_back(p);
+    end
+    begin
+      int first;
+      int second;
+      first = -1;
+      second = -1;
+      foreach (measured[i]) begin
+        foreach (measured[j]) begin
+          if (pass_blocks[measured[j]] > pass_blocks[measured[i]]
+              && (first < 0 || pass_blocks[measured[j]] - pass_blocks[measured[i]] > pass_blocks[second] - pass_blocks[first])) begin
+            first = measured[i];
+            second = measured[j];
+          end
+        end
+      end
+      if (first < 0) begin
+        fail("workload: no two passes of different block counts for the bench's own count");
+      end else begin
+        $display("bench count: passes %0d and %0d, %0d blocks apart, %0.2f cycles a block",
+                 first, second, pass_blocks[second] - pass_blocks[first],
+                 real'(own[second] - own[first]) / real'(pass_blocks[second] - pass_blocks[first]));
+        if ((own[second] - own[first]) - (result_cycles[second] - result_cycles[first]) > 2
+            || (own[second] - own[first]) - (result_cycles[second] - result_cycles[first]) < -2) begin
+          fail($sformatf("passes %0d and %0d differ by %0d cycles in PASS_CYCLES and by %0d in the bench's own count",
+                         first, second, result_cycles[second] - result_cycles[first], own[second] - own[first]));
+        end
+      end
+    end
+
+    reload = 0.0;
+    reload_count = 0;
+    for (int p = 1; p < case_pass_count; p++) begin
+      if (slot_activation_cycles[p].size() > 0) begin
+        reload += real'(reload_cycles(p));
+        reload_count++;
+      end
+    end
+    if (reload_count > 0) begin
+      reload /= real'(reload_count);
+    end
+
+    $display("FIGURE cycles_per_block %0.2f", figure);
+    $display("FIGURE pass_start_cycles %0.1f", start_overhead);
+    $display("FIGURE drain_cycles %0.1f", real'(drain_cycles_sum) / real'(drain_cycles_count));
+    $display("FIGURE activation_reload_cycles %0.1f", reload);
+    $display("FIGURE sustained_cycles_per_block %0.2f", real'(last_drain_cycle - first_accept_cycle + 1) / real'(block_sum));
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [31:0] pending;
+    logic [11:0] reserved [12];
+
+    cfg_noise = 1;
+    check_sweep();
+    register_check(ADDRESS_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after the clear sweep");
+
+    // identification and reserved space
+    register_check(ADDRESS_ID, {ID_CODE, 8'(REVISION), 8'(ROWS)}, 32'hFFFF_FFFF, "ID");
+    reserved = '{12'h018, 12'h01C, 12'h028, 12'h02C, 12'h030, 12'h034, 12'h038, 12'h040, 12'h100, 12'h43C, 12'h800, 12'hFFC};
+    foreach (reserved[i]) begin
+      register_check(reserved[i], 32'h0, 32'hFFFF_FFFF, "reserved address");
+    end
+    register_check(ADDRESS_COMMAND, 32'h0, 32'hFFFF_FFFF, "COMMAND");
+    register_check(ADDRESS_SCRATCH, 32'h0, 32'hFFFF_FFFF, "SCRATCH after reset");
+    register_check(ADDRESS_COUNT, 32'h0, 32'hFFFF_FFFF, "COUNT after reset");
+    register_check(ADDRESS_ERROR, 32'h0, 32'hFFFF_FFFF, "ERROR after reset");
+    if (REVISION == 1) begin
+      register_write(ADDRESS_ZERO_POINT, 32'hFFFF_FFFF);
+      register_write(ADDRESS_ACT_MODE, 32'hFFFF_FFFF);
+      register_check(ADDRESS_ZERO_POINT, 32'h0, 32'hFFFF_FFFF, "ZERO_POINT in the base");
+      register_check(ADDRESS_ACT_MODE, 32'h0, 32'hFFFF_FFFF, "ACT_MODE in the base");
+    end
+
+    // scratch
+    register_write(ADDRESS_SCRATCH, 32'hFFFF_FFFF);
+    register_check(ADDRESS_SCRATCH, 32'hFFFF_FFFF, 32'hFFFF_FFFF, "SCRATCH");
+    register_write(ADDRESS_SCRATCH, 32'h5A5A_A5A5);
+    register_check(ADDRESS_SCRATCH, 32'h5A5A_A5A5, 32'hFFFF_FFFF, "SCRATCH");
+    register_write(12'h03F, 32'h0123_4567);
+    register_check(ADDRESS_SCRATCH, 32'h0123_4567, 32'hFFFF_FFFF, "SCRATCH written with address bits 1:0 set");
+    register_check(12'h03D, 32'h0123_4567, 32'hFFFF_FFFF, "SCRATCH read with address bits 1:0 set");
+    register_write(12'h43C, 32'hDEAD_BEEF);
+    register_write(12'h040, 32'hDEAD_BEEF);
+    register_write(12'h018, 32'hDEAD_BEEF);
+    register_check(ADDRESS_SCRATCH, 32'h0123_4567, 32'hFFFF_FFFF, "SCRATCH after writes to reserved addresses");
+    register_check(12'h43C, 32'h0, 32'hFFFF_FFFF, "reserved address after a write");
+    register_write(ADDRESS_STATUS, 32'hFFFF_FFFF);
+    register_write(ADDRESS_COUNT, 32'hFFFF_FFFF);
+    register_write(ADDRESS_PASS_CYCLES, 32'hFFFF_FFFF);
+    register_write(ADDRESS_ID, 32'hFFFF_FFFF);
+    register_check(ADDRESS_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after writes to read-only registers");
+    register_check(ADDRESS_COUNT, 32'h0, 32'hFFFF_FFFF, "COUNT after a write");
+    register_check(ADDRESS_PASS_CYCLES, 32'h0, 32'hFFFF_FFFF, "PASS_CYCLES after a write");
+    register_check(ADDRESS_ID, {ID_CODE, 8'(REVISION), 8'(ROWS)}, 32'hFFFF_FFFF, "ID after a write");
+
+    // command overrun
+    register_write(ADDRESS_COMMAND, COMMAND_START);
+    register_check(ADDRESS_STATUS, 32'(1 << STATUS_START_PENDING), 32'hFFFF_FFFF, "STATUS with a start pending");
+    register_check(ADDRESS_ERROR, 32'h0, 32'hFFFF_FFFF, "ERROR after one START");
+    register_write(ADDRESS_COMMAND, COMMAND_START);
+    register_check(ADDRESS_ERROR, ERROR_OVERRUN, 32'hFFFF_FFFF, "ERROR after a second START");
+    register_check(ADDRESS_STATUS, 32'(1 << STATUS_START_PENDING | 1 << STATUS_ERROR), 32'hFFFF_FFFF, "STATUS after an overrun");
+    register_write(ADDRESS_ERROR, 32'h0);
+    register_write(ADDRESS_ERROR, ERROR_LANE | ERROR_SLOT);
+    register_check(ADDRESS_ERROR, ERROR_OVERRUN, 32'hFFFF_FFFF, "ERROR after writing other bits");
+    register_write(ADDRESS_ERROR, ERROR_OVERRUN);
+    register_check(ADDRESS_ERROR, 32'h0, 32'hFFFF_FFFF, "ERROR after clearing the overrun");
+    register_write(ADDRESS_COMMAND, COMMAND_DRAIN);
+    pending = 32'(1 << STATUS_START_PENDING | 1 << STATUS_DRAIN);
+    register_check(ADDRESS_STATUS, pending, 32'hFFFF_FFFF, "STATUS with a start and a drain pending");
+    register_write(ADDRESS_COMMAND, COMMAND_DRAIN);
+    register_check(ADDRESS_ERROR, ERROR_OVERRUN, 32'hFFFF_FFFF, "ERROR after a second DRAIN");
+    register_write(ADDRESS_ERROR, 32'hFFFF_FFFF);
+    register_check(ADDRESS_ERROR, 32'h0, 32'hFFFF_FFFF, "ERROR after clearing");
+
+    // one target at a time, the last one starting the pending pass
+    drain_expect.push_back(pass_drain[0]);
+    stage_pass(0, 0, 0);
+    expected = pending;
+    begin
+      beat_t targets [$];
+      foreach (staged[i]) begin
+        if (beat_commit(staged[i].tag)) begin
+          targets.push_back(staged[i]);
+        end
+      end
+      foreach (targets[k]) begin
+        int tile;
+        int target;
+        tile = beat_tile(targets[k].tag);
+        target = beat_target(targets[k].tag);
+        foreach (staged[i]) begin
+          if (beat_tile(staged[i].tag) == tile && beat_target(staged[i].tag) == target) begin
+            load_queue.push_back(staged[i]);
+          end
+        end
+        wait_loads_taken(2000);
+        core_cycles(8);
+        expected[commit_bit(tile, target)] = 1'b1;
+        if (k < targets.size() - 1) begin
+          register_check(ADDRESS_STATUS, expected, 32'hFFFF_FFFF, $sformatf("STATUS after the commit of %s", target_name(tile, target)));
+        end
+      end
+    end
+    wait_counts(1, 1, 20000);
+    check_pass_end(0, 0);
+    register_check(ADDRESS_STATUS, next_buffer_bits(), 32'hFFFF_FFFF, "STATUS after the pass and drain");
+
+    // a core reset returns the registers and next buffers to their reset values
+    core_reset_assert();
+    core_reset_release_after(12);
+    cfg_next_cycle();
+    check_after_core_reset(32'h0);
+    register_check(ADDRESS_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after a core reset");
+
+    // both command bits at once queue the start ahead of the drain
+    register_write(ADDRESS_COMMAND, COMMAND_START | COMMAND_DRAIN);
+    register_check(ADDRESS_STATUS, pending, 32'hFFFF_FFFF, "STATUS after START and DRAIN in one write");
+    drain_expect.push_back(pass_drain[0]);
+    stage_pass(0, 0, 0);
+    push_staged();
+    register_write(ADDRESS_SCRATCH, 32'hC0FF_EE00);
+    register_check(ADDRESS_SCRATCH, 32'hC0FF_EE00, 32'hFFFF_FFFF, "SCRATCH during a pass");
+    wait_counts(1, 1, 20000);
+    check_pass_end(0, 0);
+    register_check(ADDRESS_STATUS, next_buffer_bits(), 32'hFFFF_FFFF, "STATUS after the second pass");
+    register_check(ADDRESS_ERROR, 32'h0, 32'hFFFF_FFFF, "ERROR at the end");
+  endtask
+
+  task automatic run_core_reset();
+    longint target;
+    int drain_point;
+
+
+    // mid-pass, with the same pass queued again behind it
+    register_write(ADDRESS_SCRATCH, 32'h1234_5678);
+    register_write(ADDRESS_COMMAND, COMMAND_START);
+    stage_pass(0, 0, 0);
+    push_staged();
+    drain_expect.push_back(pass_drain[0]);
+    register_write(ADDRESS_COMMAND, COMMAND_DRAIN);
+    wait_loads_taken(4000);
+    target = slot_last_accept[0] + STEP_CYCLES + $urandom_range(STEP_CYCLES * pass_blocks[0], 8);
+    if (cycle > target - 8) begin
+      fail_fatal("bench: the mid-pass reset point passed before the loads were done");
+    end
+    stage_pass(0, 1, 1);
+    push_staged();
+    wait_cycle(target);
+    $display("core reset in the middle of a pass at cycle %0d", cycle);
+    core_reset_assert();
+    stage_pass(0, 0, 0);
+    push_staged();
+    core_reset_release_after(20);
+    cfg_next_cycle();
+    check_after_core_reset(32'h0000_FF00);
+
+    register_write(ADDRESS_COMMAND, COMMAND_START);
+    drain_expect.push_back(pass_drain[0]);
+    register_write(ADDRESS_COMMAND, COMMAND_DRAIN);
+    wait_counts(1, 1, 20000);
+    check_pass_end(0, 0);
+
+    // mid-drain, with load traffic for a later pass in flight
+    stage_pass(0, 0, 0);
+    push_staged();
+    register_write(ADDRESS_COMMAND, COMMAND_START);
+    drain_expect.push_back(pass_drain[0]);
+    register_write(ADDRESS_COMMAND, COMMAND_DRAIN);
+    drain_point = $urandom_range(DRAIN_BEATS - 40, 40);
+    while (drain_beat < drain_point) begin
+      @(negedge core_clk);
+    end
+    stage_pass(0, 1, 0);
+    push_staged();
+    core_cycles(3);
+    $display("core reset in the middle of a drain at cycle %0d, beat %0d", cycle, drain_beat);
+    core_reset_assert();
+    stage_pass(0, 0, 0);
+    push_staged();
+    core_reset_release_after(20);
+    cfg_next_cycle();
+    check_after_core_reset(32'h000F_FF00);
+
+    // a full pass and drain show that the sweep cleared everything
+    register_write(ADDRESS_COMMAND, COMMAND_START);
+    drain_expect.push_back(pass_drain[0]);
+    register_write(ADDRESS_COMMAND, COMMAND_DRAIN);
+    wait_counts(1, 1, 20000);
+    check_pass_end(0, 0);
+    register_check(ADDRESS_STATUS, next_buffer_bits(), 32'hFFFF_FFFF, "STATUS at the end");
+  endtask
+
+  localparam int PHASE_RAISED = 0;
+  localparam int PHASE_IN_FLIGHT = 1;
+  localparam int PHASE_ACKNOWLEDGED = 2;
+  localparam int PHASE_LOWERED = 3;
+
+  // One register access to SCRATCH with a core reset at the given phase of its handshake. With
+  // the acknowledge seen, the request is held past the end of the reset, so a core side that
+  // the reset cleared would take it again.
+  task automatic access_with_core_reset(input bit write, input logic [31:0] data, input int phase, output logic [31:0] rdata);
+    if ($realtime != cfg_ready_time) begin
+      @(negedge cfg_clk);
+      cfg_ready_time = $realtime;
+    end
+    if (phase == PHASE_RAISED) begin
+      core_reset_assert();
+      fork
+        core_reset_release_after(24);
+      join_none
+    end
+    cfg_raise(write, ADDRESS_SCRATCH, data);
+    if (phase == PHASE_IN_FLIGHT) begin
+      @(posedge cfg_clk);
+      #0.1;
+      core_reset_assert();
+      fork
+        core_reset_release_after(16);
+      join_none
+    end
+    cfg_wait_ack(rdata);
+    if (phase == PHASE_ACKNOWLEDGED) begin
+      #0.1;
+      core_reset_assert();
+      fork
+        core_reset_release_after(16);
+      join_none
+      wait_core_release();
+      core_cycles(24);
+    end
+    cfg_lower();
+    if (phase == PHASE_LOWERED) begin
+      core_reset_assert();
+      fork
+        core_reset_release_after(24);
+      join_none
+    end
+    cfg_wait_ack_low();
+    wait_core_release();
+  endtask
+
+  task automatic run_cfg_reset();
+    logic [31:0] value;
+    logic [31:0] data;
+    string phase_name [4];
+
+    cfg_noise = 1;
+    phase_name = '{"request raised", "request in flight", "acknowledge seen", "request lowered"};
+
+    // core reset at each phase of a write and a read
+    for (int phase = 0; phase < 4; phase++) begin
+      logic [31:0] old;
+      old = 32'h5555_0000 | 32'(phase);
+      data = 32'hA000_0000 | 32'(phase);
+      register_write(ADDRESS_SCRATCH, old);
+      access_with_core_reset(1'b1, data, phase, value);
+      cfg_next_cycle();
+      register_read(ADDRESS_SCRATCH, value);
+      if (phase == PHASE_RAISED ? value != data : phase == PHASE_IN_FLIGHT ? value != data && value != 32'h0 : value != 32'h0) begin
+        fail($sformatf("SCRATCH reads %08h after a write of %08h with a core reset at %s", value, data, phase_name[phase]));
+      end
+      check_sweep();
+
+      old = 32'hB000_0000 | 32'(phase);
+      register_write(ADDRESS_SCRATCH, old);
+      access_with_core_reset(1'b0, 32'h0, phase, value);
+      if (phase == PHASE_RAISED ? value != 32'h0 : phase == PHASE_IN_FLIGHT ? value != old && value != 32'h0 : value != old) begin
+        fail($sformatf("a read with a core reset at %s returns %08h, SCRATCH held %08h", phase_name[phase], value, old));
+      end
+      cfg_next_cycle();
+      register_write(ADDRESS_SCRATCH, 32'hC000_0000 | 32'(phase));
+      register_check(ADDRESS_SCRATCH, 32'hC000_0000 | 32'(phase), 32'hFFFF_FFFF,
+                $sformatf("SCRATCH after a read with a core reset at %s", phase_name[phase]));
+      check_sweep();
+    end
+
+    // cfg resets while a pass and its drain run
+    register_write(ADDRESS_COMMAND, COMMAND_START);
+    stage_pass(0, 0, 0);
+    push_staged();
+    drain_expect.push_back(pass_drain[0]);
+    register_write(ADDRESS_COMMAND, COMMAND_DRAIN);
+    register_write(ADDRESS_SCRATCH, 32'h0000_0001);
+
+    // reset before the acknowledge, either outcome
+    cfg_raise(1'b1, ADDRESS_SCRATCH, 32'h0000_0002);
+    @(posedge cfg_clk);
+    @(negedge cfg_clk);
+    cfg_reset_assert();
+    repeat (4) @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    cfg_next_cycle();
+    register_read(ADDRESS_SCRATCH, value);
+    if (value != 32'h1 && value != 32'h2) begin
+      fail($sformatf("SCRATCH reads %08h after a write abandoned by a cfg reset", value));
+    end
+
+    // reset with the acknowledge seen and the request high, the write stands
+    cfg_raise(1'b1, ADDRESS_SCRATCH, 32'h0000_0003);
+    cfg_wait_ack(value);
+    @(negedge cfg_clk);
+    cfg_reset_assert();
+    repeat (4) @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    cfg_next_cycle();
+    register_check(ADDRESS_SCRATCH, 32'h3, 32'hFFFF_FFFF, "SCRATCH after a cfg reset with the acknowledge high");
+
+    // a read with the acknowledge seen keeps its data
+    cfg_raise(1'b0, ADDRESS_SCRATCH, 32'h0);
+    cfg_wait_ack(value);
+    @(negedge cfg_clk);
+    cfg_reset_assert();
+    if (value != 32'h3) begin
+      fail($sformatf("read before a cfg reset returns %08h, expected 00000003", value));
+    end
+    repeat (4) @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    cfg_next_cycle();
+
+    // request lowered, acknowledge still high
+    cfg_raise(1'b1, ADDRESS_SCRATCH, 32'h0000_0004);
+    cfg_wait_ack(value);
+    cfg_lower();
+    cfg_reset_assert();
+    repeat (4) @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    cfg_next_cycle();
+    register_check(ADDRESS_SCRATCH, 32'h4, 32'hFFFF_FFFF, "SCRATCH after a cfg reset with the request lowered");
+
+    // a request during the reset is never taken
+    cfg_reset_assert();
+    @(negedge cfg_clk);
+    cfg_we = 1'b1;
+    cfg_addr = ADDRESS_SCRATCH;
+    cfg_wdata = 32'h0000_0005;
+    cfg_req = 1'b1;
+    repeat (4) @(negedge cfg_clk);
+    cfg_req = 1'b0;
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    cfg_next_cycle();
+    register_check(ADDRESS_SCRATCH, 32'h4, 32'hFFFF_FFFF, "SCRATCH after a request held during a cfg reset");
+
+    // the core was not disturbed
+    wait_counts(1, 1, 20000);
+    check_pass_end(0, 0);
+    register_check(ADDRESS_STATUS, next_buffer_bits(), 32'hFFFF_FFFF, "STATUS at the end");
+  endtask
+
+  // main
+
+  initial begin
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    ld_valid = 1'b0;
+    ld_tag = '0;
+    ld_data = '0;
+    dr_ready = 1'b0;
+    cfg_req = 1'b0;
+    cfg_we = 1'b0;
+    cfg_addr = '0;
+    cfg_wdata = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    for (int t = 0; t < TILES; t++) begin
+      bench_next[t] = 0;
+      previous_used[t][0] = 0;
+      previous_used[t][1] = 0;
+    end
+    for (int k = 0; k < 8; k++) begin
+      history_tile[k] = 0;
+      history_kind[k] = 0;
+      history_cycle[k] = 0;
+    end
+    for (int p = 0; p < PASSES_MAX; p++) begin
+      slot_last_accept[p] = -1;
+      slot_first_activation[p] = -1;
+      slot_last_activation[p] = -1;
+      begin_low[p] = 0;
+      begin_high[p] = 0;
+      end_low[p] = 0;
+      end_high[p] = 0;
+      bracket_valid[p] = 0;
+      idle_expected[p] = 0;
+      result_cycles[p] = 0;
+      result_steps[p] = 0;
+      for (int t = 0; t < TILES; t++) begin
+        slot_first_buffer[p][t] = 0;
+        for (int target = 0; target < 3; target++) begin
+          slot_commits[p][t][target] = 0;
+          slot_commit_cycle[p][t][target] = -1;
+          slot_commit_early[p][t][target] = 0;
+        end
+      end
+    end
+
+    begin
+      int seed;
+      if ($value$plusargs("seed=%d", seed)) begin
+        void'($urandom(seed));
+      end
+    end
+    void'($value$plusargs("cases=%s", case_root));
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("test=%s", test_name)) begin
+      fail_fatal("no +test=NAME given");
+    end
+    $display("run %s, core_clk period %0.3f ns, cfg_clk period 8 ns", test_name, period_ns);
+
+    case (test_name)
+      "workload", "dense_steps", "sparse_preload", "stream", "accumulate", "breach": case_name = test_name;
+      "backpressure": case_name = "sparse_preload";
+      default: case_name = "small";
+    endcase
+    load_case(case_name);
+    reset_all();
+
+    case (test_name)
+      "workload": setup_workload();
+      "dense_steps": setup_dense_steps();
+      "sparse_preload": setup_sparse_preload();
+      "stream": setup_stream();
+      "accumulate": setup_accumulate();
+      "backpressure": setup_backpressure();
+      "breach": setup_breach();
+      "core_reset": run_core_reset();
+      "cfg_reset": run_cfg_reset();
+      "registers": run_registers();
+      default: fail_fatal($sformatf("unknown run %s", test_name));
+    endcase
+    if (test_name != "core_reset" && test_name != "cfg_reset" && test_name != "registers") begin
+      play(0, case_pass_count - 1);
+    end
+    if (test_name == "workload") begin
+      run_workload();
+    end
+    if (test_name == "breach") begin
+      run_breach();
+    end
+
+    core_cycles(40);
+    if (load_queue.size() > 0 || load_presented_valid) begin
+      fail("load beats left over at the end of the run");
+    end
+    if (drain_expect.size() > 0) begin
+      fail("a drain ordered by the run did not finish");
+    end
+    if (rate_violations > 1) begin
+      fail($sformatf("ld_ready fell %0d times in all while beats alternated over the four tiles", rate_violations));
+    end
+    $display("%0d load beats taken, %0d drains checked, %0d cycles", beats_accepted, drains_completed, cycle);
+    finish_run();
+  end
+
+endmodule
