@@ -1,0 +1,293 @@
+Verification
+============
+
+The top-level testbench ``ssa_top_tb`` (``tb/ssa_top_tb.sv`` with the package
+``tb/ssa_bench_pkg.sv``) checks the engine at the ports of ``ssa_top`` and
+nowhere else. It is written from the Interface page, with the latency budget
+of the Partitions page, the Specification and the Design review, and it never
+looks inside the design. The data of every pass come from the case
+files of the reference model, and every result that leaves the drain port is
+compared with the model's. Each run is selected with ``+test=NAME`` and ends
+with ``BENCH PASS`` or with ``BENCH FAIL`` lines that name the failed check,
+the time and the ``core_clk`` cycle.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Part
+     - Function
+   * - Clocks and resets
+     - ``core_clk`` with the period of ``+period_ns`` (0.943 ns by default)
+       and ``cfg_clk`` at 8 ns, started 2.3 ns later so that its edges drift
+       across ``core_clk``. Resets are asserted at any time and released on
+       the falling edge of their own clock.
+   * - Load driver
+     - Sends queued beats on ``ld_valid``, ``ld_tag`` and ``ld_data`` and
+       holds each one until it is taken. It can insert random gaps and drive
+       random values while ``ld_valid`` is low.
+   * - Drain monitor
+     - Compares every beat taken from the drain port with the expected drain
+       and drives ``dr_ready``, always high or random.
+   * - Register master
+     - Runs the four-phase handshake on ``cfg_clk``. It raises ``cfg_req`` in
+       the first cycle in which it sees ``cfg_ack`` low and, in some runs,
+       drives random address and data while ``cfg_req`` is low.
+   * - Port monitors
+     - The checks of the next section, active in every run.
+   * - Pass sequencer
+     - Plays the passes of a case: loads their beats, writes ``START`` and
+       ``DRAIN``, polls ``STATUS`` and ``COUNT``, and checks ``PASS_CYCLES``
+       and ``ERROR`` at the end of each pass.
+
+Inputs change on the falling edge of their clock and outputs are sampled on
+the rising edge. A transfer happens at the rising edge at which valid and
+ready are both high, and the cycles after a reset release are counted by these
+edges: the first rising edge that samples ``core_rst_n`` high is the first.
+
+Case files
+----------
+
+The bench reads the cases of the reference model from ``tests/cases/NAME/``
+(``+cases=DIR`` names another folder) with ``$readmemh``. The formats and
+sizes are those of the reference model's page. A case is refused, and the run
+fails, when its files are missing, when their line counts disagree with
+``passes.hex``, or when a pass does not commit the buffer with which each
+tile must start it.
+
+The bench keeps its own next-buffer pointer for every tile: A after a core
+reset, then the buffer after the last one the tile used. A tile whose count
+exceeds its first buffer's a(4) ends on its other buffer and so starts the
+next pass on the same first buffer. A count of zero moves the pointer like
+any pass that stays in one buffer. When a run replays a pass after others,
+the buffer bit of its weight, map and segment beats is turned over where the
+pointer differs from the one the case was written for, which leaves the
+results unchanged.
+
+Port checks
+-----------
+
+These checks run in every run, from the moment the first reset has acted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Rule
+   * - Drain data
+     - Every beat taken equals the expected beat of the running drain, in the
+       order of the drain format. A beat with no drain ordered fails.
+   * - ``dr_last``
+     - High on beat 511 of a drain and on no other beat.
+   * - Drain hold
+     - While ``dr_ready`` is low, ``dr_valid``, ``dr_data`` and ``dr_last``
+       keep their values until the beat is taken.
+   * - Core reset
+     - ``ld_ready`` and ``dr_valid`` are low at every rising edge from the
+       fall of ``core_rst_n`` through the second edge after its release. A
+       beat offered across the release is taken at the third edge.
+   * - Load rate
+     - A beat that follows eight beats taken on consecutive edges, round
+       robin over the four tiles, is taken on the edge after the last one.
+       Beats whose target the running pass may hold closed are exempt, and a
+       beat of a preloaded pass may lose one cycle within eight beats of a
+       map beat, which the top holds for a cycle when it meets the tile's
+       prefetch read.
+   * - Acknowledge
+     - ``cfg_ack`` rises only while a request is open, once per request, and
+       falls only after ``cfg_req`` has fallen.
+   * - Read data
+     - ``cfg_rdata`` changes only while a read waits for its acknowledge, so
+       it holds from the acknowledge of one read to the next.
+   * - ``cfg_clk`` reset
+     - ``cfg_ack`` is low from the second ``cfg_clk`` edge after
+       ``cfg_rst_n`` falls until its release.
+
+At the end of each pass the sequencer reads ``PASS_CYCLES`` and ``ERROR``.
+The block steps must equal the largest block count of the pass, unless a
+second buffer was committed too late to be sure of its prefetch (its last
+beat was taken more than 900 cycles after the earliest possible begin), in
+which case they may exceed it. The cycles must be 32 for each block step,
+idle steps included, plus 32 for the start step plus 25. They must also lie
+within the bench's own count of the pass, taken from the polls that first saw
+the start taken and the pass ended. ``ERROR`` must equal the value of the
+case file.
+
+A tile that crossed to its second buffer must reopen its first buffer once it
+has read the last block there, so when the next pass loads that buffer ahead
+of its activation beats, the commit beat must be taken before the running
+pass ends. ``STATUS`` polls must show every activation bank committed while a pass runs,
+no error bit where the case expects none, no clear sweep more than 135 cycles
+after a release, and the buffer of a tile with a block count of zero open
+again in polls that begin two block steps after the poll that saw its pass
+begin.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Run
+     - Case
+     - What it does and checks
+   * - workload
+     - workload
+     - Four passes in two layers with a drain at each layer's end. Each
+       pass's beats are loaded while the pass before it runs and its start
+       is written ahead. Prints the figures (below) and gives the activity
+       for power.
+   * - dense_steps
+     - dense_steps
+     - One pass of 32 dense blocks per tile with different weights and maps
+       in every block, start written before the loads, every result checked
+       (R1).
+   * - sparse_preload
+     - sparse_preload
+     - Two sparse passes with unequal counts, one of them zero. The second
+       pass is loaded into the other buffers while the first runs. The
+       commit beat of the largest tile's buffer is held back until the first
+       drain has ended, long after its start was written. ``STATUS`` must
+       then show the start pending, no pass running and that buffer not
+       committed (R2).
+   * - stream
+     - stream
+     - Two passes in which tiles cross to their second buffer. In the last
+       such pass the commit beat of the largest crossing tile's second
+       buffer is held until 1,100 cycles after the pass was seen to begin,
+       past the prefetch decision of its step 31. ``STATUS`` must show the
+       pass running, ``PASS_CYCLES`` must count the idle steps that the
+       release time gives (at least one, from the step of block 31 to the
+       commit, with the uncertainty of the begin), and the results are
+       exact.
+   * - accumulate
+     - accumulate
+     - One layer over four accumulating passes and one drain, each pass
+       loaded while the one before runs (R3).
+   * - core_reset
+     - small
+     - A core reset in the middle of a pass, with the same pass's beats
+       waiting behind it, then a full pass and drain. A second reset in the
+       middle of a drain, with load beats flowing, then a full pass and
+       drain. The reset points are drawn at random from ``+seed``. After
+       each reset, a load beat is offered from the reset on, ``STATUS``
+       shows the sweep and nothing else pending, ``COUNT``, ``ERROR`` and
+       ``SCRATCH`` are zero, and the sweep ends 130 cycles after the
+       release. Both full drains show that the sweep cleared every
+       result (R4).
+   * - cfg_reset
+     - small
+     - A core reset at four phases of a ``SCRATCH`` write and read: request
+       raised (the access waits and is served after the reset), request in
+       flight (either outcome), acknowledge seen with the request held past
+       the reset (the access stands acknowledged and its effect is lost),
+       and request lowered. Then ``cfg_clk`` resets while a pass and its
+       drain run: before the acknowledge (either outcome), with the
+       acknowledge high, after the request fell, and with a request held
+       during the reset, which must never be taken. Every reset is followed
+       by an access in the first ``cfg_clk`` cycle after its release. The
+       pass and its drain must be exact (R5).
+   * - backpressure
+     - sparse_preload
+     - The sparse_preload passes with 30% random gaps on ``ld_valid``,
+       ``dr_ready`` high 55% of the time, and random values on idle load and
+       register inputs.
+   * - breach
+     - breach
+     - A pack with a lane conflict and a slot conflict. Results and
+       ``ERROR`` as the model gives them, the ``STATUS`` error bit, then
+       ``ERROR`` cleared bit by bit by writes of 1 and kept by writes of 0.
+   * - registers
+     - small
+     - ``ID``, reserved addresses (including aliases of ``SCRATCH`` in the
+       upper address bits), writes to read-only registers, ``ZERO_POINT``
+       and ``ACT_MODE`` in the base, ``SCRATCH`` with address bits 1:0 set,
+       command overrun of ``START`` and ``DRAIN``, ``STATUS`` after each
+       commit of a pass loaded one target at a time, the next-buffer bits
+       after a pass and after a core reset, and ``START`` with ``DRAIN`` in
+       one write, which must run the pass before the drain.
+
+The 22-cycle bound from activation bank read to accumulator write is not
+measured at the ports. Each level asserts its own part of the latency budget
+in its RTL, and those assertions run in every run of this bench, since a
+failed assertion fails the run.
+
+Figures
+-------
+
+The workload run prints these lines. Sign-off reads ``cycles_per_block`` as
+the figure ``bench_cycles_per_block``, which the specification bounds at 32.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Figure
+     - Definition
+   * - ``cycles_per_block``
+     - The difference of the ``PASS_CYCLES`` values of the two passes with
+       the most and the fewest blocks, over the difference of their block
+       counts.
+   * - ``pass_start_cycles``
+     - ``PASS_CYCLES`` less 32 cycles per block step, the mean over the
+       passes (the start step, the pipeline and the report of the end).
+   * - ``drain_cycles``
+     - From the first ``dr_valid`` of a drain to its last beat, the mean.
+   * - ``activation_reload_cycles``
+     - The span of a preloaded pass's activation beats from the end of
+       their wait for the running pass, the mean.
+   * - ``sustained_cycles_per_block``
+     - From the first load beat to the last drain beat, over the sum of the
+       passes' block counts.
+
+The bench cross-checks the rate with its own cycle count. For every pass whose
+start waits only for its last load beat and whose drain is queued behind it,
+the cycles from that beat to the drain's first beat are counted. Two such
+passes of different block counts must differ by as many cycles as their
+``PASS_CYCLES`` do, within 2.
+
+Readings of the specification
+-----------------------------
+
+Where the specification leaves a choice, the bench takes these readings.
+
+- Cycles after a release are counted by rising edges, so ``ld_ready`` is low
+  at the first two edges after the release and a beat is taken at the third.
+- ``cfg_rdata`` may change while a read waits for its acknowledge. The
+  specification holds it until the next read is acknowledged, and the plan
+  crosses it as a qualified signal, so its change can show before the
+  acknowledge does.
+- ``cfg_ack`` is allowed one ``cfg_clk`` edge to fall after ``cfg_rst_n``
+  falls, since it is driven from a register with a synchronous reset.
+- ``ERROR`` in the case files is the register's value after the pass, so it
+  accumulates over the passes of a case until it is cleared.
+
+Not checked
+-----------
+
+- The latency inside the engine and the 22-cycle bound (asserted in the RTL).
+- That a start waits for the clear sweep: every pass needs at least 256 load
+  beats after a reset, which take longer than the sweep.
+- Unknown values. Verilator has two states, so a control output that is
+  unknown after reset is left to the four-state Icarus simulation.
+- Scan, ``ROWS`` below 8, and the function of ``ZERO_POINT`` and
+  ``ACT_MODE`` in the final RTL drop. The base must read them as zero, which
+  the registers run checks.
+- The wrap of the ``COUNT`` fields.
+- The exact cycle in which ``STATUS`` fields change, beyond the polls above.
+
+Running
+-------
+
+``tb/run.sh`` builds the bench with Verilator under ``build/bench/`` and runs
+every run, or those named on its command line, and prints one line per run
+with its verdict. Each run's log is ``build/bench/NAME.log``. ``BENCH_ARGS``
+adds plusargs: ``+trace`` prints every load beat taken, every register access
+and the port values around each core reset, and ``+seed=N`` changes the
+random gaps and reset points. A run that fails against the RTL is listed in
+``tb/pending`` with the reason.
