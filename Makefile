@@ -1,6 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= $(CURDIR)/build
-LEVELS := ssa_tile ssa_merge
+LEVELS := ssa_tile ssa_merge ssa_top
 
 # one thread count for every run, so that results repeat
 NUM_CORES := 4
@@ -38,6 +38,26 @@ LEF = $(FLOW_HOME)/platforms/asap7/lef
 .PHONY: all synth floorplan place clean
 all: place
 
+# views of a placed partition for the top: an abstract LEF and one Liberty view a corner,
+# each corner in a session of its own; the flow names no typical corner, so its list is given here
+ABSTRACTS = $(BUILD)/abstracts
+ABSTRACT_INPUTS = $(RESULTS)/3_place.odb constraints/$*/func.sdc flow/scripts/top_abstract.tcl
+abstract-%: place-%
+	@for input in $(ABSTRACT_INPUTS); do \
+		if [ ! -f $(ABSTRACTS)/$*/$*_fast.lib ] || [ $$input -nt $(ABSTRACTS)/$*/$*_fast.lib ]; then \
+			$(MAKE) --no-print-directory do-abstract-$* || exit 1; break; \
+		fi; \
+	done
+do-abstract-%:
+	mkdir -p $(ABSTRACTS)/$*
+	for corner in slow typical fast; do \
+		PLACED_ODB=$(RESULTS)/3_place.odb ABSTRACT_DIR=$(ABSTRACTS)/$* \
+		$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk \
+			WORK_HOME=$(ABSTRACTS)/$* NUM_CORES=$(NUM_CORES) CORNERS=$$corner \
+			TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+			RUN_SCRIPT=$(CURDIR)/flow/scripts/top_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
+	done
+
 # synthesis
 synth: $(addprefix synth-,$(LEVELS))
 synth-%:
@@ -59,6 +79,31 @@ place-%: floorplan-%
 	$(OPENROAD) -db $(RESULTS)/3_place.odb flow/scripts/slvt_share.tcl
 	cat $(BUILD)/$*/reports/asap7/$*/base/3_place_summary.txt
 
+# the top synthesizes its own RTL, with the partitions as black boxes from their views
+synth-ssa_top: abstract-ssa_tile abstract-ssa_merge
+floorplan-ssa_top: FLOORPLAN_INPUTS += flow/scripts/top_pdn.tcl flow/scripts/top_fastroute.tcl
+place-ssa_top: PLACE_INPUTS += flow/scripts/top_pdn.tcl flow/scripts/top_fastroute.tcl flow/scripts/top_scan_stitch.tcl
+
+# trial global route of the placed top: timing, congestion by channel and pictures
+PROBE_INPUTS = $(RESULTS)/3_place.odb $(addprefix flow/scripts/,top_fastroute.tcl top_route_probe.tcl)
+REPORTS = $(BUILD)/$*/reports/asap7/$*/base
+TOP_LEFS = $(LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(LEF)/fakeregfile_128x64.lef $(foreach level,ssa_tile ssa_merge,$(ABSTRACTS)/$(level)/$(level).lef)
+route-probe-ssa_top: route-probe-%: place-%
+	@for input in $(PROBE_INPUTS); do \
+		if [ ! -f $(RESULTS)/5_probe.odb ] || [ $$input -nt $(RESULTS)/5_probe.odb ]; then \
+			$(ORFS_AFTER_SYNTH) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_route_probe.tcl RUN_LOG_NAME_STEM=5_probe run || exit 1; break; \
+		fi; \
+	done
+	REPORT=$(REPORTS)/5_probe_channels.txt HEATMAP=$(REPORTS)/5_probe_heatmap.csv \
+		$(OPENROAD) -db $(RESULTS)/5_probe.odb flow/scripts/top_congestion.tcl
+	DEF=$(RESULTS)/3_place.def $(OPENROAD) -db $(RESULTS)/3_place.odb flow/scripts/write_def.tcl
+	klayout -zz -r flow/scripts/top_image.py -rd design=$(RESULTS)/3_place.def -rd lefs="$(TOP_LEFS)" \
+		-rd image=$(REPORTS)/3_place.png
+	klayout -zz -r flow/scripts/top_image.py -rd design=$(RESULTS)/3_place.def -rd lefs="$(TOP_LEFS)" \
+		-rd heatmap=$(REPORTS)/5_probe_heatmap.csv -rd image=$(REPORTS)/5_probe_congestion.png
+	cat $(REPORTS)/5_probe_summary.txt $(REPORTS)/5_probe_channels.txt
+
 # congestion of the placed level
 congestion-%:
 	REPORT=$(BUILD)/$*/reports/asap7/$*/base/3_congestion.rpt $(OPENROAD) -db $(RESULTS)/3_place.odb flow/scripts/route_probe.tcl \
@@ -73,3 +118,6 @@ image-%:
 clean: $(addprefix clean-,$(LEVELS))
 clean-%:
 	rm -rf $(BUILD)/$*
+
+# clock tree, routing and views of the partitions
+-include flow/backend.mk

@@ -8,3 +8,5 @@ ssa_merge-place-3,ssa_merge,detailed placement,27.7,0.0,-11.8,0,not run,6254
 ssa_tile-place-4,ssa_tile,floorplan (stopped),not run,not run,not run,not run,not run,not measured
 ssa_merge-place-4,ssa_merge,detailed placement,37.0,0.0,-11.8,0,not run,6250
 ssa_tile-place-5,ssa_tile,detailed placement,71.6,0.0,-9.4,0,not run,3709
+ssa_top-place-1,ssa_top,global route probe,-36.3,-36.5,-8.3,0,not run,not measured
+ssa_top-place-2,ssa_top,global route probe,-88.9,-833.0,-9.5,0,not run,3093

@@ -42,7 +42,6 @@ module ssa_drain_port (
   assign dr_valid = out_valid & ~core_reset;
   assign taken = dr_valid & dr_ready;
   assign out_free = ~out_valid | taken;
-  assign last_taken = taken & dr_last;
 
   // a beat goes straight to the output register when nothing waits
   assign bypass = drain_valid & out_free & (count == 2'd0);
@@ -85,6 +84,7 @@ module ssa_drain_port (
       dr_last <= 1'b0;
       drain_ready <= 1'b0;
       ready_previous <= 1'b0;
+      last_taken <= 1'b0;
     end else begin
       count <= count_next;
       if (push) begin
@@ -101,6 +101,7 @@ module ssa_drain_port (
       end
       drain_ready <= committed < 3'(DEPTH + 1);
       ready_previous <= drain_ready;
+      last_taken <= taken & dr_last;
     end
   end
 

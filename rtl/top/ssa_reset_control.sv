@@ -6,6 +6,7 @@ module ssa_reset_control (
   output logic       core_reset,
   output logic       cfg_reset,
   output logic       bridge_reset,
+  output logic       drain_reset,
   output logic [3:0] tile_reset,
   output logic       merge_reset
 );
@@ -27,6 +28,14 @@ module ssa_reset_control (
     .clk         (core_clk),
     .rst_n_async (cfg_rst_n),
     .rst_sync    (bridge_reset)
+  );
+
+  // the drain port sits in the east band, a die width from the other
+  // synchronizers, so it gets its own to keep its reset paths local
+  ssa_reset_sync u_drain_sync (
+    .clk         (core_clk),
+    .rst_n_async (core_rst_n),
+    .rst_sync    (drain_reset)
   );
 
   // partition resets, one register each

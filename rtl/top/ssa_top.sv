@@ -39,6 +39,7 @@ module ssa_top
   logic             core_reset;
   logic             cfg_reset;
   logic             bridge_reset;
+  logic             drain_reset;
   logic [TILES-1:0] tile_reset;
   logic             merge_reset;
 
@@ -50,6 +51,7 @@ module ssa_top
     .core_reset   (core_reset),
     .cfg_reset    (cfg_reset),
     .bridge_reset (bridge_reset),
+    .drain_reset  (drain_reset),
     .tile_reset   (tile_reset),
     .merge_reset  (merge_reset)
   );
@@ -418,7 +420,7 @@ module ssa_top
   // drain port
   ssa_drain_port u_drain_port (
     .core_clk    (core_clk),
-    .core_reset  (core_reset),
+    .core_reset  (drain_reset),
     .scan_en     (scan_en),
     .drain_valid (drain_valid),
     .drain_last  (drain_last),

@@ -1,0 +1,26 @@
+export DESIGN_NAME = ssa_top
+export RTL_FOLDER = top
+export MACROS = fakeregfile_128x64
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# partitions as hardened blocks, from the abstracts of their placed databases
+export ABSTRACTS ?= $(PROJECT_ROOT)/build/abstracts
+PARTITIONS = ssa_tile ssa_merge
+export ADDITIONAL_LEFS += $(foreach level,$(PARTITIONS),$(ABSTRACTS)/$(level)/$(level).lef)
+export ADDITIONAL_LIBS += $(foreach level,$(PARTITIONS),$(ABSTRACTS)/$(level)/$(level)_slow.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) \
+  $(foreach level,$(PARTITIONS),$(ABSTRACTS)/$(level)/$(level)_fast.lib)
+
+# floorplan
+export DIE_AREA = 0 0 366.8 188.9
+export CORE_AREA = 2 2 364.8 186.9
+export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/top_fastroute.tcl
+
+# every macro is placed by script; the macro placer still checks each against the core
+# with this halo, and the merge with the stock 10 um is taller than the core
+export MACRO_PLACE_HALO = 2 2
+export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+
+# placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_scan_stitch.tcl
