@@ -21,16 +21,22 @@ RESULTS = $(BUILD)/$*/results/asap7/$*/base
 ORFS_AFTER_SYNTH = $(ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	-o $(RESULTS)/1_1_yosys_canonicalize.rtlil -o $(RESULTS)/1_2_yosys.v
 
-# the stock flow tracks files only, so a stage whose settings or hooks are newer
-# than its database is removed and runs again, with every stage after it
-SYNTH_INPUTS = Makefile flow/common.mk flow/$*/config.mk
-FLOORPLAN_INPUTS = $(SYNTH_INPUTS) constraints/$*/func.sdc flow/$*/pins.tcl flow/$*/macros.tcl \
+# a stage restarts when the content of its inputs changes: each stage keeps a hash of
+# its inputs beside the database it starts with, and a changed hash removes that database,
+# so the stock flow builds it and every later stage again
+LEVEL_RTL = rtl/common/ssa_pkg.sv $(filter-out %/ssa_pkg.sv,$(wildcard rtl/common/*.sv)) \
+	$(wildcard rtl/$(subst ssa_,,$*)/*.sv)
+SYNTH_INPUTS = flow/common.mk flow/$*/config.mk $(LEVEL_RTL)
+FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v.inputs constraints/$*/func.sdc flow/$*/pins.tcl flow/$*/macros.tcl \
 	$(addprefix flow/scripts/,free_scan_enable.tcl pins.tcl macros.tcl scan_replace.tcl pdn.tcl)
-PLACE_INPUTS = $(FLOORPLAN_INPUTS) $(addprefix flow/scripts/,scan_stitch.tcl place_report.tcl)
+PLACE_INPUTS = $(RESULTS)/2_1_floorplan.odb.inputs $(addprefix flow/scripts/,scan_stitch.tcl place_report.tcl)
 define restart
-	@for input in $(2); do \
-		if [ -f $(RESULTS)/$(1) ] && [ $$input -nt $(RESULTS)/$(1) ]; then rm -f $(RESULTS)/$(1); break; fi; \
-	done
+	@mkdir -p $(RESULTS)
+	@sum=$$( (echo '$(DONT_USE_CELLS) $(NUM_CORES)'; cat $(2)) | sha1sum | cut -c1-40); \
+	if [ "$$sum" != "$$(cat $(RESULTS)/$(1).inputs 2>/dev/null)" ]; then \
+		rm -f $(RESULTS)/$(1); \
+		echo $$sum > $(RESULTS)/$(1).inputs; \
+	fi
 endef
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 LEF = $(FLOW_HOME)/platforms/asap7/lef
@@ -41,13 +47,13 @@ all: place
 # views of a placed partition for the top: an abstract LEF and one Liberty view a corner,
 # each corner in a session of its own; the flow names no typical corner, so its list is given here
 ABSTRACTS = $(BUILD)/abstracts
-ABSTRACT_INPUTS = $(RESULTS)/3_place.odb constraints/$*/func.sdc flow/scripts/top_abstract.tcl
+ABSTRACT_INPUTS = $(RESULTS)/3_3_place_gp.odb.inputs constraints/$*/func.sdc flow/scripts/top_abstract.tcl
 abstract-%: place-%
-	@for input in $(ABSTRACT_INPUTS); do \
-		if [ ! -f $(ABSTRACTS)/$*/$*_fast.lib ] || [ $$input -nt $(ABSTRACTS)/$*/$*_fast.lib ]; then \
-			$(MAKE) --no-print-directory do-abstract-$* || exit 1; break; \
-		fi; \
-	done
+	@sum=$$(cat $(ABSTRACT_INPUTS) | sha1sum | cut -c1-40); \
+	if [ ! -f $(ABSTRACTS)/$*/$*_fast.lib ] || [ "$$sum" != "$$(cat $(ABSTRACTS)/$*/inputs 2>/dev/null)" ]; then \
+		$(MAKE) --no-print-directory do-abstract-$* || exit 1; \
+		echo $$sum > $(ABSTRACTS)/$*/inputs; \
+	fi
 do-abstract-%:
 	mkdir -p $(ABSTRACTS)/$*
 	for corner in slow typical fast; do \
@@ -60,9 +66,13 @@ do-abstract-%:
 
 # synthesis
 synth: $(addprefix synth-,$(LEVELS))
+# the stock flow compares the dates of the RTL, so it runs only when the netlist is missing
 synth-%:
 	$(call restart,1_2_yosys.v,$(SYNTH_INPUTS))
-	$(ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE_CELLS)' synth
+	@if [ ! -f $(RESULTS)/1_2_yosys.v ]; then \
+		rm -f $(RESULTS)/1_1_yosys_canonicalize.rtlil; \
+		$(ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE_CELLS)' synth || exit 1; \
+	fi
 	tclsh flow/scripts/slvt_share.tcl $(RESULTS)/1_2_yosys.v
 
 # floorplan, macros, pins, scan flops, taps and power grid
@@ -81,20 +91,21 @@ place-%: floorplan-%
 
 # the top synthesizes its own RTL, with the partitions as black boxes from their views
 synth-ssa_top: abstract-ssa_tile abstract-ssa_merge
-floorplan-ssa_top: FLOORPLAN_INPUTS += flow/scripts/top_pdn.tcl flow/scripts/top_fastroute.tcl
-place-ssa_top: PLACE_INPUTS += flow/scripts/top_pdn.tcl flow/scripts/top_fastroute.tcl flow/scripts/top_scan_stitch.tcl
+synth-ssa_top: private SYNTH_INPUTS += $(ABSTRACTS)/ssa_tile/inputs $(ABSTRACTS)/ssa_merge/inputs
+floorplan-ssa_top: private FLOORPLAN_INPUTS += flow/scripts/top_pdn.tcl flow/scripts/top_fastroute.tcl
+place-ssa_top: private PLACE_INPUTS += flow/scripts/top_pdn.tcl flow/scripts/top_fastroute.tcl flow/scripts/top_scan_stitch.tcl
 
 # trial global route of the placed top: timing, congestion by channel and pictures
-PROBE_INPUTS = $(RESULTS)/3_place.odb $(addprefix flow/scripts/,top_fastroute.tcl top_route_probe.tcl)
+PROBE_INPUTS = $(RESULTS)/3_3_place_gp.odb.inputs $(addprefix flow/scripts/,top_fastroute.tcl top_route_probe.tcl)
 REPORTS = $(BUILD)/$*/reports/asap7/$*/base
 TOP_LEFS = $(LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(LEF)/fakeregfile_128x64.lef $(foreach level,ssa_tile ssa_merge,$(ABSTRACTS)/$(level)/$(level).lef)
 route-probe-ssa_top: route-probe-%: place-%
-	@for input in $(PROBE_INPUTS); do \
-		if [ ! -f $(RESULTS)/5_probe.odb ] || [ $$input -nt $(RESULTS)/5_probe.odb ]; then \
-			$(ORFS_AFTER_SYNTH) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_route_probe.tcl RUN_LOG_NAME_STEM=5_probe run || exit 1; break; \
-		fi; \
-	done
+	@sum=$$(cat $(PROBE_INPUTS) | sha1sum | cut -c1-40); \
+	if [ ! -f $(RESULTS)/5_probe.odb ] || [ "$$sum" != "$$(cat $(RESULTS)/5_probe.odb.inputs 2>/dev/null)" ]; then \
+		$(ORFS_AFTER_SYNTH) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_route_probe.tcl RUN_LOG_NAME_STEM=5_probe run || exit 1; \
+		echo $$sum > $(RESULTS)/5_probe.odb.inputs; \
+	fi
 	REPORT=$(REPORTS)/5_probe_channels.txt HEATMAP=$(REPORTS)/5_probe_heatmap.csv \
 		$(OPENROAD) -db $(RESULTS)/5_probe.odb flow/scripts/top_congestion.tcl
 	DEF=$(RESULTS)/3_place.def $(OPENROAD) -db $(RESULTS)/3_place.odb flow/scripts/write_def.tcl
@@ -121,3 +132,8 @@ clean-%:
 
 # clock tree, routing and views of the partitions
 -include flow/backend.mk
+
+# the checks of every landing
+.PHONY: ci
+ci:
+	scripts/ci.sh

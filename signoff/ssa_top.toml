@@ -6,6 +6,26 @@ synth = "build/ssa_top/results/asap7/ssa_top/base/1_2_yosys.v"
 odb = "build/ssa_top/results/asap7/ssa_top/base/6_final.odb"
 gds = "build/ssa_top/results/asap7/ssa_top/base/6_final.gds"
 
+# hardened partitions, by the views of their placed databases until they are routed
+[[macro]]
+name = "ssa_tile"
+lef = "build/abstracts/ssa_tile/ssa_tile.lef"
+lib = { slow = "build/abstracts/ssa_tile/ssa_tile_slow.lib", typical = "build/abstracts/ssa_tile/ssa_tile_typical.lib", fast = "build/abstracts/ssa_tile/ssa_tile_fast.lib" }
+
+[[macro]]
+name = "ssa_merge"
+lef = "build/abstracts/ssa_merge/ssa_merge.lef"
+lib = { slow = "build/abstracts/ssa_merge/ssa_merge_slow.lib", typical = "build/abstracts/ssa_merge/ssa_merge_typical.lib", fast = "build/abstracts/ssa_merge/ssa_merge_fast.lib" }
+
+# shift mode: every port gets half of the 10 ns period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ssa_top/func.sdc"]
