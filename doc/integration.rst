@@ -9,9 +9,11 @@ floorplan, clocking and power in the specification.
 Outline and pins
 ----------------
 
-The outline is about 2:1. The first estimate of 324 x 158 um covers the cores
-and channels, and the insets bring it to about 332 x 164 um. It is frozen at
-RTL freeze, and both revisions use the same outline and pin placement. The
+The outline is about 2:1. The first implementation measures 366.8 x 188.9 um
+(run ssa_top-place-2), larger than the plan's first estimate of 324 x 158 um
+because both partitions grew from their synthesized netlists. The outline is
+frozen at RTL freeze, and both revisions use the same outline and pin
+placement. The
 engine uses every layer up to M9 (signals to M7, power on M7 to M9), so no
 chip wire can cross it.
 

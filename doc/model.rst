@@ -62,11 +62,12 @@ invalid, to stay in step. Such blocks occur in the ``accumulate``,
 ``workload`` and ``small`` cases.
 
 Blocks 0 to 31 of a tile go to its first buffer and blocks 32 to 63 to the
-other one, whose segment table starts again at block 0. Each buffer's segment
-table counts the blocks of each input block that it holds. The pass block
-count is sent in the first buffer's segment beat, and the count field of the
-second buffer's segment beat is zero. A pass that needs more than 64 blocks
-in a tile is refused.
+other one, whose segment table starts again at block 0. A case can give a
+tile's first buffer fewer blocks, down to none, and the rest then go to the
+other buffer. Each buffer's segment table counts the blocks of each input
+block that it holds. The pass block count is sent in the first buffer's
+segment beat, and the count field of the second buffer's segment beat is
+zero. A pass that needs more than 64 blocks in a tile is refused.
 
 The pack rules hold for the alignment in which block k of every tile runs in
 step k. A second buffer committed late gives the tile idle steps before its
@@ -82,7 +83,8 @@ in the order 0, 1, 2, 3, 0 and so on, skipping a tile that has no beat left:
 1. each tile's first buffer: weight beats (two per block), map beats (one per
    four blocks), and the segment beat with the commit flag,
 2. each tile's activation bank: 64 beats, the commit flag on the last,
-3. the second buffer of each tile whose count exceeds 32, as in group 1.
+3. the second buffer of each tile whose count exceeds its first buffer's
+   share, as in group 1.
 
 Weights of the next pass thus never queue behind activation beats, which
 wait for the running pass to end. A tile starts a case at buffer A and
@@ -200,12 +202,26 @@ of tiles 0 to 3 at ROWS = 8.
        the second.
    * - ``breach``
      - 6607
-     - 13/12/14/15
-     - 383
+     - 13/12/14/15, 16/16/16/16
+     - 787
      - A lane conflict of two columns (tile 1, step 2) and of three (tile 3,
        step 4). Slot conflicts in step 5, where tiles 0 and 2 name slot 1 and
        tiles 1 and 3 are dropped, and in step 6, where tile 0 is off the lane,
-       tiles 1 and 3 name slot 2 and tile 2 is dropped. ``ERROR`` is 3.
+       tiles 1 and 3 name slot 2 and tile 2 is dropped. ``ERROR`` is 3. In the
+       second pass all four columns of every block name one lane, lane
+       s + 4t (mod 16) in step s for tile t, so every tile has a lane conflict
+       on every lane. That pass alone sets the lane conflict bit and no
+       other. A drain follows each pass.
+   * - ``sparse_fields``
+     - 8807
+     - 32/32/32/32
+     - 549
+     - Tile t keeps every column of lanes 4t to 4t+3, two to a block. Block j
+       has its valid columns in fields j and j+1 (mod 4). The other two fields
+       are invalid and carry a random slot, nonzero weights and, field by
+       field, every lane once per tile. Tile 3 keeps all its blocks in its
+       second buffer, so its first buffer holds the segment beat alone, with
+       a(4) = 0 and the count 32.
    * - ``small``
      - 7703
      - 4/1/6/4
@@ -221,8 +237,9 @@ blocks from empty to dense, counts above 32 included), checks the pack rules,
 runs the beats through the engine and compares the drain with the plain
 matrix product. It repeats this at ROWS = 6 with every unused bit random,
 compares a segment beat, a map beat and the drain order with values worked
-out by hand, and evaluates a small hand-made breach with known results. It
-then checks that a flipped weight bit gives a mismatch, that a lane named
+out by hand, and runs a pass whose first buffers hold 14, 0, 32 and 12
+blocks against the product and the next-buffer rule. It evaluates a small
+hand-made breach with known results. It then checks that a flipped weight bit gives a mismatch, that a lane named
 twice breaks the pack rules and that a beat after its buffer's commit is
 refused. It exits with status 1 if any check fails.
 

@@ -349,9 +349,12 @@ ROWS parameter
 --------------
 
 ROWS sets the number of PE rows in a tile and is defined once, in ``ssa_pkg``.
-The architecture accepts 6 to 8. ROWS stays at 8 until the first synthesis of
-the tile decides it, and the chosen value and its reason are recorded in this
-section after that synthesis. Below 8, each input block holds ROWS inputs and
+The architecture accepts 6 to 8, and the value is chosen to bring the tile
+nearest its planned 23,000 cells. ROWS is 8. The first synthesis of the tile
+at ROWS = 8 gave 16,224 cells (the PE budget record), and 20,104 once scan
+flops, taps and repair buffers were placed (run ssa_tile-place-5). Fewer rows
+would take the tile further below the plan and lower the throughput with it,
+so 8 is the nearest value. Below 8, each input block holds ROWS inputs and
 the upper activation bytes of a bank word are unused. Pins and formats do not
 change with ROWS. The ``ID`` register reports the value.
 
@@ -518,8 +521,34 @@ first and the outline adds the inset. The tile is sized for the drop. Its
 51%. The merge's 19,000 cells take 1,900 um2 and its eight register files
 2,247 um2. With about 35 um2 of taps, 4,182 um2 at 46% needs at least
 9,090 um2. The top's 10,000 cells (about 1,000 um2) and its four register
-files (1,124 um2) fill a band of 30 x 158 um to about 45%. These figures are
-redone from the first synthesis.
+files (1,124 um2) fill a band of 30 x 158 um to about 45%.
+
+The first implementation redid these sizes from the synthesized netlists. The
+tile has fewer cells than planned but more area a cell, and the merge has
+about 50% more cells than planned, so both cores grew at the planned
+utilization. The outline follows from them, with bands, strips and channels
+as planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Item
+     - Plan
+     - First implementation
+     - Run
+   * - Tile
+     - core 6,130 um2, about 97 x 63 um
+     - core 103.1 x 71.8 um (7,404 um2), outline 107.2 x 76.2 um, 50.1%
+     - ssa_tile-place-5
+   * - Merge
+     - core 9,090 um2, about 66 x 138 um
+     - core 80.3 x 168.5 um (13,529 um2), outline 84.4 x 172.8 um, 46.2%
+     - ssa_merge-place-4
+   * - Top
+     - about 324 x 158 um
+     - 366.8 x 188.9 um (1.94:1)
+     - ssa_top-place-2
 
 The height of 158 um is two strips of 10 um, two tile cores of 63 um and the
 centre channel of 12 um. The width of 324 um is the west band, two tile cores

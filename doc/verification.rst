@@ -31,7 +31,8 @@ Structure
        random values while ``ld_valid`` is low.
    * - Drain monitor
      - Compares every beat taken from the drain port with the expected drain
-       and drives ``dr_ready``, always high or random.
+       and drives ``dr_ready``, always high or random, in one run with a
+       stall before each of the last beats of a drain.
    * - Register master
      - Runs the four-phase handshake on ``cfg_clk``. It raises ``cfg_req`` in
        the first cycle in which it sees ``cfg_ack`` low and, in some runs,
@@ -120,11 +121,12 @@ case file.
 A tile that crossed to its second buffer must reopen its first buffer once it
 has read the last block there, so when the next pass loads that buffer ahead
 of its activation beats, the commit beat must be taken before the running
-pass ends. ``STATUS`` polls must show every activation bank committed while a pass runs,
-no error bit where the case expects none, no clear sweep more than 135 cycles
-after a release, and the buffer of a tile with a block count of zero open
-again in polls that begin two block steps after the poll that saw its pass
-begin.
+pass ends. ``STATUS`` polls must show every activation bank committed while a
+pass runs, no error bit where the case expects none, no clear sweep more than
+135 cycles after a release, and the first buffer of a tile that takes no block
+from it (a count of zero, or a(4) of zero with every block in the other
+buffer) open again in polls that begin two block steps after the poll that saw
+its pass begin.
 
 Runs
 ----
@@ -196,12 +198,22 @@ Runs
      - sparse_preload
      - The sparse_preload passes with 30% random gaps on ``ld_valid``,
        ``dr_ready`` high 55% of the time, and random values on idle load and
-       register inputs.
+       register inputs. Before each of the last 24 beats of a drain,
+       ``dr_ready`` is low for six cycles, so the engine holds its last beats
+       unread for several cycles. Every drain must still end with beat 511.
    * - breach
      - breach
-     - A pack with a lane conflict and a slot conflict. Results and
-       ``ERROR`` as the model gives them, the ``STATUS`` error bit, then
-       ``ERROR`` cleared bit by bit by writes of 1 and kept by writes of 0.
+     - A pack with a lane conflict and a slot conflict, then a pack with a
+       lane conflict on every lane in every tile. Results and ``ERROR`` as
+       the model gives them, the ``STATUS`` error bit, then ``ERROR`` cleared
+       bit by bit by writes of 1 and kept by writes of 0. Then the second pass
+       is loaded eight times with ``START`` written ahead, and each time
+       ``core_rst_n`` is low for one cycle, 192 + 4k cycles (k = 0 to 7) after
+       its last load beat was taken. These points cover every phase of a
+       block step. After each reset the checks of the core_reset run apply,
+       ``ERROR`` included, since no conflict that the reset interrupted may be
+       reported. A last load runs the pass to its drain, with exact results
+       and ``ERROR`` at the lane conflict bit alone.
    * - registers
      - small
      - ``ID``, reserved addresses (including aliases of ``SCRATCH`` in the
@@ -210,7 +222,21 @@ Runs
        command overrun of ``START`` and ``DRAIN``, ``STATUS`` after each
        commit of a pass loaded one target at a time, the next-buffer bits
        after a pass and after a core reset, and ``START`` with ``DRAIN`` in
-       one write, which must run the pass before the drain.
+       one write, which must run the pass before the drain. The beats of one
+       target are sent back to back, so the last one must be taken within
+       the write cycles of all of them, plus 2, from the cycle in which the
+       first is offered (four cycles for a weight or map beat, two for an
+       activation beat, one for a segment beat).
+   * - sparse_fields
+     - sparse_fields
+     - One pass whose blocks each hold two valid columns and two invalid
+       fields with nonzero weights, random slots and every lane. Tile 3
+       takes all its blocks from its second buffer, whose commit beat is
+       held until 400 cycles after the pass was seen to begin. ``PASS_CYCLES``
+       must count the idle steps from the first step to that commit, with the
+       uncertainty of the begin, and tile 3's first buffer must be open again
+       while the array waits. The results and ``ERROR`` must be those of the
+       model, which ignores invalid fields.
 
 The 22-cycle bound from activation bank read to accumulator write is not
 measured at the ports. Each level asserts its own part of the latency budget
@@ -266,6 +292,16 @@ Where the specification leaves a choice, the bench takes these readings.
   falls, since it is driven from a register with a synchronous reset.
 - ``ERROR`` in the case files is the register's value after the pass, so it
   accumulates over the passes of a case until it is cleared.
+- The interface gives ``core_rst_n`` no shortest width, so a reset that holds
+  it low for one ``core_clk`` cycle is legal and must have the full effect of
+  a longer one.
+- A first buffer with a(4) = 0 and a count above zero is legal. The tile
+  reads no block from it, so it is reopened once the pass has started, as a
+  buffer with a count of zero is, and the second buffer is needed from the
+  first step.
+- Beats for one tile sent back to back run at the rate of the memory they
+  write. The bench allows two cycles beyond the write cycles of all of them
+  for the start of the port's pipeline.
 
 Not checked
 -----------
@@ -281,12 +317,87 @@ Not checked
 - The wrap of the ``COUNT`` fields.
 - The exact cycle in which ``STATUS`` fields change, beyond the polls above.
 
+Mutants
+-------
+
+The sign-off tool's mutant check runs this bench against mutants of the RTL
+drawn at each level. The tool sets aside mutants that show only in scan mode,
+which every run keeps off with ``scan_en`` at 0, and, where its analysis
+finishes, those that change only a memory's idle pins or add reads that
+nothing uses. The mutants below survive, because they change no
+port of ``ssa_top`` under any legal input. Their numbers are those of the
+current draw, which stays as long as the RTL does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 30 54
+
+   * - Level
+     - Mutant
+     - Change
+     - Why no port shows it
+   * - tile
+     - 3
+     - ``out_first`` inverted
+     - The merge does not read a tile's ``out_first``.
+   * - tile
+     - 4
+     - Test pin of the next-map clock gate inverted, so the register loads
+       in every cycle
+     - The map memory's read data changes only at a prefetch read, and no
+       other read comes between a prefetch and the swap that takes the
+       register's value.
+   * - tile
+     - 91
+     - ``buffer_read`` set in every cycle without a prefetch
+     - The rows of the current block are read again and again into the
+       shadow registers, which keep the same values. Only a write into that
+       block's buffer can make a read return stale data, and it comes 34
+       cycles after the tile takes the prefetch at the earliest, when every
+       row that has yet to swap has had its last reload before the swap.
+   * - tile
+     - 96
+     - ``out_last`` high on every valid sample
+     - Every tile sees every step, idle or not, so the merge reports a pass
+       end after sample 31 of each step. The sequencer takes it only once
+       the feed has stopped, and the report of an earlier step arrives 23
+       cycles after its sample 31 was fed, while the next step is fed.
+   * - tile
+     - 103
+     - Map register of the output stage not cleared by reset
+     - The register is loaded at sample 0 of every valid step before any
+       sample of the step reads it, and its slot and lane fields count in the
+       merge only with a valid bit.
+   * - tile
+     - 108
+     - ``buffer_read`` inverted at every reader, its own hold path included
+     - The register then toggles and reads the rows of the current block
+       every other cycle, which leaves the same values for the reason given
+       for mutant 91.
+   * - top
+     - 12
+     - Accumulator bank 2 read in every cycle
+     - The accumulate and drain paths take read data only in the cycle after
+       a read that they requested, from that read.
+   * - top
+     - 18
+     - Tile 0's ``out_last`` stuck high
+     - The same pass-end reports as tile mutant 96, for the same reason.
+   * - top
+     - 24
+     - Tile 1's column map memory clocked on the falling edge of
+       ``core_clk``
+     - Every read and write happens half a cycle early with the same inputs.
+       Read data is taken a full cycle after the read, and a write never
+       shares a cycle with a read.
+
 Running
 -------
 
-``tb/run.sh`` builds the bench with Verilator under ``build/bench/`` and runs
-every run, or those named on its command line, and prints one line per run
-with its verdict. Each run's log is ``build/bench/NAME.log``. ``BENCH_ARGS``
+``tb/run.sh`` builds the bench with Verilator under ``build/bench/`` (or the
+folder that ``BENCH_BUILD`` names) and runs every run, or those named on its
+command line, and prints one line per run with its verdict. Each run's log is
+``NAME.log`` in that folder. ``BENCH_ARGS``
 adds plusargs: ``+trace`` prints every load beat taken, every register access
 and the port values around each core reset, and ``+seed=N`` changes the
 random gaps and reset points. A run that fails against the RTL is listed in
