@@ -78,7 +78,8 @@
       "+test=cfg_reset",
       "+test=backpressure",
       "+test=breach",
-      "+test=registers"
+      "+test=registers",
+      "+test=sparse_fields"
     ]
   },
   "spec": "doc/specification.rst",
@@ -86,7 +87,9 @@
   "macros": [
     "fakeram7_256x32",
     "fakeram7_64x28",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "ssa_tile",
+    "ssa_merge"
   ],
   "platform": "asap7",
   "flow": {
