@@ -66,7 +66,8 @@
       "+test=cfg_reset",
       "+test=backpressure",
       "+test=breach",
-      "+test=registers"
+      "+test=registers",
+      "+test=sparse_fields"
     ],
     "instance": "dut.u_merge"
   },

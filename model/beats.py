@@ -88,7 +88,7 @@ def interleave(queues):
     return order
 
 
-def pass_beats(pack, activations, first_buffers, junk=None):
+def pass_beats(pack, activations, first_buffers, junk=None, first_sizes=None):
     # phases in this order so that preloaded weights never queue behind activations,
     # which wait for the running pass to end
     first = []
@@ -96,7 +96,10 @@ def pass_beats(pack, activations, first_buffers, junk=None):
     second = []
     for tile in range(TILES):
         item = pack.tiles[tile]
-        head, tail = item.buffer_parts()
+        if first_sizes is None:
+            head, tail = item.buffer_parts()
+        else:
+            head, tail = item.buffer_parts(first_sizes[tile])
         buffer = first_buffers[tile]
         first.append(buffer_beats(tile, buffer, head, pack.rows, item.count, junk))
         banks.append(activation_beats(tile, bank_words(activations, pack.rows, tile, junk), junk))

@@ -7,8 +7,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
 from model.beats import beat_line, pass_beats
 from model.engine import Engine, drain_image, wrap32
-from model.pack import (BUFFER_BLOCKS, COLUMNS, INPUT_BLOCKS, LANES, SAMPLES, TILES, check_crossing,
-                        check_pack, dense_product, input_index, pack_pass)
+from model.pack import (BLOCK_COLUMNS, BUFFER_BLOCKS, COLUMNS, INPUT_BLOCKS, LANES, SAMPLES, SLOTS, TILES, Block,
+                        Field, Pack, TilePack, check_crossing, check_pack, dense_product, input_index, make_block,
+                        pack_pass)
 
 CASES = {}
 MAX_BEATS = 2048
@@ -75,8 +76,8 @@ class Case:
         self.counts = []
         self.expected = [[0] * COLUMNS for _ in range(SAMPLES)]
 
-    def add_pass(self, pack, activations, weights=None, drain=False, junk=None):
-        beats = pass_beats(pack, activations, self.engine.next_buffer, junk)
+    def add_pass(self, pack, activations, weights=None, drain=False, junk=None, first_sizes=None):
+        beats = pass_beats(pack, activations, self.engine.next_buffer, junk, first_sizes)
         for tag, data in beats:
             self.engine.load(tag, data)
         counts = self.engine.start()
@@ -293,7 +294,74 @@ def breach(rng, rows):
     result = Case(rows)
     result.add_pass(pack, make_activations(rng, rows), drain=True)
     require(result.engine.error == 3, "breach does not set both error bits")
+
+    # all four columns of every block name one lane, a different one for each tile in a step,
+    # so that over 16 steps every tile has a lane conflict on every lane
+    tiles = []
+    for tile in range(TILES):
+        item = TilePack()
+        for step in range(LANES):
+            weights = [[random_weight(rng) for _ in range(BLOCK_COLUMNS)] for _ in range(rows)]
+            lane = (step + 4 * tile) % LANES
+            fields = [Field(True, (position + step) % SLOTS, lane) for position in range(BLOCK_COLUMNS)]
+            item.blocks.append(Block(step * INPUT_BLOCKS // LANES, weights, fields))
+        tiles.append(item)
+    activations = make_activations(rng, rows)
+    alone = Case(rows)
+    alone.add_pass(Pack(rows, tiles), activations)
+    require(alone.engine.error == 1, "the second breach pass alone does not set the lane bit alone")
+    result.add_pass(Pack(rows, tiles), activations, drain=True)
     return result
+
+
+@case(seed=8807)
+def sparse_fields(rng, rows):
+    # tile t keeps every column on lanes 4t to 4t+3, packed two to a block
+    weights = [[0] * COLUMNS for _ in range(16 * rows)]
+    tiles = []
+    for tile in range(TILES):
+        lanes = [4 * tile + offset for offset in range(4)]
+        item = TilePack()
+        for input_block in range(INPUT_BLOCKS):
+            for slot in range(SLOTS):
+                for lane in lanes:
+                    fill_column(weights, rows, tile, input_block, LANES * slot + lane, rng)
+            for slot in range(SLOTS):
+                for pair in (lanes[:2], lanes[2:]):
+                    columns = [LANES * slot + lane for lane in pair]
+                    item.blocks.append(make_block(weights, rows, tile, input_block, columns))
+        scatter_fields(item, rng, rng.randrange(LANES))
+        tiles.append(item)
+    pack = Pack(rows, tiles)
+    require(not check_pack(pack), "sparse_fields pack breaks the rules")
+
+    # tile 3 takes every block from its second buffer
+    result = Case(rows)
+    result.add_pass(pack, make_activations(rng, rows), weights, drain=True, first_sizes=[BUFFER_BLOCKS] * 3 + [0])
+    return result
+
+
+def scatter_fields(item, rng, first_lane):
+    # Block j keeps its valid columns in fields j and j+1 (mod 4). Each invalid field names the
+    # next lane in turn for its position, with a random slot and nonzero weights, so that over
+    # 32 blocks every field position of the tile carries every lane once while invalid.
+    turn = [first_lane] * BLOCK_COLUMNS
+    for index, block in enumerate(item.blocks):
+        valid = [position for position, entry in enumerate(block.fields) if entry.valid]
+        order = [(index + offset) % BLOCK_COLUMNS for offset in range(BLOCK_COLUMNS)]
+        fields = [None] * BLOCK_COLUMNS
+        weights = [[0] * BLOCK_COLUMNS for _ in block.weights]
+        for source, target in zip(valid, order):
+            fields[target] = block.fields[source]
+            for row, line in enumerate(block.weights):
+                weights[row][target] = line[source]
+        for target in order[len(valid):]:
+            fields[target] = Field(False, rng.randrange(SLOTS), turn[target] % LANES)
+            turn[target] += 1
+            for line in weights:
+                line[target] = random_weight(rng)
+        block.fields = fields
+        block.weights = weights
 
 
 @case(seed=7703)

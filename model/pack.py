@@ -44,8 +44,8 @@ class TilePack:
     def count(self):
         return len(self.blocks)
 
-    def buffer_parts(self):
-        return self.blocks[:BUFFER_BLOCKS], self.blocks[BUFFER_BLOCKS:]
+    def buffer_parts(self, size=BUFFER_BLOCKS):
+        return self.blocks[:size], self.blocks[size:]
 
 
 @dataclass

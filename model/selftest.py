@@ -3,7 +3,7 @@ import sys
 
 from .beats import WEIGHT, beat_line, buffer_beats, make_tag, pass_beats, split_tag
 from .engine import Engine, EngineError, drain_image
-from .pack import (COLUMNS, INPUT_BLOCKS, SAMPLES, TILES, Block, Field, Pack, TilePack, check_pack,
+from .pack import (BUFFER_BLOCKS, COLUMNS, INPUT_BLOCKS, SAMPLES, TILES, Block, Field, Pack, TilePack, check_pack,
                    dense_product, input_index, pack_pass)
 
 failures = []
@@ -75,6 +75,22 @@ def flip_weight(beats):
             changed[index] = (tag, data ^ 0x01 << position)
             return changed
     raise AssertionError("no weight beat")
+
+
+def split_check():
+    # a first buffer that holds fewer blocks than 32, down to none, as the interface allows
+    rows = 8
+    rng = random.Random(64)
+    weights, activations = random_layer(rng, rows, 1)
+    pack = pack_pass(weights, rows)
+    sizes = [max(size, item.count - BUFFER_BLOCKS) for size, item in zip((5, 0, 32, 12), pack.tiles)]
+    engine = Engine(rows)
+    for tag, data in pass_beats(pack, activations, [0] * TILES, first_sizes=sizes):
+        engine.load(tag, data)
+    counts = engine.start()
+    passed = engine.drain() == drain_image(dense_product(activations, weights))
+    passed &= engine.next_buffer == [int(size >= count) for size, count in zip(sizes, counts)]
+    report(f"first buffers of {sizes} blocks, counts {counts}", passed)
 
 
 def negative_check():
@@ -156,6 +172,7 @@ def main():
     layer_check(6, 206, 1, junk=True)
     layer_check(8, 7, 1)
     format_check()
+    split_check()
     breach_check()
     negative_check()
     if failures:

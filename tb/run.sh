@@ -4,8 +4,8 @@ set -e
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-build=build/bench
-runs="workload dense_steps sparse_preload stream accumulate core_reset cfg_reset backpressure breach registers"
+build=${BENCH_BUILD:-build/bench}
+runs="workload dense_steps sparse_preload stream accumulate core_reset cfg_reset backpressure breach registers sparse_fields"
 if [ $# -gt 0 ]; then
   runs="$*"
 fi

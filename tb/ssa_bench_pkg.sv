@@ -84,6 +84,15 @@ package ssa_bench_pkg;
     endcase
   endfunction
 
+  // cycles that a beat holds its tile's memory write port
+  function automatic int write_cycles(logic [11:0] tag);
+    case (beat_kind(tag))
+      KIND_ACTIVATION: return 2;
+      KIND_SEGMENT: return 1;
+      default: return 4;
+    endcase
+  endfunction
+
   function automatic logic [11:0] flip_buffer(logic [11:0] tag);
     logic [11:0] result;
     result = tag;

@@ -137,6 +137,7 @@ module ssa_top_tb;
   logic [3:0] pass_error [PASSES_MAX];
   int pass_native_first [PASSES_MAX][TILES];
   int pass_tile_count [PASSES_MAX][TILES];
+  int pass_first_size [PASSES_MAX][TILES];
   bit pass_crossing [PASSES_MAX][TILES];
 
   function automatic int count_lines(input string path);
@@ -250,6 +251,7 @@ module ssa_top_tb;
         end
         pass_native_first[p][t] = next[t];
         pass_tile_count[p][t] = count;
+        pass_first_size[p][t] = end_block;
         pass_crossing[p][t] = count > end_block;
         if (pass_crossing[p][t] && !other_committed) begin
           fail_fatal($sformatf("case %s pass %0d: tile %0d crosses to a buffer that the pass does not commit",
@@ -331,6 +333,8 @@ module ssa_top_tb;
   int drain_cycles_count = 0;
   longint last_drain_cycle = 0;
   int drain_ready_percent = 100;
+  int drain_end_stall = 0;
+  int drain_stall = 0;
 
   // core_clk monitor
 
@@ -525,6 +529,9 @@ module ssa_top_tb;
       fail($sformatf("dr_last is %0d on drain beat %0d", dr_last, drain_beat));
     end
     drain_beat++;
+    if (drain_end_stall > 0 && drain_beat >= DRAIN_BEATS - 24 && drain_beat < DRAIN_BEATS) begin
+      drain_stall = drain_end_stall;
+    end
     if (drain_beat == DRAIN_BEATS) begin
       if (drain_mismatches > 0) begin
         fail($sformatf("drain %0d of case %s: %0d of 512 beats differ", index, case_name, drain_mismatches));
@@ -547,7 +554,10 @@ module ssa_top_tb;
 
   always @(negedge core_clk) begin
     load_drive();
-    if (drain_ready_percent >= 100) begin
+    if (drain_stall > 0) begin
+      dr_ready = 1'b0;
+      drain_stall--;
+    end else if (drain_ready_percent >= 100) begin
       dr_ready = 1'b1;
     end else begin
       dr_ready = $urandom_range(99) < drain_ready_percent;
@@ -951,13 +961,15 @@ module ssa_top_tb;
     // a second buffer committed this late may miss the step of its prefetch
     late = crossing && bracket_valid[slot] && slot_last_accept[slot] > begin_low[slot] + 900;
 
-    // The prefetch of block 32 is ordered when the step of block 31 starts, 32 + 31 * 32 cycles
-    // after the begin, and again at every step boundary until the second buffer is committed.
+    // The prefetch of the first block of the second buffer is ordered when the step of the
+    // first buffer's last block starts, 32 cycles a block after the begin (32 + 31 * 32 for a
+    // full buffer, at the begin for an empty one), and again at every step boundary until the
+    // second buffer is committed.
     if (idle_expected[slot]) begin
       longint decision;
       int fewest;
       int most;
-      decision = STEP_CYCLES + (BLOCKS_PER_BUFFER - 1) * STEP_CYCLES;
+      decision = STEP_CYCLES * pass_first_size[pass_index][play_hold_tile];
       fewest = int'((hold_release_cycle - begin_high[slot] - decision) / STEP_CYCLES);
       most = int'((hold_release_cycle + 40 - begin_low[slot] - decision) / STEP_CYCLES) + 2;
       if (fewest < 1) begin
@@ -1064,6 +1076,7 @@ module ssa_top_tb;
   int play_hold_pass = 0;
   int play_hold_tile = 0;
   bit play_hold_second = 0;
+  int play_hold_cycles = 1100;
 
   task automatic play(input int first, input int last);
     int passes;
@@ -1215,7 +1228,8 @@ module ssa_top_tb;
         end
       end
 
-      // a buffer that the running pass does not use is open again, here two steps after the begin
+      // A first buffer from which the running pass takes no block (a count of zero, or a(4) of
+      // zero with every block in the other buffer) is open again, here two steps after the begin.
       if (status[STATUS_RUNNING] && first + ended <= last && began[first + ended]
           && cfg_last_request_cycle > begin_high[first + ended] + 2 * STEP_CYCLES) begin
         int p;
@@ -1223,9 +1237,9 @@ module ssa_top_tb;
         for (int t = 0; t < TILES; t++) begin
           int buffer;
           buffer = slot_first_buffer[p][t];
-          if (pass_tile_count[p][t] == 0 && !(p < last && pushed[p + 1] && slot_commits[p + 1][t][buffer])
-              && status[commit_bit(t, buffer)]) begin
-            fail($sformatf("STATUS reads %08h during pass %0d, %s stays committed with a block count of zero",
+          if ((pass_tile_count[p][t] == 0 || pass_first_size[p][t] == 0)
+              && !(p < last && pushed[p + 1] && slot_commits[p + 1][t][buffer]) && status[commit_bit(t, buffer)]) begin
+            fail($sformatf("STATUS reads %08h during pass %0d, %s stays committed though the pass takes no block from it",
                            status, p, target_name(t, buffer)));
           end
         end
@@ -1286,7 +1300,7 @@ module ssa_top_tb;
         if (play_hold_mode == HOLD_AFTER_DRAIN) begin
           due = started[play_hold_pass] && drains_completed - drains_base >= drains_before;
         end else begin
-          due = began[play_hold_pass] && cycle >= begin_high[play_hold_pass] + 1100;
+          due = began[play_hold_pass] && cycle >= begin_high[play_hold_pass] + play_hold_cycles;
         end
         if (due) begin
           register_read(ADDRESS_STATUS, status);
@@ -1362,6 +1376,27 @@ module ssa_top_tb;
     end
   endtask
 
+  // the commit of a second buffer that the tile needs from its first step, held for 400 cycles
+  task automatic setup_sparse_fields();
+    int smallest;
+    play_hold_mode = HOLD_INTO_PASS;
+    play_hold_second = 1;
+    play_hold_cycles = 400;
+    smallest = BLOCKS_PER_BUFFER + 1;
+    for (int p = 0; p < case_pass_count; p++) begin
+      for (int t = 0; t < TILES; t++) begin
+        if (pass_crossing[p][t] && pass_first_size[p][t] <= smallest) begin
+          play_hold_pass = p;
+          play_hold_tile = t;
+          smallest = pass_first_size[p][t];
+        end
+      end
+    end
+    if (smallest != 0) begin
+      fail_fatal("case sparse_fields has no tile with an empty first buffer");
+    end
+  endtask
+
   task automatic setup_accumulate();
     play_preload = 1;
   endtask
@@ -1371,6 +1406,9 @@ module ssa_top_tb;
     load_gap_percent = 30;
     load_noise = 1;
     drain_ready_percent = 55;
+    // the receiver stalls before each of the last 24 beats of a drain, so the engine waits
+    // with its last beats unread
+    drain_end_stall = 6;
     cfg_noise = 1;
   endtask
 
@@ -1393,6 +1431,43 @@ module ssa_top_tb;
     register_write(ADDRESS_ERROR, 32'hFFFF_FFFF);
     register_check(ADDRESS_ERROR, 32'h0, 32'hFFFF_FFFF, "ERROR after clearing every bit");
     register_check(ADDRESS_STATUS, 32'h0, 32'(1 << STATUS_ERROR), "STATUS error bit after clearing ERROR");
+  endtask
+
+  // Core resets one cycle long at eight points, four cycles apart, of a pass whose every block
+  // carries a lane conflict. A tile or merge stage that kept working through such a reset
+  // would report the conflict after it, so ERROR must read zero after each one.
+  task automatic run_reset_pulses();
+    int pass_index;
+    longint target;
+
+    pass_index = case_pass_count - 1;
+    for (int k = 0; k < 8; k++) begin
+      register_write(ADDRESS_COMMAND, COMMAND_START);
+      stage_pass(pass_index, 2, 0);
+      push_staged();
+      wait_loads_taken(4000);
+      target = slot_last_accept[2] + 6 * STEP_CYCLES + 4 * k;
+      if (cycle > target - 8) begin
+        fail_fatal("bench: the reset point passed before the loads were done");
+      end
+      wait_cycle(target);
+      if (trace) begin
+        $display("trace %0d: one-cycle core reset %0d cycles after the last load beat", cycle, cycle - slot_last_accept[2]);
+      end
+      core_reset_assert();
+      core_reset_release_after(0);
+      cfg_next_cycle();
+      check_after_core_reset(32'h0);
+    end
+
+    // the same pass once more, to its end
+    register_write(ADDRESS_COMMAND, COMMAND_START);
+    stage_pass(pass_index, 2, 0);
+    push_staged();
+    drain_expect.push_back(pass_drain[pass_index]);
+    register_write(ADDRESS_COMMAND, COMMAND_DRAIN);
+    wait_counts(1, 1, 20000);
+    register_check(ADDRESS_ERROR, ERROR_LANE, 32'hFFFF_FFFF, $sformatf("ERROR after pass %0d alone", pass_index));
   endtask
 
   // The activation beats of a preloaded pass wait for the running pass to end, so the reload is
@@ -1601,14 +1676,32 @@ module ssa_top_tb;
       foreach (targets[k]) begin
         int tile;
         int target;
+        int beats;
+        int memory_cycles;
+        longint pushed_cycle;
         tile = beat_tile(targets[k].tag);
         target = beat_target(targets[k].tag);
+        beats = 0;
+        memory_cycles = 0;
         foreach (staged[i]) begin
           if (beat_tile(staged[i].tag) == tile && beat_target(staged[i].tag) == target) begin
             load_queue.push_back(staged[i]);
+            beats++;
+            memory_cycles += write_cycles(staged[i].tag);
           end
         end
+        pushed_cycle = cycle;
         wait_loads_taken(2000);
+
+        // beats for one tile sent back to back run at the rate of its memory's write port
+        if (trace) begin
+          $display("trace %0d: %0d beats for %s taken in %0d cycles, %0d cycles of its memory", cycle, beats,
+                   target_name(tile, target), slot_last_accept[0] - pushed_cycle, memory_cycles);
+        end
+        if (slot_last_accept[0] - pushed_cycle > memory_cycles + 2) begin
+          fail($sformatf("%0d beats for %s sent back to back took %0d cycles, their memory writes take %0d",
+                         beats, target_name(tile, target), slot_last_accept[0] - pushed_cycle, memory_cycles));
+        end
         core_cycles(8);
         expected[commit_bit(tile, target)] = 1'b1;
         if (k < targets.size() - 1) begin
@@ -1923,7 +2016,7 @@ module ssa_top_tb;
     $display("run %s, core_clk period %0.3f ns, cfg_clk period 8 ns", test_name, period_ns);
 
     case (test_name)
-      "workload", "dense_steps", "sparse_preload", "stream", "accumulate", "breach": case_name = test_name;
+      "workload", "dense_steps", "sparse_preload", "stream", "accumulate", "breach", "sparse_fields": case_name = test_name;
       "backpressure": case_name = "sparse_preload";
       default: case_name = "small";
     endcase
@@ -1935,6 +2028,7 @@ module ssa_top_tb;
       "dense_steps": setup_dense_steps();
       "sparse_preload": setup_sparse_preload();
       "stream": setup_stream();
+      "sparse_fields": setup_sparse_fields();
       "accumulate": setup_accumulate();
       "backpressure": setup_backpressure();
       "breach": setup_breach();
@@ -1951,6 +2045,7 @@ module ssa_top_tb;
     end
     if (test_name == "breach") begin
       run_breach();
+      run_reset_pulses();
     end
 
     core_cycles(40);
