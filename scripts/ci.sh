@@ -5,63 +5,78 @@ cd "$(dirname "$0")/.."
 
 export TMPDIR=${TMPDIR:-/tmp}
 python=${PYTHON:-/usr/bin/python3}
-jobs=${CI_CORES:-4}
-levels="ssa_tile ssa_merge ssa_top"
-passed=0
-failed=0
-failures=""
+jobs=${CI_CORES:-6}
+mkdir -p build/ci
+rm -f build/ci/*.status
 
+# one check: its log, and a status line that the summary reads
 step() {
   local name=$1
   shift
   local log=build/ci/$name.log
   local start=$SECONDS
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "pass  $name ($((SECONDS - start)) s)"
+    echo "pass $name $((SECONDS - start))" > "build/ci/$name.status"
   else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
-    tail -n 15 "$log" | sed 's/^/      /'
+    echo "FAIL $name $((SECONDS - start))" > "build/ci/$name.status"
+    return 1
   fi
 }
 
-# a verdict line of signoff that is not PASS or PARTIAL fails the step
+# a signoff verdict other than PASS, PARTIAL or OPEN fails the step
 signoff_step() {
-  local log=$1
-  shift
-  signoff "$@" > "$log.out" 2>&1
+  local out
+  out=$(signoff "$@" 2>&1)
   local status=$?
-  cat "$log.out"
-  [ $status -eq 0 ] && tail -n 1 "$log.out" | grep -q -E '^SIGNOFF (PASS|PARTIAL|OPEN)'
+  echo "$out"
+  [ $status -eq 0 ] && echo "$out" | tail -n 1 | grep -q -E '^SIGNOFF (PASS|PARTIAL|OPEN)'
 }
 
-mkdir -p build/ci
+# function checks of every level, mutants included
+function_checks() {
+  step model "$python" -m model.selftest
+  for level in ssa_tile ssa_merge ssa_top; do
+    step "function-$level" signoff_step run signoff/$level.toml --only lock,design,bench,mutants \
+      -j "$jobs" --out build/signoff/ci-function-$level
+  done
+}
 
-# reference model
-step model "$python" -m model.selftest
+# the partitions through placement, held to their floorplans and constraints;
+# the top on their placed views, its constraints judged on its netlist
+flow_checks() {
+  for level in ssa_tile ssa_merge; do
+    step "place-$level" make "place-$level" || continue
+    step "floorplan-$level" env LEVEL=$level ODB=build/$level/results/asap7/$level/base/3_place.odb \
+      openroad -exit -no_init scripts/check_floorplan.tcl
+    step "early-$level" signoff_step run signoff/$level.toml --early build/$level/results/asap7/$level/base/3_place.odb \
+      -j 4 --out build/signoff/ci-early-$level
+  done
+  step synth-ssa_top make synth-ssa_top || return
+  step early-ssa_top signoff_step run signoff/ssa_top.toml --early build/ssa_top/results/asap7/ssa_top/base/1_2_yosys.v \
+    -j 4 --out build/signoff/ci-early-ssa_top
+}
 
-# function checks of every level
-for level in $levels; do
-  step "function-$level" signoff_step build/ci/function-$level \
-    run signoff/$level.toml --only lock,design,bench -j "$jobs" --out build/signoff/ci-function-$level
+function_checks &
+flow_checks &
+wait
+
+passed=0
+failed=0
+for status in build/ci/*.status; do
+  read -r verdict name seconds < "$status"
+  echo "$verdict  $name ($seconds s)"
+  if [ "$verdict" = pass ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    tail -n 15 "build/ci/$name.log" | sed 's/^/      /'
+  fi
 done
-
-# the main partition through placement, held to its floorplan and constraints
-step place-ssa_tile make place-ssa_tile
-step floorplan-ssa_tile env LEVEL=ssa_tile ODB=build/ssa_tile/results/asap7/ssa_tile/base/3_place.odb \
-  openroad -exit -no_init scripts/check_floorplan.tcl
-step early-ssa_tile signoff_step build/ci/early-ssa_tile \
-  run signoff/ssa_tile.toml --early build/ssa_tile/results/asap7/ssa_tile/base/3_place.odb -j "$jobs" --out build/signoff/ci-early-ssa_tile
-
-# the other levels' constraints on their synthesized netlists
-for level in ssa_merge ssa_top; do
-  step "synth-$level" make "synth-$level"
-  step "early-$level" signoff_step build/ci/early-$level \
-    run signoff/$level.toml --early build/$level/results/asap7/$level/base/1_2_yosys.v -j "$jobs" --out build/signoff/ci-early-$level
-done
-
+# a check that did not run counts as failed
+expected=12
+if [ $((passed + failed)) -lt $expected ]; then
+  echo "$((expected - passed - failed)) checks did not run"
+  failed=$((expected - passed))
+fi
 echo "ci: $passed passed, $failed failed"
-[ -n "$failures" ] && echo "failed:$failures"
 [ "$failed" -eq 0 ]
