@@ -18,28 +18,38 @@ model, the testbench and the constraints.
 
 ## Status
 
-The design is not signed off. The RTL of every level, the reference model,
-the testbench, the constraints and the flow through placement are in place.
-Clock trees, routing, GDS, the hand-off views, the final RTL drop and a full
-`signoff run` have not been done yet.
+The design is not signed off, and no `signoff run` of a whole level has been
+made. What stands: the RTL of every level, the reference model, the
+testbench, the constraints by mode, and the flow of every level through
+placement, with a trial global route of the top. Clock trees, routing, GDS,
+the hand-off views, scan shift simulation, the final RTL drop and the
+project's own hierarchy checks are open. The tile and merge figures below
+come from runs on the partition RTL of commit baad743, which is unchanged
+since. The top's come from its RTL of commit 0dbe4a3, before the drain port
+fix of commit 1e6105f. The bench and mutant figures come from commit 2e8b2fc.
 
-| Target | Specification | Measured | Run and commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
 | Cycles per block within a pass | at most 32 | 32.00 | bench `test=workload` |
-| Activation bank read to accumulator write | at most 22 cycles | 20 (21 for odd lanes), asserted in the RTL | bench, every run |
-| Tile placed setup WNS at 0.943 ns, SS, 5% OCV | within 47 ps of the period, no violation | +71.6 ps | ssa_tile-place-5 |
+| Activation bank read to accumulator write | at most 22 cycles | 20 (21 for odd lanes), asserted in the RTL of each level | every bench run |
+| Mutants caught, all and control | 85% and 70% | top 27/30 and 20/20, merge 30/30 and 20/20, tile 28/30 and 16/20 | `signoff --only mutants` |
+| Tile placed setup WNS at 0.943 ns, SS, 5% OCV | no violation (within 47 ps of the period at placement) | +71.6 ps | ssa_tile-place-5 |
 | Merge placed setup WNS | as above | +37.0 ps | ssa_merge-place-4 |
+| Top setup WNS at trial global route | as above | -88.9 ps, from the drain port's reset paths (fixed in the RTL since, not rerun) | ssa_top-place-2 |
+| Top trial global route | no overflow, centre channel for tile0 and tile2 only | 0 gcells over capacity on M2 to M7; centre channel 161 tile0/tile2 nets, none of tile1/tile3 | ssa_top-place-2 |
 | Tile utilization (cells, taps, macros over the core) | about 50% base, 54% with the drop | 50.1% | ssa_tile-place-5 |
 | Merge utilization | 46% | 46.2% | ssa_merge-place-4 |
-| SLVT share per level | at most 35% | 0% (tile, merge) | ssa_tile-place-5, ssa_merge-place-4 |
+| Channels between partitions | at most 12 um | 12 um | ssa_top-place-2 |
+| Top outline | about 2:1 | 366.8 x 188.9 um (1.94:1) | ssa_top-place-2 |
+| SLVT share per level | at most 35% | 0% on every level | ssa_tile-place-5, ssa_merge-place-4, ssa_top-place-2 |
 | Tile cells | about 23,000 | 20,104 placed (ROWS = 8) | ssa_tile-place-5 |
 | Merge cells | about 19,000 | 28,795 placed | ssa_merge-place-4 |
+| Top's own cells | about 10,000 | 11,524 placed | ssa_top-place-2 |
 | Insertion delay, skew | at most 595 ps, within 100 ps | not measured (no clock tree yet) | |
 | Static IR drop | 1.0% per partition, 2.0% top | not measured | |
 
 The run records are in [runs/](runs/), with their table in
-[runs/runs.csv](runs/runs.csv). Open items of the sign-off tool stand in
-`signoff/pending` and `tb/pending`.
+[runs/runs.csv](runs/runs.csv).
 
 ## Building and testing
 
@@ -52,10 +62,12 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the reference model's self-test, `signoff run --only
-lock,design,bench` at every level, the tile through placement with the
-floorplan check and `signoff run --early`, and the early constraint checks of
-the merge and the top on their synthesized netlists. Other targets:
+It runs the reference model's self-test and `signoff run --only
+lock,design,bench,mutants` at every level, and beside them the tile and the
+merge through placement, each with the floorplan check
+(`scripts/check_floorplan.tcl`) and `signoff run --early` on its placed
+database, and the top's synthesis on the partitions' placed views with
+`signoff run --early` on its netlist. Other targets:
 
 | Target | What it builds |
 |---|---|
