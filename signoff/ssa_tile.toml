@@ -112,3 +112,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after floorplan; the RTL declares the ports and ties scan_out low"
+
+# the floorplan check fails when a memory's pins face the core edge
+[[fault]]
+name = "buffer_pins_to_edge"
+build = "openroad -exit -no_init tests/faults/turn_buffer_to_edge.tcl"
+command = "env LEVEL=ssa_tile ODB=build/ssa_tile/results/asap7/ssa_tile/base/3_place.odb openroad -exit -no_init scripts/check_floorplan.tcl"
+says = "pins face west with 0.0 um of logic room"
+needs = ["build/ssa_tile/results/asap7/ssa_tile/base/3_place.odb"]
