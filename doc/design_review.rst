@@ -135,6 +135,18 @@ the run records.
      - The top is fed at M9 source points on an assumed bump pitch of
        50 um per rail, stated as an assumption for chip integration.
      - the top's sign-off IR check with those source points
+   * - R13
+     - Found while the reference model was written, after the plan was
+       fixed. Two tiles cross to their second buffers in the same step, and
+       one of those buffers is committed late. If only that tile idled,
+       block j of the two tiles would run in different steps, and a pack that
+       keeps the slot rule between tiles would meet slot conflicts in the
+       merge and lose results.
+     - serious
+     - While any tile waits for its second buffer, the whole array takes the
+       idle step, so block j of every tile stays in one step.
+     - stream (late second buffer, exact results); a pack whose results
+       depend on the alignment is not yet among the cases
 
 The review also checked the following and found them to hold:
 
