@@ -43,14 +43,19 @@ function_checks() {
 
 # the partitions through placement, held to their floorplans and constraints;
 # the top on their placed views, its constraints judged on its netlist
+partition_checks() {
+  local level=$1
+  step "place-$level" make "place-$level" || return
+  step "floorplan-$level" env LEVEL=$level ODB=build/$level/results/asap7/$level/base/3_place.odb \
+    openroad -exit -no_init scripts/check_floorplan.tcl
+  step "early-$level" signoff_step run signoff/$level.toml --early build/$level/results/asap7/$level/base/3_place.odb \
+    -j 4 --out build/signoff/ci-early-$level
+}
+
 flow_checks() {
-  for level in ssa_tile ssa_merge; do
-    step "place-$level" make "place-$level" || continue
-    step "floorplan-$level" env LEVEL=$level ODB=build/$level/results/asap7/$level/base/3_place.odb \
-      openroad -exit -no_init scripts/check_floorplan.tcl
-    step "early-$level" signoff_step run signoff/$level.toml --early build/$level/results/asap7/$level/base/3_place.odb \
-      -j 4 --out build/signoff/ci-early-$level
-  done
+  partition_checks ssa_tile &
+  partition_checks ssa_merge &
+  wait
   step synth-ssa_top make synth-ssa_top || return
   step early-ssa_top signoff_step run signoff/ssa_top.toml --early build/ssa_top/results/asap7/ssa_top/base/1_2_yosys.v \
     -j 4 --out build/signoff/ci-early-ssa_top
