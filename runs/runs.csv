@@ -10,3 +10,4 @@ ssa_merge-place-4,ssa_merge,detailed placement,37.0,0.0,-11.8,0,not run,6250
 ssa_tile-place-5,ssa_tile,detailed placement,71.6,0.0,-9.4,0,not run,3709
 ssa_top-place-1,ssa_top,global route probe,-36.3,-36.5,-8.3,0,not run,not measured
 ssa_top-place-2,ssa_top,global route probe,-88.9,-833.0,-9.5,0,not run,3093
+ssa_top-place-3,ssa_top,global route probe,79.6,0.0,-9.9,0,not run,not measured
