@@ -25,8 +25,9 @@ placement, with a trial global route of the top. Clock trees, routing, GDS,
 the hand-off views, scan shift simulation, the final RTL drop and the
 project's own hierarchy checks are open. The tile and merge figures below
 come from runs on the partition RTL of commit baad743, which is unchanged
-since. The top's come from its RTL of commit 0dbe4a3, before the drain port
-fix of commit 1e6105f. The bench and mutant figures come from commit 2e8b2fc.
+since. The top's come from commit 9089b46 (run ssa_top-place-3), except the
+outline and the SLVT share, which run ssa_top-place-2 gave first and
+ssa_top-place-3 kept. The bench and mutant figures come from commit 2e8b2fc.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -35,8 +36,8 @@ fix of commit 1e6105f. The bench and mutant figures come from commit 2e8b2fc.
 | Mutants caught, all and control | 85% and 70% | top 27/30 and 20/20, merge 30/30 and 20/20, tile 28/30 and 16/20 | `signoff --only mutants` |
 | Tile placed setup WNS at 0.943 ns, SS, 5% OCV | no violation (within 47 ps of the period at placement) | +71.6 ps | ssa_tile-place-5 |
 | Merge placed setup WNS | as above | +37.0 ps | ssa_merge-place-4 |
-| Top setup WNS at trial global route | as above | -88.9 ps, from the drain port's reset paths (fixed in the RTL since, not rerun) | ssa_top-place-2 |
-| Top trial global route | no overflow, centre channel for tile0 and tile2 only | 0 gcells over capacity on M2 to M7; centre channel 161 tile0/tile2 nets, none of tile1/tile3 | ssa_top-place-2 |
+| Top setup WNS at trial global route | as above | +79.6 ps (was -88.9 ps before the drain port fix) | ssa_top-place-3 |
+| Top trial global route | no overflow, centre channel for tile0 and tile2 only | 0 gcells over capacity on M2 to M7; centre channel 162 tile0/tile2 nets, none of tile1/tile3 | ssa_top-place-3 |
 | Tile utilization (cells, taps, macros over the core) | about 50% base, 54% with the drop | 50.1% | ssa_tile-place-5 |
 | Merge utilization | 46% | 46.2% | ssa_merge-place-4 |
 | Channels between partitions | at most 12 um | 12 um | ssa_top-place-2 |
@@ -44,7 +45,7 @@ fix of commit 1e6105f. The bench and mutant figures come from commit 2e8b2fc.
 | SLVT share per level | at most 35% | 0% on every level | ssa_tile-place-5, ssa_merge-place-4, ssa_top-place-2 |
 | Tile cells | about 23,000 | 20,104 placed (ROWS = 8) | ssa_tile-place-5 |
 | Merge cells | about 19,000 | 28,795 placed | ssa_merge-place-4 |
-| Top's own cells | about 10,000 | 11,524 placed | ssa_top-place-2 |
+| Top's own cells | about 10,000 | 11,613 placed | ssa_top-place-3 |
 | Insertion delay, skew | at most 595 ps, within 100 ps | not measured (no clock tree yet) | |
 | Static IR drop | 1.0% per partition, 2.0% top | not measured | |
 
