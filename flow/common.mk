@@ -51,4 +51,15 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_report.tcl
 export SCAN_CHAINS = 4
 
 # clock tree and routing
+# the tree is built without repair, which follows in the hook once the port budgets count from the tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_setup.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 40
+export FUNC_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+
+# finishing
+# no memory of the kit has a layout
+export GDS_ALLOW_EMPTY = fake.*

@@ -11,3 +11,4 @@ ssa_tile-place-5,ssa_tile,detailed placement,71.6,0.0,-9.4,0,not run,3709
 ssa_top-place-1,ssa_top,global route probe,-36.3,-36.5,-8.3,0,not run,not measured
 ssa_top-place-2,ssa_top,global route probe,-88.9,-833.0,-9.5,0,not run,3093
 ssa_top-place-3,ssa_top,global route probe,79.6,0.0,-9.9,0,not run,not measured
+ssa_tile-route-1,ssa_tile,final (GDS),35.7,0.0,4.3 (func fast); -33.2 (shift slow),0,0 (router),3883
