@@ -9,7 +9,7 @@ activation banks, the block sequencer, the register port and the drain. It is
 implemented on ASAP7 for 1.06 GHz at the slow corner with
 OpenROAD-flow-scripts, as three hardened levels.
 
-![ssa_tile after detailed placement, run ssa_tile-place-5](runs/ssa_tile-place-5.png)
+![ssa_tile after detailed routing, run ssa_tile-route-1](runs/ssa_tile-route-1.png)
 
 The documents are in [doc/](doc/index.rst): the interface (ports, registers,
 load and drain formats), the partition contracts, the specification with its
@@ -21,9 +21,13 @@ model, the testbench and the constraints.
 The design is not signed off, and no `signoff run` of a whole level has been
 made. What stands: the RTL of every level, the reference model, the
 testbench, the constraints by mode, and the flow of every level through
-placement, with a trial global route of the top. Clock trees, routing, GDS,
-the hand-off views, scan shift simulation, the final RTL drop and the
-project's own hierarchy checks are open. The tile and merge figures below
+placement, with a trial global route of the top. The tile alone has gone on
+through its clock tree, routing and GDS (run ssa_tile-route-1, commit
+424e3c0): functional setup and hold are met at both corners on extracted
+parasitics, and hold in shift mode misses by up to 33.2 ps. The merge's and
+the top's clock trees and routing, the hand-off views, scan shift
+simulation, the final RTL drop and the project's own hierarchy checks are
+open. The tile and merge figures below
 come from runs on the partition RTL of commit baad743, which is unchanged
 since. The top's come from commit 9089b46 (run ssa_top-place-3), except the
 outline and the SLVT share, which run ssa_top-place-2 gave first and
@@ -46,7 +50,7 @@ ssa_top-place-3 kept. The bench and mutant figures come from commit 2e8b2fc.
 | Tile cells | about 23,000 | 20,104 placed (ROWS = 8) | ssa_tile-place-5 |
 | Merge cells | about 19,000 | 28,795 placed | ssa_merge-place-4 |
 | Top's own cells | about 10,000 | 11,613 placed | ssa_top-place-3 |
-| Insertion delay, skew | at most 595 ps, within 100 ps | not measured (no clock tree yet) | |
+| Insertion delay, skew | at most 595 ps, within 100 ps across the hierarchy | inside the tile 213 to 238 ps, 25 ps of skew; across the hierarchy not measured | ssa_tile-route-1 |
 | Static IR drop | 1.0% per partition, 2.0% top | not measured | |
 
 The run records are in [runs/](runs/), with their table in
