@@ -26,10 +26,14 @@ route-%: cts-%
 	$(call restart,5_1_grt.odb,$(ROUTE_INPUTS))
 	$(ORFS_AFTER_PLACE) route
 
-# extraction, final database and GDS
+# extraction, final database, GDS and a picture of the wiring
+FINAL_LEFS = $(LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(wildcard $(LEF)/fake*.lef)
 final-%: route-%
 	$(ORFS_AFTER_PLACE) finish
 	$(OPENROAD) -db $(RESULTS)/6_final.odb flow/scripts/slvt_share.tcl
+	klayout -zz -r flow/scripts/final_image.py -rd design=$(RESULTS)/6_final.def -rd lefs="$(FINAL_LEFS)" \
+		-rd image=$(BACKEND_REPORTS)/6_final.png
 
 # timing of the routed level on its extracted parasitics, one session for each mode and corner
 timing-%: final-%

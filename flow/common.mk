@@ -58,6 +58,7 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 40
 export FUNC_SDC = $(SDC_FILE)
+export SCAN_PORT_BUFFER = $(firstword $(MIN_BUF_CELL_AND_PORTS))
 export HOLD_SLACK_MARGIN = 10
 
 # finishing

@@ -12,3 +12,6 @@ ssa_top-place-1,ssa_top,global route probe,-36.3,-36.5,-8.3,0,not run,not measur
 ssa_top-place-2,ssa_top,global route probe,-88.9,-833.0,-9.5,0,not run,3093
 ssa_top-place-3,ssa_top,global route probe,79.6,0.0,-9.9,0,not run,not measured
 ssa_tile-route-1,ssa_tile,final (GDS),35.7,0.0,4.3 (func fast); -33.2 (shift slow),0,0 (router),3883
+ssa_merge-route-1,ssa_merge,final (GDS),26.7,0.0,2.4 (func fast); -33.1 (shift slow),0,0 (router),6468
+ssa_tile-route-2,ssa_tile,final (GDS),35.6,0.0,4.6 (func and shift fast),0,0 (router),3884
+ssa_merge-route-2,ssa_merge,detailed route (stopped),not run,not run,not run,0,not run,not measured

@@ -39,7 +39,32 @@ session for each mode and corner, with 5% derates.
      - 46 minutes on 4 threads
 
 Functional setup and hold are met at both corners. In shift mode hold misses
-by up to 33.2 ps on a few paths, which the flow's hold repair, run on the
-functional constraints alone, did not see. The next run repairs hold with the
-shift constraints loaded as well. The sign-off tool has not judged this
-database yet, so routing, DRC and LVS as it checks them are not known.
+by up to 33.2 ps on the paths from ``scan_in`` to the first flop of a chain.
+The functional SDC cuts the scan ports, and the flow repairs hold on that SDC
+alone, so these paths were never repaired.
+
+``signoff run --only timing,layout`` on this database agreed on the slack to
+the picosecond and failed three checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Finding
+   * - slack
+     - hold in shift mode, ``scan_in[3]`` to ``u_control/read_block[5]`` SI,
+       -33.0 ps at SS; 2 of 5,245 endpoints miss
+   * - electrical
+     - slew at 17 scan enable pins over the flops' 320 ps at SS, 37 at FF
+       (338 ps); ``scan_in[0]`` to ``scan_in[3]`` and ``scan_out[2]`` meet a
+       flop with no buffer between, since the chains are stitched after the
+       ports are buffered
+   * - ir
+     - 2.31% on VDD and 2.37% on VSS against 1.0%, worst at the column map
+       (36, 71 um)
+
+Placement, grid, routing, clocks (clock pin slew, port registers near the
+mean arrival), sdc, constrained, exceptions, power and corners passed. DRC
+and LVS were not run. The next run keeps the hold checks of the scan ports
+in the flow and buffers the scan ports after the tree. The drop belongs to
+the power grid of the floorplan, which this flow does not change.

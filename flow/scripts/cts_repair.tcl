@@ -25,9 +25,9 @@ foreach root [lsort -unique [lmap pin $::memory_clock_pins {lindex $pin 2}]] {
 }
 
 # memory clock pins
-# each memory is clocked by a copy of the branch buffer above its nearest leaf, placed at its pins,
-# so that it sees the edge about one buffer ahead of the flops: its read paths gain that, and its inputs
-# need 50 ps of hold less. a clock pin of 25 fF on a flop leaf would slow every flop on it
+# each memory gets a copy of the branch buffer above its nearest leaf, placed at its pins, so that it is
+# clocked about one buffer ahead of the flops, which eases the 50 ps of hold on its inputs. a clock pin
+# of 25 fF on a flop leaf would slow every flop on that leaf
 set memories {}
 foreach pin $::memory_clock_pins {
   dict lappend memories [lindex $pin 0] [lindex $pin 1]
@@ -65,6 +65,18 @@ foreach buffer $buffers {
     -location [list $x $y] -buffer_name clkbuf_memory_[incr count]
 }
 
+# scan port buffers
+# the chains are stitched after the ports get their buffers, so a scan port can meet a flop directly
+set count 0
+foreach bterm [$block getBTerms] {
+  if {![string match scan_* [$bterm getName]]} continue
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+  insert_buffer -net [$net getName] -buffer_cell $::env(SCAN_PORT_BUFFER) -buffer_name scan_port_buffer_[incr count] \
+    -net_name scan_port_net_$count
+}
+
 # port budgets from the built tree
 set ::clock_tree_built 1
 source $::env(FUNC_SDC)
@@ -78,7 +90,11 @@ set_false_path -setup -from [get_ports scan_in*]
 set_false_path -setup -to [get_ports scan_out*]
 
 # setup and hold at both corners
+# the flow alone limits fanout, because the scan enable's nets of 70 flops came out of detailed routing
+# with slews of 340 ps against the flops' 320, while the estimates here and at global route showed none
+set_max_fanout 24 [current_design]
 estimate_parasitics -placement
+repair_design
 repair_timing_helper
 detailed_placement
 check_placement -verbose

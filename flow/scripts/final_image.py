@@ -15,7 +15,7 @@ view.set_config("text-visible", "false")
 view.set_config("cell-box-visible", "false")
 view.set_config("grid-visible", "false")
 
-# macros as frames on a layer of their own; standard cells are far smaller
+# macros as frames on a layer of their own; the standard cells, far smaller, are dropped
 cellview = view.active_cellview()
 layout = cellview.layout()
 frames = layout.insert_layer(pya.LayerInfo("MACRO"))
@@ -23,6 +23,7 @@ for instance in cellview.cell.each_inst():
     box = instance.dbbox()
     if box.area() > 50:
         cellview.cell.shapes(frames).insert(box)
+cellview.cell.clear_insts()
 view.add_missing_layers()
 
 # routing layers from blue up to red; cells, vias and pins are left out
