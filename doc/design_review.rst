@@ -145,8 +145,70 @@ the run records.
      - serious
      - While any tile waits for its second buffer, the whole array takes the
        idle step, so block j of every tile stays in one step.
-     - stream (late second buffer, exact results); a pack whose results
-       depend on the alignment is not yet among the cases
+     - late_crossing (tiles 0 and 1 cross, tile 1's second buffer
+       committed after the decision, a pack whose results depend on the
+       alignment), and stream
+   * - R14
+     - The reset synchronizers asserted asynchronously into logic with
+       synchronous resets. With the core running and a register write in
+       the request synchronizer, ``cfg_rst_n`` falls a few picoseconds
+       before a ``core_clk`` edge. The synchronizer's output then changes
+       inside the setup window of the request synchronizer's last flop,
+       which can go metastable and feeds the register access directly, so
+       a partial write or a false start follows. ``core_rst_n`` reached
+       ``ld_ready`` and ``dr_valid``, and ``cfg_rst_n`` reached
+       ``cfg_ack``, in the same way. Simulation shows a clean edge, and
+       static timing has no launching clock for these paths.
+     - serious
+     - Each synchronizer clears only its two catch flops asynchronously and
+       passes the reset through two more flops of its clock before any logic
+       uses it. The ports fall on clock edges, from the third edge after the
+       reset pin falls, as the interface states.
+     - ``scripts/reset_structure.py``, the output edge check of every run,
+       and reset_timing
+   * - R15
+     - A ``cfg_clk`` reset during a taken request repeated the write. The
+       host writes ``START``, the core takes it, and ``cfg_rst_n`` pulses
+       before the host has seen the acknowledge, so the host keeps
+       ``cfg_req`` high. The reset emptied the request synchronizer, the
+       held request was taken as a new one, and the start was written twice
+       behind a single acknowledge.
+     - serious
+     - The request path has no reset, and after a ``cfg_clk`` reset the
+       core takes no request until it has seen ``cfg_req`` low. An
+       interrupted request is performed once or not at all and is never
+       acknowledged, and the master must drop it and reissue it.
+     - reset_timing (command overrun clear after a held ``START``)
+   * - R16
+     - Nothing in the plan kept a running pass's activations safe or held
+       the next pass back from stale ones, and the banks hold one pass.
+       Pass 2's activation beats sent during pass 1 would overwrite words
+       that pass 1 still reads. A start written after pass 2's weights but
+       before its activations would run on pass 1's. A segment beat with
+       pass 2's count, sent during pass 1, would change pass 1's count.
+     - serious
+     - No change to the RTL, which already did the following. A committed
+       bank is only read, its beats wait until the pass ends, and it is
+       reopened then, so a start waits for the next activations. The count
+       is read from the committed buffer when the pass begins. The
+       specification states the last two points.
+     - bank_hold
+   * - R17
+     - A start written ahead added into results that had not been drained.
+       During pass 1 the host writes pass 2's ``START`` and only then
+       ``DRAIN``, and pass 2 adds onto pass 1. A drain that held back only
+       the next pass's first accumulator write would not help either, since
+       that data is already in the 20-cycle pipeline, and with ``dr_ready``
+       low over the last beats the words not yet read would take pass 2's
+       sums.
+     - serious
+     - No change to the RTL, which already did the following. Commands run
+       in the order in which they are written. A start waits until the
+       drain has ended with its last beat taken, and a drain begins only
+       after the pass's last accumulator write. The specification states
+       that a ``DRAIN`` written before the next ``START`` drains a pass
+       alone, and which runs first when both wait at a pass end.
+     - drain_order, and the model's self-test of both orders
 
 The review also checked the following and found them to hold:
 
@@ -155,4 +217,11 @@ The review also checked the following and found them to hold:
 * An accumulator word is touched again only 32 cycles later.
 * The macro pins and areas agree with the kit's LEF.
 * The load and drain budgets leave about 450 ps for about 100 um of wire.
+* The load and drain port registers meet their budgets whatever the insertion
+  delay. The budgets count from the mean clock arrival at the engine's port
+  registers, and the chip clocks the partner registers at that latency, which
+  the top's Liberty view gives. A reading that counts the budgets from the
+  clock pin would find ``ld_ready`` 62 ps and the drain outputs 17 ps late
+  at 550 ps of insertion. Each port register must instead sit within 30 ps
+  of the mean arrival, which sign-off checks at every corner.
 * The cell estimates add up to 4 x 23,000 + 19,000 + 10,000 = 121,000.

@@ -67,22 +67,28 @@ own clock inside the engine.
    * - ``core_rst_n``
      - Ends any pass or drain, clears commits, pending commands and
        registers, and loses results not yet drained. ``ld_ready`` and
-       ``dr_valid`` stay low during the reset. After release the merge
+       ``dr_valid`` fall on ``core_clk`` edges two cycles after the pin and
+       stay low through the reset. After release the merge
        clears the accumulators before a pass can start. A register request
        not yet taken waits and is served after the reset.
    * - ``cfg_rst_n``
-     - Lowers ``cfg_ack`` and takes no request while it is low. An access
-       already taken by the core side is completed. Passes, loads, drains
-       and registers are not disturbed.
+     - Lowers ``cfg_ack`` on ``cfg_clk`` edges and abandons the request in
+       flight, which is performed once or not at all. The master must lower
+       ``cfg_req`` and issue the request again if it still needs it, since
+       the engine takes none until it has seen ``cfg_req`` low. Passes,
+       loads, drains and registers are not disturbed.
 
-The cycle counts after each release are given in the interface
+The cycle counts after each assertion and release are given in the interface
 specification, section Resets.
 
 Port timing
 -----------
 
 Every data port is registered at the engine's pins. Budgets count from the
-mean clock arrival at the engine's port registers.
+mean clock arrival at the engine's port registers, not from the ``core_clk``
+pin, so the chip must clock the registers that face the load and drain ports
+with the engine's insertion delay (the ``max_clock_tree_path`` arc of
+``core_clk`` in the top's Liberty view) added to its own.
 
 .. list-table::
    :header-rows: 1

@@ -25,8 +25,8 @@ Ports
    * - ``core_rst_n``
      - in
      - 1
-     - Core reset, asynchronous, active low. Asserts at once and is
-       released on ``core_clk``.
+     - Core reset, asynchronous, active low. It acts on ``core_clk``
+       edges, as given in `Resets`_.
    * - ``ld_valid``
      - in
      - 1
@@ -69,7 +69,7 @@ Ports
      - in
      - 1
      - Register port reset, asynchronous, active low, released on
-       ``cfg_clk``.
+       ``cfg_clk``. It acts as given in `Resets`_.
    * - ``cfg_req``
      - in
      - 1
@@ -139,9 +139,19 @@ its accumulator write, and the cycles that begin the pass and report its end. Wi
 16·ROWS multiply-accumulates a cycle on kept columns.
 
 A write of ``DRAIN`` to ``COMMAND`` reads all 2,048 results out of the drain
-port and writes zero behind each one. A drain waits for a running pass to
-end, and a start waits for a running drain to end. When both are pending they
-run in the order in which they were written.
+port and writes zero behind each one. The drain ends when its last beat has
+been taken. Passes and drains run one at a time and in the order in which
+their commands were written. A drain waits for a running pass to end, and a
+start waits for a running drain to end. When a start and a drain are both
+pending, the one written first runs first, even if that start still waits for
+its inputs.
+
+A drain therefore delivers the sum of the passes whose ``START`` was written
+after the previous ``DRAIN`` (or after the last core reset) and before its
+own. To drain every pass alone, ``DRAIN`` is written after the pass's
+``START`` and before the next ``START``, usually while the pass runs, and the
+next ``START`` can follow at once. A ``START`` written before the ``DRAIN`` of
+the running pass adds the next pass onto the results of the running one.
 
 Load beats
 ----------
@@ -202,7 +212,10 @@ t covers the inputs k = 4·ROWS·t + ROWS·i + r, r = 0 to ROWS-1. The output
 column of a kept column is n = 16·slot + lane.
 
 The pass block count (0 to 64) is read from the segment table of the buffer
-with which the tile starts the pass, and ignored in the other buffer. A tile
+with which the tile starts the pass, and ignored in the other buffer. It is
+read when the pass begins, so a segment beat for the next pass does not change
+the count of the running pass, even when it goes into a buffer that the
+running pass has already reopened. A tile
 takes blocks 0 to a(4)-1 of its first buffer, or fewer if its count is
 smaller. If its count exceeds that buffer's a(4), the tile continues with
 blocks 0 and up of its other buffer until it has taken count blocks. The
@@ -241,7 +254,7 @@ of sample s = d / 16 and output columns n = 4·(d mod 16) to 4·(d mod 16) + 3:
 Y[s][n+i] in bits 32i+31:32i. ``dr_last`` is high on beat 511 only. The
 receiver can hold ``dr_ready`` low for any time, and ``dr_data`` is held until
 the beat is taken. Each result is set to zero once its beat has been read out
-of the accumulators, so the next pass starts from zero.
+of the accumulators, so a pass that begins after the drain starts from zero.
 
 Registers
 ---------
@@ -338,7 +351,10 @@ Where requests meet
    * - Activation bank read against a write
      - A committed bank is only read. A beat for it waits until the pass
        ends and is then written, so a pass always reads the activations
-       that were committed before it began.
+       that were committed before it began. The bank is reopened when the
+       pass ends, so a start written ahead waits until the next
+       activations are committed and never runs on those of the pass
+       before.
    * - Weight buffer commit against the shadow prefetch
      - A tile whose count exceeds its first buffer's a(4) needs its second
        buffer at the start of the step of the last block in the first one,
@@ -355,10 +371,16 @@ Where requests meet
        ``SCRATCH`` and ``ERROR`` writes take effect, and the pass is not
        disturbed.
    * - ``START`` during a drain or the clear sweep
-     - The start stays pending and begins after the last result is cleared
-       (or the sweep ends) and its inputs are committed.
+     - The start stays pending and begins once the drain has ended (or the
+       sweep ends) and its inputs are committed. A drain ends only when its
+       last beat has been taken, so the pass adds nothing onto a result that
+       has not been cleared, however long ``dr_ready`` stays low.
    * - ``DRAIN`` during a pass
      - The drain waits until the pass has written its last step.
+   * - ``START`` and ``DRAIN`` both pending when a pass ends
+     - The one written first runs first. A start written first begins once
+       its inputs are committed, and the drain then waits for that pass as
+       well, so it delivers the sum of both passes.
    * - Pack-rule breach within a tile
      - Two valid columns of one tile's block name the same lane. The
        higher-numbered column is dropped and the lane conflict bit is set.
@@ -369,25 +391,64 @@ Where requests meet
        every higher-numbered tile with another slot is dropped, and the slot
        conflict bit is set.
    * - Core reset alone, in mid-traffic
-     - Any pass or drain ends at once, commits and pending commands are
-       cleared, registers return to their reset values, and the merge
-       sweeps the accumulators to zero (128 cycles) before a start can
-       begin. ``ld_ready`` and ``dr_valid`` are low from the assertion of
-       ``core_rst_n`` until two cycles after its release. Results not yet
-       drained are lost. A register request that has not been taken waits
-       and is served after the reset. An access taken just before the reset
-       is acknowledged, and its effect is lost with the rest of the core
-       state.
+     - Once the reset reaches the core (see `Resets`_), any pass or drain
+       ends, commits and pending commands are cleared, registers return to
+       their reset values, and the merge sweeps the accumulators to zero
+       (128 cycles) before a start can begin. Results not yet drained are
+       lost, and so is a load beat taken at the first or second edge after
+       the fall of ``core_rst_n``. A register request that has not been
+       taken waits and is served after the reset. An access taken just
+       before the reset is acknowledged, and its effect is lost with the
+       rest of the core state.
    * - ``cfg_clk`` reset alone, in mid-handshake
-     - ``cfg_ack`` falls and no request is taken while ``cfg_rst_n`` is
-       low. An access that the core side had already taken is completed
-       before its acknowledge falls. The core's passes, drains, loads and
+     - ``cfg_ack`` falls as given in `Resets`_, even while ``cfg_req`` is
+       high, and the request is abandoned. It has been performed once or
+       not at all, and is never acknowledged. The master must lower
+       ``cfg_req`` and can read the registers to learn whether the access
+       was done before it repeats it (``STATUS`` bit 1 after a ``START``,
+       for example). After the reset the engine takes no request until it
+       has seen ``cfg_req`` low, so a request held high through the reset
+       is not performed a second time. The core's passes, drains, loads and
        registers are not disturbed.
 
 Resets
 ------
 
-After ``core_rst_n`` is released the engine accepts load beats from the third
-cycle. A start waits for the clear sweep, which ends 130 cycles after the
-release. After ``cfg_rst_n`` is released a request is taken from the third
-``cfg_clk`` cycle. Either reset may be applied while the other domain runs.
+Each reset pin clears two flops at once, and the logic behind the ports then
+sees the reset through two more flops of its clock, so it enters and leaves
+reset on a clock edge. ``core_rst_n`` reaches the core on ``core_clk``.
+``cfg_rst_n`` reaches the register side of the port on ``cfg_clk`` and the
+core side of the handshake on ``core_clk``. Any low pulse is caught, even one
+that no rising edge samples, and it holds the logic in reset for at least two
+cycles. Either reset may be applied while the other domain runs.
+
+Edges in the table are the rising edges of the named clock, counted from the
+first one after the pin changes. Both pins are asynchronous, so a change just
+before an edge can be counted from the next edge instead, which moves the
+event one cycle later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Event
+     - Edge
+   * - ``ld_ready`` and ``dr_valid`` low
+     - From the third ``core_clk`` edge after ``core_rst_n`` falls through
+       the fourth edge after its release
+   * - Last load or drain transfer that can happen
+     - Second ``core_clk`` edge after the fall
+   * - First load beat taken after the reset
+     - Fifth ``core_clk`` edge after the release
+   * - Clear sweep ends (``STATUS`` bit 3 low)
+     - 132 cycles after the release of ``core_rst_n``
+   * - ``cfg_ack`` low
+     - From the third ``cfg_clk`` edge after ``cfg_rst_n`` falls
+   * - No request taken
+     - From the third ``core_clk`` edge after ``cfg_rst_n`` falls until
+       ``cfg_req`` has been seen low after the release
+
+A request is taken after a ``cfg_clk`` reset if ``cfg_req`` was low at a
+rising ``cfg_clk`` edge after the release of ``cfg_rst_n``, at the first such
+edge at the earliest. A master that is reset with the port and raises a
+request in the first ``cfg_clk`` cycle after the release is therefore served.

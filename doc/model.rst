@@ -70,9 +70,12 @@ segment beat, and the count field of the second buffer's segment beat is
 zero. A pass that needs more than 64 blocks in a tile is refused.
 
 The pack rules hold for the alignment in which block k of every tile runs in
-step k. A second buffer committed late gives the tile idle steps before its
-block 32, so when two tiles cross, their blocks from 32 on must name one slot
-per lane between them. The generator checks this for the ``stream`` case.
+step k. The engine keeps that alignment through a late second buffer, because
+the whole array takes the idle steps. The ``stream`` case does not depend on
+it, since its crossing tiles name one slot per lane between their blocks from
+32 on. The ``late_crossing`` case depends on it on purpose, and the generator
+checks that an engine that idled tile 1 alone for 1 to 7 steps before its
+block 32 would drain other results and set the slot conflict bit.
 
 Load beats
 ----------
@@ -107,6 +110,13 @@ on the lane (slot conflict). The remaining partial sums are added to Y[s][n]
 with n = 16·slot + lane, wrapping at 32 bits. A drain produces the 512 beats
 in the order of the interface specification (section Drain) and clears the
 results.
+
+``Engine.command`` takes the value of a ``COMMAND`` write. Commands take
+effect in the order in which they are written, as the interface
+specification states, and a write with both bits starts the pass before it
+drains. A drain therefore holds every pass started since the drain before it.
+In ``passes.hex`` a drain after a pass stands for a ``DRAIN`` written after
+that pass's ``START`` and before the next one.
 
 When a lane conflict and a slot conflict fall on the same lane in one step,
 the order of the two rules decides the outcome, and the specification does
@@ -222,6 +232,22 @@ of tiles 0 to 3 at ROWS = 8.
        field, every lane once per tile. Tile 3 keeps all its blocks in its
        second buffer, so its first buffer holds the segment beat alone, with
        a(4) = 0 and the count 32.
+   * - ``late_crossing``
+     - 9901
+     - 40/40/22/14
+     - 524
+     - Tiles 0 and 1 cross with 32 blocks in each first buffer and 8 in each
+       second one. Tile 1's block 32 names lanes 5 to 8 in slot 2, and
+       tile 0's blocks 33 to 39 name one of these lanes each in slot 0 or 1,
+       block 33 lane 5 in slot 0. The pack keeps the rules only while block
+       k of both tiles runs in step k. A drain follows.
+   * - ``command_order``
+     - 9902
+     - 14/15/16/13, 14/13/17/16, 15/16/17/19
+     - 1201
+     - Three passes. The first is drained alone, and the second and third
+       add up before one drain. Every pass has products in the last two
+       drain beats.
    * - ``small``
      - 7703
      - 4/1/6/4
@@ -239,7 +265,9 @@ matrix product. It repeats this at ROWS = 6 with every unused bit random,
 compares a segment beat, a map beat and the drain order with values worked
 out by hand, and runs a pass whose first buffers hold 14, 0, 32 and 12
 blocks against the product and the next-buffer rule. It evaluates a small
-hand-made breach with known results. It then checks that a flipped weight bit gives a mismatch, that a lane named
+hand-made breach with known results, and two passes with a ``DRAIN``
+between their ``START`` writes and with none, against the products of each
+pass and of both. It then checks that a flipped weight bit gives a mismatch, that a lane named
 twice breaks the pack rules and that a beat after its buffer's commit is
 refused. It exits with status 1 if any check fails.
 

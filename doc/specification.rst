@@ -409,20 +409,27 @@ corner (SS, 0.63 V, 100 C) and the fast corner (FF, 0.77 V, 0 C) with 5% OCV
 derates early and late, and 10% on the macros, which have typical views only.
 
 ``core_rst_n`` and ``cfg_rst_n`` are asynchronous and active low. Each is
-synchronized in its own domain by ``ssa_reset_sync``, which asserts at once
-and releases on the clock. The partitions receive a registered synchronous
-reset ``rst`` from the top. Control flops use that synchronous reset and
-datapath flops have none. Only the reset synchronizers keep an asynchronous
-reset, because the scan flops of ASAP7 have none.
+synchronized in its own domain by ``ssa_reset_sync``. Two catch flops are
+cleared at once by the pin, and two plain flops of the clock follow them, so
+the reset that the logic uses changes only on a clock edge, and a flop that
+goes metastable on either edge of the reset has a cycle to settle before the
+next one reads it. The partitions receive a
+registered synchronous reset ``rst`` from the top. Control flops use that
+synchronous reset and datapath flops have none. Only the catch flops keep an
+asynchronous reset, because the scan flops of ASAP7 have none, and they stay
+off the chains.
 
 The register port crosses into the core domain with a four-phase handshake.
 ``cfg_req`` is synchronized into ``core_clk``, the access is done in the core
 domain, and the acknowledge is synchronized back. Address, write data and read
 data are held stable across the handshake and need no synchronizer. The core
-side of the handshake (request synchronizer and acknowledge flop) is reset by
+side of the handshake (acknowledge flop and the access in flight) is reset by
 ``cfg_rst_n`` synchronized into ``core_clk``, not by the core reset. The
 acknowledge then cannot fall while ``cfg_req`` is high, and a core reset can
-neither repeat an access nor lose an acknowledge. What each reset does alone
+neither repeat an access nor lose an acknowledge. The request synchronizer has
+no reset, and after a ``cfg_clk`` reset the core takes no request until it
+has seen ``cfg_req`` low, so a request that the master holds through that
+reset is not performed twice. What each reset does alone
 is given in the interface specification, sections Where requests meet and
 Resets.
 

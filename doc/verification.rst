@@ -32,7 +32,8 @@ Structure
    * - Drain monitor
      - Compares every beat taken from the drain port with the expected drain
        and drives ``dr_ready``, always high or random, in one run with a
-       stall before each of the last beats of a drain.
+       stall before each of the last beats of a drain, and in another low
+       for a set time once a given number of beats has been taken.
    * - Register master
      - Runs the four-phase handshake on ``cfg_clk``. It raises ``cfg_req`` in
        the first cycle in which it sees ``cfg_ack`` low and, in some runs,
@@ -89,8 +90,15 @@ These checks run in every run, from the moment the first reset has acted.
        keep their values until the beat is taken.
    * - Core reset
      - ``ld_ready`` and ``dr_valid`` are low at every rising edge from the
-       fall of ``core_rst_n`` through the second edge after its release. A
-       beat offered across the release is taken at the third edge.
+       third after the fall of ``core_rst_n`` through the fourth after its
+       release. A beat offered across the release is taken at the fifth
+       edge. A load beat taken at the first or second edge after the fall
+       is sent again, and drain beats from the fall on are not compared.
+   * - Output edges
+     - ``ld_ready``, ``dr_valid``, ``dr_last`` and ``dr_data`` change only at
+       a rising edge of ``core_clk``, and ``cfg_ack`` and ``cfg_rdata`` only
+       at a rising edge of ``cfg_clk``, also when a reset falls between
+       edges.
    * - Load rate
      - A beat that follows eight beats taken on consecutive edges, round
        robin over the four tiles, is taken on the edge after the last one.
@@ -100,13 +108,14 @@ These checks run in every run, from the moment the first reset has acted.
        prefetch read.
    * - Acknowledge
      - ``cfg_ack`` rises only while a request is open, once per request, and
-       falls only after ``cfg_req`` has fallen.
+       falls only after ``cfg_req`` has fallen or a ``cfg_clk`` reset.
    * - Read data
      - ``cfg_rdata`` changes only while a read waits for its acknowledge, so
        it holds from the acknowledge of one read to the next.
    * - ``cfg_clk`` reset
-     - ``cfg_ack`` is low from the second ``cfg_clk`` edge after
-       ``cfg_rst_n`` falls until its release.
+     - ``cfg_ack`` is low from the third ``cfg_clk`` edge after
+       ``cfg_rst_n`` falls until its release, and at that third edge if the
+       release comes earlier.
 
 At the end of each pass the sequencer reads ``PASS_CYCLES`` and ``ERROR``.
 The block steps must equal the largest block count of the pass, unless a
@@ -179,7 +188,7 @@ Runs
        drain. The reset points are drawn at random from ``+seed``. After
        each reset, a load beat is offered from the reset on, ``STATUS``
        shows the sweep and nothing else pending, ``COUNT``, ``ERROR`` and
-       ``SCRATCH`` are zero, and the sweep ends 130 cycles after the
+       ``SCRATCH`` are zero, and the sweep ends 132 cycles after the
        release. Both full drains show that the sweep cleared every
        result (R4).
    * - cfg_reset
@@ -194,6 +203,21 @@ Runs
        during the reset, which must never be taken. Every reset is followed
        by an access in the first ``cfg_clk`` cycle after its release. The
        pass and its drain must be exact (R5).
+   * - reset_timing
+     - small
+     - Resets that fall at chosen points. First ``cfg_clk`` resets 5 ps
+       before one of the first four ``core_clk`` edges after a ``SCRATCH``
+       write is sampled, with the request dropped, and ``SCRATCH`` must read
+       the old or the new value. Then a ``START`` whose request is held high
+       through a ``cfg_clk`` reset of two cycles that falls 1 to 6 cycles after
+       the request was raised. No ``cfg_ack`` may follow for 16 cycles, the
+       command overrun bit must stay clear, and an acknowledged start must be
+       pending. At least one point must find the start pending without an
+       acknowledge (R15). Then six core resets 5 ps before an edge, 5 ps
+       after one and in mid-cycle, held to the next falling edge or one cycle
+       longer, while load beats are offered and a drain runs, with the checks
+       of the core_reset run after each. A last pass and drain must be exact
+       (R14).
    * - backpressure
      - sparse_preload
      - The sparse_preload passes with 30% random gaps on ``ld_valid``,
@@ -237,6 +261,40 @@ Runs
        uncertainty of the begin, and tile 3's first buffer must be open again
        while the array waits. The results and ``ERROR`` must be those of the
        model, which ignores invalid fields.
+   * - late_crossing
+     - late_crossing
+     - One pass in which tiles 0 and 1 cross at 40 blocks, with ``START``
+       written before the loads. Tile 0's second buffer is committed after
+       the activations, and tile 1's is held until 16 cycles after the step
+       of block 31 starts, counted from the poll that saw the start taken.
+       Tile 0's commit must come before the step of block 31.
+       ``PASS_CYCLES`` must count at least one idle step, no more than the
+       commit time gives from the last activation commit on, and at most
+       seven, which the case's slot clashes cover. The results and ``ERROR``
+       are those of the model, which hold only while block 32 of both tiles
+       runs in one step (R13).
+   * - bank_hold
+     - stream
+     - Pass 1's beats are sent while pass 0 runs, its ``START`` written
+       after pass 0's ``DRAIN``. An activation beat of pass 1 and tile 0's
+       segment beat for the buffer that pass 0 has reopened must be taken
+       before pass 0 ends, and no commit beat of an activation bank. Then
+       pass 0 runs again with its ``START`` written before its activation
+       beats, and pass 1 with its ``START`` written before tile 0's segment
+       beat. While each start waits, ``STATUS`` must show it pending, no
+       pass running and the commits sent so far. Every pass must run its own
+       block count and drain exact results (R16).
+   * - drain_order
+     - command_order
+     - ``DRAIN`` and then ``START`` are written while pass 0 runs. The
+       receiver holds ``dr_ready`` low for 300 cycles with ten beats left,
+       and again with the last beat waiting, while pass 1's inputs are
+       committed. ``STATUS`` must show the start pending and no pass running
+       in both stalls. ``START`` and then ``DRAIN`` are written while pass 1
+       runs, and pass 2's activation beats are held until 400 cycles after
+       pass 1 ends. Until then ``STATUS`` must show both pending and no
+       drain beat may appear. The first drain must equal pass 0 alone and
+       the second the sum of passes 1 and 2 (R17).
 
 The 22-cycle bound from activation bank read to accumulator write is not
 measured at the ports. Each level asserts its own part of the latency budget
@@ -282,19 +340,19 @@ Readings of the specification
 
 Where the specification leaves a choice, the bench takes these readings.
 
-- Cycles after a release are counted by rising edges, so ``ld_ready`` is low
-  at the first two edges after the release and a beat is taken at the third.
+- Cycles after a change of a reset pin are counted by rising edges from the
+  bench's own change, so ``ld_ready`` is low at the first four edges after
+  the release and a beat is taken at the fifth. The bench changes the pins at
+  least 5 ps away from an edge, where the count is exact in simulation.
 - ``cfg_rdata`` may change while a read waits for its acknowledge. The
   specification holds it until the next read is acknowledged, and the plan
   crosses it as a qualified signal, so its change can show before the
   acknowledge does.
-- ``cfg_ack`` is allowed one ``cfg_clk`` edge to fall after ``cfg_rst_n``
-  falls, since it is driven from a register with a synchronous reset.
 - ``ERROR`` in the case files is the register's value after the pass, so it
   accumulates over the passes of a case until it is cleared.
 - The interface gives ``core_rst_n`` no shortest width, so a reset that holds
-  it low for one ``core_clk`` cycle is legal and must have the full effect of
-  a longer one.
+  it low for one ``core_clk`` cycle, or for less with no rising edge in it, is
+  legal and must have the full effect of a longer one.
 - A first buffer with a(4) = 0 and a count above zero is legal. The tile
   reads no block from it, so it is reopened once the pass has started, as a
   buffer with a count of zero is, and the second buffer is needed from the
@@ -302,6 +360,9 @@ Where the specification leaves a choice, the bench takes these readings.
 - Beats for one tile sent back to back run at the rate of the memory they
   write. The bench allows two cycles beyond the write cycles of all of them
   for the start of the port's pipeline.
+- A commit beat whose target is open, sent when no other beat waits, takes
+  effect within eight cycles of being taken. The late_crossing run uses this
+  for the largest number of idle steps that it accepts.
 
 Not checked
 -----------
@@ -311,6 +372,11 @@ Not checked
   beats after a reset, which take longer than the sweep.
 - Unknown values. Verilator has two states, so a control output that is
   unknown after reset is left to the four-state Icarus simulation.
+- Metastability. A reset or request that changes inside a setup window
+  resolves cleanly in simulation, so the structure that contains it is
+  checked by ``scripts/reset_structure.py`` instead. Every asynchronously
+  cleared flop of the design must reach only the first of two plain flops
+  in a row, and the reset pins only asynchronous clears.
 - Scan, ``ROWS`` below 8, and the function of ``ZERO_POINT`` and
   ``ACT_MODE`` in the final RTL drop. The base must read them as zero, which
   the registers run checks.

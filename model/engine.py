@@ -3,6 +3,8 @@ from .pack import BLOCK_COLUMNS, BUFFER_BLOCKS, COLUMNS, LANES, PASS_BLOCKS, ROW
 
 LANE_CONFLICT = 1
 SLOT_CONFLICT = 2
+START = 1
+DRAIN = 2
 PSUM_BITS = 20
 DRAIN_BEATS = SAMPLES * COLUMNS // 4
 
@@ -178,6 +180,13 @@ class Engine:
             self.bank_closed[tile] = False
             self.next_buffer[tile] = blocks[-1][0] ^ 1 if blocks else first ^ 1
         return [len(blocks) for blocks in schedules]
+
+    # Commands take effect in the order in which they are written, and a write with both bits
+    # starts the pass before it drains. A drain thus holds every pass started since the last one.
+    def command(self, value):
+        counts = self.start() if value & START else None
+        drained = self.drain() if value & DRAIN else None
+        return counts, drained
 
     def drain(self):
         beats = drain_image(self.accumulators)

@@ -1,4 +1,5 @@
 import argparse
+import copy
 import random
 import sys
 from pathlib import Path
@@ -6,7 +7,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
 from model.beats import beat_line, pass_beats
-from model.engine import Engine, drain_image, wrap32
+from model.engine import DRAIN, SLOT_CONFLICT, START, Engine, drain_image, wrap32
 from model.pack import (BLOCK_COLUMNS, BUFFER_BLOCKS, COLUMNS, INPUT_BLOCKS, LANES, SAMPLES, SLOTS, TILES, Block,
                         Field, Pack, TilePack, check_crossing, check_pack, dense_product, input_index, make_block,
                         pack_pass)
@@ -80,7 +81,7 @@ class Case:
         beats = pass_beats(pack, activations, self.engine.next_buffer, junk, first_sizes)
         for tag, data in beats:
             self.engine.load(tag, data)
-        counts = self.engine.start()
+        counts, drained = self.engine.command(START | DRAIN if drain else START)
         require(counts == [item.count for item in pack.tiles], "engine and pack disagree on block counts")
 
         # dense reference
@@ -89,10 +90,13 @@ class Case:
             for sample in range(SAMPLES):
                 for column in range(COLUMNS):
                     self.expected[sample][column] = wrap32(self.expected[sample][column] + product[sample][column])
-            require(self.engine.accumulators == self.expected, "engine differs from the matrix product")
+            if drained is None:
+                require(self.engine.accumulators == self.expected, "engine differs from the matrix product")
+            else:
+                require(drained == drain_image(self.expected), "drain differs from the matrix product")
 
         if drain:
-            self.drains.append(self.engine.drain())
+            self.drains.append(drained)
             self.expected = [[0] * COLUMNS for _ in range(SAMPLES)]
         self.beats += beats
         self.passes.append(len(beats) | int(drain) << 16 | self.engine.error << 20 | max(counts) << 24)
@@ -362,6 +366,100 @@ def scatter_fields(item, rng, first_lane):
                 line[target] = random_weight(rng)
         block.fields = fields
         block.weights = weights
+
+
+def move_field(weights, rows, tile, block, position, slot, lane):
+    # gives a kept column another output column, in the block and in the dense matrix alike
+    entry = block.fields[position]
+    require(entry.valid, f"tile {tile}: field {position} is not valid")
+    source = LANES * entry.slot + entry.lane
+    target = LANES * slot + lane
+    for row in range(rows):
+        k = input_index(rows, tile, block.input_block, row)
+        require(weights[k][target] == 0, f"tile {tile}: column {target} is already kept")
+        weights[k][target] = weights[k][source]
+        weights[k][source] = 0
+    entry.slot = slot
+    entry.lane = lane
+
+
+def lagged_drain(engine, tile, block, steps):
+    # the results of an engine that idles one tile alone for some steps before one of its blocks
+    schedules = [engine.schedule(index) for index in range(TILES)]
+    schedules[tile] = schedules[tile][:block] + [None] * steps + schedules[tile][block:]
+    for step in range(max(len(blocks) for blocks in schedules)):
+        columns = []
+        for index, blocks in enumerate(schedules):
+            if step < len(blocks) and blocks[step] is not None:
+                columns.append(engine.block_columns(index, *blocks[step]))
+            else:
+                columns.append([])
+        engine.merge(columns)
+    return engine.drain(), engine.error
+
+
+CLASH_LANES = range(5, 9)
+
+
+@case(seed=9901)
+def late_crossing(rng, rows):
+    # tiles 0 and 1 cross at 40 blocks, and their blocks from 32 on leave lanes 5 to 8 free
+    others = [lane for lane in range(LANES) if lane not in CLASH_LANES]
+    kept = [random_kept(rng, [44, 44, 40]) + random_kept(rng, [32], others) for _ in range(2)]
+    kept += [random_kept(rng, [24, 20, 28, 16]), random_kept(rng, [12, 8, 16, 20])]
+    weights = make_weights(rng, rows, kept)
+    pack = checked_pack(weights, rows)
+    require([item.count for item in pack.tiles[:2]] == [40, 40], "tiles 0 and 1 not at 40 blocks")
+    require(all(item.count <= BUFFER_BLOCKS for item in pack.tiles[2:]), "tile 2 or 3 crosses")
+    second = [block for item in pack.tiles[:2] for block in item.blocks[BUFFER_BLOCKS:]]
+    require(all(block.input_block == INPUT_BLOCKS - 1 for block in second), "blocks from 32 on span input blocks")
+
+    # Tile 1's block 32 names lanes 5 to 8 in slot 2. Tile 0's block 32 + d names one of them in
+    # slot 0 or 1 for d = 1 to 7, lane 5 in slot 0 for d = 1, so a tile 1 that alone falls d
+    # steps behind meets a slot conflict in the step of tile 0's block 32 + d.
+    block = pack.tiles[1].blocks[BUFFER_BLOCKS]
+    require(all(entry.valid for entry in block.fields), "tile 1 block 32 is not full")
+    for position, lane in enumerate(CLASH_LANES):
+        move_field(weights, rows, 1, block, position, 2, lane)
+    for offset in range(1, 8):
+        lane = CLASH_LANES[(offset - 1) % 4]
+        move_field(weights, rows, 0, pack.tiles[0].blocks[BUFFER_BLOCKS + offset], 0, (offset - 1) // 4, lane)
+    require(not check_pack(pack), "the pack breaks the rules in step")
+    require(check_crossing(pack), "the results do not depend on the alignment")
+
+    activations = make_activations(rng, rows)
+    engine = Engine(rows)
+    for tag, data in pass_beats(pack, activations, engine.next_buffer):
+        engine.load(tag, data)
+    aligned = copy.deepcopy(engine)
+    aligned.start()
+    expected = aligned.drain()
+    for steps in range(1, 8):
+        drained, error = lagged_drain(copy.deepcopy(engine), 1, BUFFER_BLOCKS, steps)
+        require(drained != expected and error & SLOT_CONFLICT, f"a lag of {steps} steps gives the same results")
+
+    result = Case(rows)
+    result.add_pass(pack, activations, weights, drain=True)
+    return result
+
+
+@case(seed=9902)
+def command_order(rng, rows):
+    # a pass drained alone, then two passes that add up before one drain
+    result = Case(rows)
+    for drain in (True, False, True):
+        sizes = [[rng.randrange(8, 20) for _ in range(INPUT_BLOCKS)] for _ in range(TILES)]
+        weights = make_weights(rng, rows, [random_kept(rng, line) for line in sizes])
+        pack = checked_pack(weights, rows)
+        require(all(item.count <= BUFFER_BLOCKS for item in pack.tiles), "a tile needs its second buffer")
+        activations = make_activations(rng, rows)
+
+        # the last two drain beats hold products, so a pass that began before they were cleared shows
+        product = dense_product(activations, weights)
+        last = product[SAMPLES - 1][COLUMNS - 8:]
+        require(any(last), "no products in the last beats")
+        result.add_pass(pack, activations, weights, drain=drain)
+    return result
 
 
 @case(seed=7703)

@@ -2,7 +2,7 @@ import random
 import sys
 
 from .beats import WEIGHT, beat_line, buffer_beats, make_tag, pass_beats, split_tag
-from .engine import Engine, EngineError, drain_image
+from .engine import DRAIN, START, Engine, EngineError, drain_image
 from .pack import (BUFFER_BLOCKS, COLUMNS, INPUT_BLOCKS, SAMPLES, TILES, Block, Field, Pack, TilePack, check_pack,
                    dense_product, input_index, pack_pass)
 
@@ -93,6 +93,34 @@ def split_check():
     report(f"first buffers of {sizes} blocks, counts {counts}", passed)
 
 
+def order_check():
+    # a START written before the DRAIN of the pass before adds onto it, a DRAIN in between clears
+    rows = 8
+    rng = random.Random(57)
+    weights, activations = random_layer(rng, rows, 2)
+    parts = []
+    for index in range(2):
+        part = weights[16 * rows * index:16 * rows * (index + 1)]
+        inputs = [line[16 * rows * index:16 * rows * (index + 1)] for line in activations]
+        parts.append((pack_pass(part, rows), inputs, drain_image(dense_product(inputs, part))))
+    total = drain_image(dense_product(activations, weights))
+
+    orders = (
+        ("DRAIN between the passes", (START | DRAIN, START | DRAIN), [parts[0][2], parts[1][2]]),
+        ("START before the DRAIN", (START, START | DRAIN), [total]),
+    )
+    for name, values, expected in orders:
+        engine = Engine(rows)
+        drains = []
+        for (pack, inputs, _), value in zip(parts, values):
+            for tag, data in pass_beats(pack, inputs, engine.next_buffer):
+                engine.load(tag, data)
+            _, drained = engine.command(value)
+            if drained is not None:
+                drains.append(drained)
+        report(f"command order, {name}", drains == expected)
+
+
 def negative_check():
     rows = 8
     rng = random.Random(91)
@@ -174,6 +202,7 @@ def main():
     format_check()
     split_check()
     breach_check()
+    order_check()
     negative_check()
     if failures:
         print(f"selftest FAILED: {len(failures)} checks")

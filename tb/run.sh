@@ -5,7 +5,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 build=${BENCH_BUILD:-build/bench}
-runs="workload dense_steps sparse_preload stream accumulate core_reset cfg_reset backpressure breach registers sparse_fields"
+runs="workload dense_steps sparse_preload stream accumulate core_reset cfg_reset backpressure breach registers sparse_fields late_crossing bank_hold drain_order reset_timing"
 if [ $# -gt 0 ]; then
   runs="$*"
 fi

@@ -47,7 +47,7 @@ package ssa_bench_pkg;
   localparam int STEP_CYCLES = 32;
   // pipeline and the cycles that begin a pass and report its end
   localparam int PASS_TAIL_CYCLES = 25;
-  localparam int SWEEP_CYCLES = 130;
+  localparam int SWEEP_CYCLES = 132;
 
   // case sizes
   localparam int BEATS_MAX = 8192;

@@ -281,8 +281,10 @@ module ssa_top_tb;
   bit dr_valid_flagged = 0;
   bit first_beat_check = 0;
   longint core_release_cycle = 0;
+  longint core_fall_cycle = 0;
 
   int cfg_reset_edges = 0;
+  int cfg_since_fall = 1000;
   bit cfg_reset_acted = 0;
   bit cfg_ack_flagged = 0;
 
@@ -294,6 +296,7 @@ module ssa_top_tb;
   bit load_presented_valid = 0;
   longint load_offered_cycle = 0;
   bit load_flush = 0;
+  bit load_stale = 0;
   int load_gap_percent = 0;
   bit load_noise = 0;
 
@@ -335,6 +338,8 @@ module ssa_top_tb;
   int drain_ready_percent = 100;
   int drain_end_stall = 0;
   int drain_stall = 0;
+  // dr_ready low for a number of cycles once a given count of beats has been taken
+  int drain_pauses [int];
 
   // core_clk monitor
 
@@ -343,6 +348,7 @@ module ssa_top_tb;
   end
 
   function automatic void core_monitor();
+    bit in_reset;
     bit in_window;
 
     cycle++;
@@ -364,25 +370,28 @@ module ssa_top_tb;
                cycle, core_rst_n, reset_edges, released_edges, ld_valid, ld_ready, dr_valid);
     end
 
-    // ld_ready and dr_valid stay low from the assertion through the second edge after the release
-    in_window = !core_rst_n || released_edges <= 2;
+    // ld_ready and dr_valid stay low from the third edge after the fall through the fourth edge
+    // after the release, and a beat taken at the first two edges is lost with the reset. The
+    // edges are counted from the bench's own changes, so a pulse between two edges counts too.
+    in_reset = !core_rst_n || cycle - core_release_cycle <= 4;
+    in_window = in_reset && cycle - core_fall_cycle >= 3;
     if (core_reset_acted && in_window) begin
       if (ld_ready && !ld_ready_flagged) begin
         ld_ready_flagged = 1;
-        fail($sformatf("ld_ready high during a core reset or at the two edges after it (%0d edges after the release)",
-                       released_edges));
+        fail($sformatf("ld_ready high at the third edge after the fall of core_rst_n or later in the reset (%0d edges after the fall, %0d after the release)",
+                       cycle - core_fall_cycle, cycle - core_release_cycle));
       end
       if (dr_valid && !dr_valid_flagged) begin
         dr_valid_flagged = 1;
-        fail($sformatf("dr_valid high during a core reset or at the two edges after it (%0d edges after the release)",
-                       released_edges));
+        fail($sformatf("dr_valid high at the third edge after the fall of core_rst_n or later in the reset (%0d edges after the fall, %0d after the release)",
+                       cycle - core_fall_cycle, cycle - core_release_cycle));
       end
     end
 
-    if (core_reset_acted && core_rst_n && released_edges == 3 && first_beat_check) begin
+    if (core_reset_acted && core_rst_n && cycle - core_release_cycle == 5 && first_beat_check) begin
       first_beat_check = 0;
       if (!(ld_valid && ld_ready)) begin
-        fail("a load beat offered since the release of core_rst_n was not taken at the third edge after it");
+        fail("a load beat offered since the release of core_rst_n was not taken at the fifth edge after it");
       end
     end
 
@@ -390,11 +399,20 @@ module ssa_top_tb;
       if (!load_presented_valid) begin
         fail_fatal("bench: a beat was taken that the driver did not present");
       end
-      accept_beat(load_presented);
+      if (in_reset && cycle - core_fall_cycle <= 2) begin
+        // taken just before the reset acts, and lost with it: sent again unless it was
+        // offered before the fall
+        if (!load_stale) begin
+          load_queue.push_front(load_presented);
+        end
+      end else begin
+        accept_beat(load_presented);
+      end
       load_presented_valid = 0;
+      load_stale = 0;
     end
 
-    drain_monitor(in_window);
+    drain_monitor(in_reset);
   endfunction
 
   function automatic void accept_beat(input beat_t beat);
@@ -474,11 +492,11 @@ module ssa_top_tb;
     end
   endfunction
 
-  function automatic void drain_monitor(input bit in_window);
+  function automatic void drain_monitor(input bit in_reset);
     logic [127:0] expected;
     int index;
 
-    if (!core_reset_acted || in_window) begin
+    if (!core_reset_acted || in_reset) begin
       drain_hold_valid = 0;
       return;
     end
@@ -532,6 +550,9 @@ module ssa_top_tb;
     if (drain_end_stall > 0 && drain_beat >= DRAIN_BEATS - 24 && drain_beat < DRAIN_BEATS) begin
       drain_stall = drain_end_stall;
     end
+    if (drain_pauses.exists(drain_beat)) begin
+      drain_stall = drain_pauses[drain_beat];
+    end
     if (drain_beat == DRAIN_BEATS) begin
       if (drain_mismatches > 0) begin
         fail($sformatf("drain %0d of case %s: %0d of 512 beats differ", index, case_name, drain_mismatches));
@@ -549,6 +570,37 @@ module ssa_top_tb;
       drain_first_valid = -1;
     end
   endfunction
+
+  // outputs change only at a rising edge of their own clock, even when a reset falls
+  // between edges
+
+  realtime core_edge_time = -1.0;
+  realtime cfg_edge_time = -1.0;
+  bit core_edge_flagged = 0;
+  bit cfg_edge_flagged = 0;
+
+  always @(posedge core_clk) begin
+    core_edge_time = $realtime;
+  end
+
+  always @(posedge cfg_clk) begin
+    cfg_edge_time = $realtime;
+  end
+
+  always @(ld_ready or dr_valid or dr_last or dr_data) begin
+    if (core_reset_acted && $realtime != core_edge_time && !core_edge_flagged) begin
+      core_edge_flagged = 1;
+      fail($sformatf("ld_ready %0d, dr_valid %0d or the drain data changed %0.3f ns after the last core_clk edge",
+                     ld_ready, dr_valid, $realtime - core_edge_time));
+    end
+  end
+
+  always @(cfg_ack or cfg_rdata) begin
+    if (cfg_reset_acted && $realtime != cfg_edge_time && !cfg_edge_flagged) begin
+      cfg_edge_flagged = 1;
+      fail($sformatf("cfg_ack %0d or cfg_rdata changed %0.3f ns after the last cfg_clk edge", cfg_ack, $realtime - cfg_edge_time));
+    end
+  end
 
   // inputs change at the falling edge, away from the sampling edge
 
@@ -568,6 +620,7 @@ module ssa_top_tb;
     if (load_flush) begin
       load_presented_valid = 0;
       load_flush = 0;
+      load_stale = 0;
     end
     if (!load_presented_valid && load_queue.size() > 0) begin
       if (load_gap_percent == 0 || $urandom_range(99) >= load_gap_percent) begin
@@ -614,19 +667,28 @@ module ssa_top_tb;
     read_acknowledged = 0;
     if (!cfg_rst_n) begin
       cfg_reset_edges++;
+      cfg_since_fall = cfg_reset_edges;
+    end else if (cfg_since_fall < 1000) begin
+      cfg_since_fall++;
+    end
+
+    // cfg_ack falls after the second edge from the fall of cfg_rst_n, whatever cfg_req does
+    if (cfg_reset_acted && cfg_since_fall >= 3 && (!cfg_rst_n || cfg_since_fall == 3) && cfg_ack && !cfg_ack_flagged) begin
+      cfg_ack_flagged = 1;
+      fail("cfg_ack high at the third cfg_clk edge after the fall of cfg_rst_n or later in the reset");
+    end
+
+    if (!cfg_rst_n) begin
       if (cfg_reset_edges >= 4) begin
         cfg_reset_acted = 1;
-      end
-      // one edge is allowed for cfg_ack to fall
-      if (cfg_reset_acted && cfg_reset_edges >= 2 && cfg_ack && !cfg_ack_flagged) begin
-        cfg_ack_flagged = 1;
-        fail("cfg_ack high while cfg_rst_n is low");
       end
       request_open = 0;
       rdata_hold_valid = 0;
     end else begin
       cfg_reset_edges = 0;
-      cfg_ack_flagged = 0;
+      if (cfg_since_fall > 3) begin
+        cfg_ack_flagged = 0;
+      end
       if (cfg_reset_acted) begin
         if (cfg_req && !cfg_req_previous) begin
           request_open = 1;
@@ -646,7 +708,7 @@ module ssa_top_tb;
             rdata_hold_valid = 1;
           end
         end
-        if (!cfg_ack && cfg_ack_previous && cfg_req) begin
+        if (!cfg_ack && cfg_ack_previous && cfg_req && cfg_since_fall > 3) begin
           fail("cfg_ack fell while cfg_req was high");
         end
         // read data may change only while a read waits for its acknowledge
@@ -775,6 +837,7 @@ module ssa_top_tb;
       $display("trace %0d: core_rst_n falls at %0.3f ns with ld_ready %0d and dr_valid %0d", cycle, $realtime, ld_ready, dr_valid);
     end
     core_rst_n = 1'b0;
+    core_fall_cycle = cycle;
     ld_ready_flagged = 0;
     dr_valid_flagged = 0;
     drain_expect.delete();
@@ -784,6 +847,7 @@ module ssa_top_tb;
     drain_first_valid = -1;
     load_queue.delete();
     load_flush = 1;
+    load_stale = load_presented_valid;
     history_count = 0;
     for (int t = 0; t < TILES; t++) begin
       bench_next[t] = 0;
@@ -1955,6 +2019,444 @@ module ssa_top_tb;
     register_check(ADDRESS_STATUS, next_buffer_bits(), 32'hFFFF_FFFF, "STATUS at the end");
   endtask
 
+  // resets against the clock edges and the register handshake
+
+  // A cfg reset just before a core_clk edge, while a SCRATCH write crosses into the core. The
+  // host is reset with the port and drops its request. The write happens once or not at all.
+  task automatic cfg_reset_in_crossing(input int core_edges, input logic [31:0] old, input logic [31:0] data);
+    logic [31:0] value;
+    register_write(ADDRESS_SCRATCH, old);
+    cfg_raise(1'b1, ADDRESS_SCRATCH, data);
+    @(posedge cfg_clk);
+    repeat (core_edges) @(posedge core_clk);
+    #(period_ns - 0.005);
+    cfg_reset_assert();
+    repeat (2) @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    cfg_next_cycle();
+    register_read(ADDRESS_SCRATCH, value);
+    if (value != old && value != data) begin
+      fail($sformatf("SCRATCH reads %08h after a cfg reset %0d core_clk edges into a write of %08h over %08h",
+                     value, core_edges, data, old));
+    end
+  endtask
+
+  // A START whose request is held high through a cfg reset that falls the given number of
+  // cfg_clk cycles after the request was raised. The held request must not be taken again,
+  // so the start is pending at most once. Returns whether cfg_ack was seen before the reset,
+  // and whether the start stands.
+  task automatic start_through_cfg_reset(input int reset_point, output bit acknowledged, output bit pending);
+    logic [31:0] value;
+    acknowledged = 0;
+    cfg_raise(1'b1, ADDRESS_COMMAND, COMMAND_START);
+    repeat (reset_point) begin
+      @(posedge cfg_clk);
+      acknowledged |= cfg_ack;
+    end
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b0;
+    repeat (2) @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+
+    repeat (16) begin
+      @(posedge cfg_clk);
+      if (cfg_ack) begin
+        fail($sformatf("cfg_ack high for a request held through a cfg reset %0d cycles after it was raised", reset_point));
+        break;
+      end
+    end
+    cfg_lower();
+    cfg_wait_ack_low();
+
+    register_read(ADDRESS_STATUS, value);
+    pending = value[STATUS_START_PENDING];
+    if (acknowledged && !pending) begin
+      fail($sformatf("a START acknowledged before a cfg reset %0d cycles after its request is not pending", reset_point));
+    end
+    register_check(ADDRESS_ERROR, 32'h0, ERROR_OVERRUN,
+                   $sformatf("command overrun after a START held through a cfg reset %0d cycles after its request", reset_point));
+  endtask
+
+  task automatic run_reset_timing();
+    real offset [3];
+    bit acknowledged;
+    bit pending;
+    bit between;
+
+    // cfg resets while a write is in the request synchronizer
+    for (int k = 0; k < 4; k++) begin
+      cfg_reset_in_crossing(k, 32'h3300_0000 | 32'(k), 32'hCC00_0000 | 32'(k));
+    end
+
+    // a START held through a cfg reset at each point of its handshake, then a core reset
+    // to clear it
+    between = 0;
+    for (int point = 1; point <= 6; point++) begin
+      start_through_cfg_reset(point, acknowledged, pending);
+      $display("cfg reset %0d cycles after a START: acknowledge %0s, start %0s", point,
+               acknowledged ? "seen" : "not seen", pending ? "pending" : "not pending");
+      between |= pending && !acknowledged;
+      core_reset_assert();
+      core_reset_release_after(2);
+      cfg_next_cycle();
+      check_sweep();
+    end
+    if (!between) begin
+      fail("bench: no cfg reset fell between the take of a START and its acknowledge");
+    end
+
+    // core resets just before an edge, just after one and in mid-cycle, with load beats
+    // offered and a drain running
+    offset = '{period_ns - 0.005, 0.005, 0.3};
+    for (int k = 0; k < 6; k++) begin
+      drain_expect.push_back(-1);
+      register_write(ADDRESS_COMMAND, COMMAND_DRAIN);
+      stage_pass(0, 0, 0);
+      push_staged();
+      while (drain_beat < 20 + 30 * k) begin
+        @(negedge core_clk);
+      end
+      @(posedge core_clk);
+      #(offset[k % 3]);
+      if (trace) begin
+        $display("trace %0d: core reset %0.3f ns after an edge, held for %0d cycles", cycle, offset[k % 3], k / 3);
+      end
+      core_reset_assert();
+
+      // one beat that commits nothing is offered across the release, and the whole pass
+      // after the last reset
+      stage_pass(0, 0, 0);
+      if (k < 5) begin
+        beat_t single;
+        foreach (staged[i]) begin
+          if (!beat_commit(staged[i].tag)) begin
+            single = staged[i];
+            break;
+          end
+        end
+        staged.delete();
+        staged.push_back(single);
+      end
+      push_staged();
+      core_reset_release_after(k / 3);
+      cfg_next_cycle();
+      check_after_core_reset(32'h000F_FF00);
+      wait_loads_taken(4000);
+    end
+
+    // the last loads run the pass to its drain
+    register_write(ADDRESS_COMMAND, COMMAND_START);
+    drain_expect.push_back(pass_drain[0]);
+    register_write(ADDRESS_COMMAND, COMMAND_DRAIN);
+    wait_counts(1, 1, 20000);
+    check_pass_end(0, 0);
+  endtask
+
+  // second buffers committed at different times
+
+  // Tile 1's second buffer is committed just after the prefetch decision of its block 32, and
+  // tile 0's soon after the begin. Tile 0's blocks 33 to 39 name lanes that tile 1's block 32
+  // names with another slot, so the results hold only while the whole array idles together.
+  task automatic run_late_crossing();
+    beat_t held;
+    int second;
+    longint ready;
+    longint begin_bound;
+    longint early;
+    longint late;
+    longint decision;
+    int fewest;
+    int most;
+    int idle;
+    logic [31:0] value;
+
+    if (!pass_crossing[0][0] || !pass_crossing[0][1] || pass_first_size[0][1] != BLOCKS_PER_BUFFER) begin
+      fail_fatal("case late_crossing: tiles 0 and 1 must cross from a full first buffer");
+    end
+    register_write(ADDRESS_COMMAND, COMMAND_START);
+    drain_expect.push_back(pass_drain[0]);
+    register_write(ADDRESS_COMMAND, COMMAND_DRAIN);
+    stage_pass(0, 0, 0);
+    second = 1 - slot_first_buffer[0][1];
+    held = take_commit(1, second);
+    push_staged();
+
+    // the pass can begin once the last activation commit beat is taken
+    ready = -1;
+    while (ready < 0) begin
+      @(negedge core_clk);
+      ready = cycle;
+      for (int t = 0; t < TILES; t++) begin
+        if (slot_commit_cycle[0][t][TARGET_BANK] < 0) begin
+          ready = -1;
+        end
+      end
+    end
+    wait_status(STATUS_START_PENDING, 1'b0, 400);
+    begin_bound = cfg_last_ack_cycle;
+
+    // the step of block 31 starts 32 cycles a block after the start step
+    decision = STEP_CYCLES * (BLOCKS_PER_BUFFER + 1) - STEP_CYCLES;
+    wait_cycle(begin_bound + decision + 16);
+    load_queue.push_front(held);
+    wait_counts(1, 1, 20000);
+
+    early = slot_commit_cycle[0][0][1 - slot_first_buffer[0][0]];
+    late = slot_commit_cycle[0][1][second];
+    $display("second buffers committed %0d to %0d cycles (tile 0) and %0d to %0d cycles (tile 1) after the begin",
+             early - begin_bound, early - ready, late - begin_bound, late - ready);
+    if (early < 0 || early > ready + decision) begin
+      fail("bench: tile 0's second buffer was not committed before the step of block 31");
+    end
+
+    // one idle step at least, and no more than the case's clashes cover
+    register_read(ADDRESS_PASS_CYCLES, value);
+    idle = int'(value[31:16]) - pass_blocks[0];
+    fewest = int'((late - begin_bound - decision) / STEP_CYCLES) + 1;
+    most = int'((late + 8 - ready - decision) / STEP_CYCLES) + 1;
+    $display("pass 0: %0d blocks, %0d steps, %0d cycles", pass_blocks[0], value[31:16], value[15:0]);
+    if (idle < fewest || idle > most) begin
+      fail($sformatf("pass 0: %0d idle steps, the commit of tile 1's second buffer gives %0d to %0d", idle, fewest, most));
+    end
+    if (idle > 7) begin
+      fail($sformatf("bench: %0d idle steps, more than the case's clashes cover", idle));
+    end
+    if (int'(value[15:0]) != STEP_CYCLES * (int'(value[31:16]) + 1) + PASS_TAIL_CYCLES) begin
+      fail($sformatf("pass 0: PASS_CYCLES gives %0d cycles for %0d steps", value[15:0], value[31:16]));
+    end
+    register_check(ADDRESS_ERROR, 32'(pass_error[0]), 32'h7, "ERROR after pass 0");
+  endtask
+
+  // activation banks and block counts across passes
+
+  task automatic wait_status(input int index, input bit value, input int limit);
+    logic [31:0] status;
+    longint stop;
+    stop = cycle + limit;
+    do begin
+      register_read(ADDRESS_STATUS, status);
+    end while (status[index] != value && cycle < stop);
+    if (status[index] != value) begin
+      fail_fatal($sformatf("STATUS bit %0d not %0d within %0d cycles", index, value, limit));
+    end
+  endtask
+
+  // low is the request of the last poll that did not yet see the end
+  task automatic wait_passes(input int passes, input int limit, output longint low, output longint high);
+    logic [31:0] value;
+    longint stop;
+    stop = cycle + limit;
+    low = cfg_last_request_cycle;
+    forever begin
+      register_read(ADDRESS_COUNT, value);
+      if (value[15:0] == 16'(passes)) begin
+        break;
+      end
+      if (cycle >= stop) begin
+        fail_fatal($sformatf("COUNT reads %08h, %0d passes not ended within %0d cycles", value, passes, limit));
+      end
+      low = cfg_last_request_cycle;
+    end
+    high = cfg_last_ack_cycle;
+  endtask
+
+  function automatic void take_activations(ref beat_t taken [$]);
+    beat_t kept [$];
+    foreach (staged[i]) begin
+      if (beat_target(staged[i].tag) == TARGET_BANK) begin
+        taken.push_back(staged[i]);
+      end else begin
+        kept.push_back(staged[i]);
+      end
+    end
+    staged = kept;
+  endfunction
+
+  task automatic check_waiting_start(input logic [31:0] expected, input logic [31:0] mask, input string what);
+    logic [31:0] status;
+    register_read(ADDRESS_STATUS, status);
+    if ((status & mask) != (expected & mask)) begin
+      fail($sformatf("STATUS reads %08h %s, expected %08h under mask %08h", status, what, expected, mask));
+    end
+  endtask
+
+  // Pass 1's beats, its activations and tile 0's count among them, are sent while pass 0 runs, and
+  // its START is written behind pass 0's DRAIN. Then pass 0 runs again with its START written
+  // before its activation beats, and pass 1 with its START written before the segment beat that
+  // carries tile 0's count.
+  task automatic run_bank_hold();
+    longint low;
+    longint high;
+    longint ended;
+    int first;
+    beat_t activations [$];
+    beat_t segment;
+    logic [31:0] expected;
+    logic [31:0] mask;
+
+    if (!pass_crossing[0][0] || pass_tile_count[1][0] == pass_tile_count[0][0]) begin
+      fail_fatal("case stream: tile 0 must cross in pass 0 and have another count in pass 1");
+    end
+
+    stage_pass(0, 0, 0);
+    push_staged();
+    register_write(ADDRESS_COMMAND, COMMAND_START);
+    drain_expect.push_back(pass_drain[0]);
+    register_write(ADDRESS_COMMAND, COMMAND_DRAIN);
+    wait_status(STATUS_RUNNING, 1'b1, 6000);
+    stage_pass(1, 1, 1);
+    push_staged();
+    register_write(ADDRESS_COMMAND, COMMAND_START);
+
+    // pass 0 must keep its own count and activations
+    wait_passes(1, 10000, low, high);
+    check_pass_end(0, 0);
+    first = slot_first_buffer[1][0];
+    ended = low;
+    $display("pass 1: tile 0 buffer %s committed %0d cycles and first activation beat taken %0d cycles before pass 0 ended",
+             first == 0 ? "A" : "B", high - slot_commit_cycle[1][0][first], high - slot_first_activation[1]);
+    if (slot_commit_cycle[1][0][first] < 0 || slot_commit_cycle[1][0][first] >= ended) begin
+      fail("bench: tile 0's segment beat for pass 1 was not written while pass 0 ran");
+    end
+    if (slot_first_activation[1] < 0 || slot_first_activation[1] >= ended) begin
+      fail("bench: no activation beat of pass 1 was taken while pass 0 ran");
+    end
+    for (int t = 0; t < TILES; t++) begin
+      if (slot_commit_cycle[1][t][TARGET_BANK] >= 0 && slot_commit_cycle[1][t][TARGET_BANK] < ended) begin
+        fail($sformatf("the commit beat of %s for pass 1 was taken while pass 0 still read the bank",
+                       target_name(t, TARGET_BANK)));
+      end
+    end
+    wait_counts(1, 1, 10000);
+    drain_expect.push_back(pass_drain[1]);
+    register_write(ADDRESS_COMMAND, COMMAND_DRAIN);
+    wait_passes(2, 10000, low, high);
+    check_pass_end(1, 1);
+    wait_counts(2, 2, 10000);
+
+    // pass 0 again, its START written before its activation beats
+    stage_pass(0, 2, 0);
+    take_activations(activations);
+    push_staged();
+    register_write(ADDRESS_COMMAND, COMMAND_START);
+    drain_expect.push_back(pass_drain[0]);
+    register_write(ADDRESS_COMMAND, COMMAND_DRAIN);
+    wait_loads_taken(4000);
+    core_cycles(300);
+    expected = 32'(1 << STATUS_START_PENDING | 1 << STATUS_DRAIN);
+    mask = 32'h000F_FF07;
+    for (int t = 0; t < TILES; t++) begin
+      expected[commit_bit(t, slot_first_buffer[2][t])] = 1'b1;
+      expected[commit_bit(t, 1 - slot_first_buffer[2][t])] = pass_crossing[0][t];
+    end
+    check_waiting_start(expected, mask, "with every buffer committed and the activation beats not sent");
+    register_check(ADDRESS_COUNT, 32'h0002_0002, 32'hFFFF_FFFF, "COUNT before the activation beats");
+    foreach (activations[i]) begin
+      load_queue.push_back(activations[i]);
+    end
+    wait_counts(3, 3, 20000);
+    check_pass_end(0, 2);
+
+    // pass 1 again, its START written before the segment beat that carries tile 0's count
+    stage_pass(1, 3, 0);
+    first = slot_first_buffer[3][0];
+    segment = take_commit(0, first);
+    push_staged();
+    register_write(ADDRESS_COMMAND, COMMAND_START);
+    drain_expect.push_back(pass_drain[1]);
+    register_write(ADDRESS_COMMAND, COMMAND_DRAIN);
+    wait_loads_taken(4000);
+    core_cycles(300);
+    expected = 32'(1 << STATUS_START_PENDING | 1 << STATUS_DRAIN) | 32'h0000_0F00;
+    mask = 32'h0000_0F07 | 32'(1) << commit_bit(0, first);
+    check_waiting_start(expected, mask, "with the activations committed and tile 0's segment beat not sent");
+    load_queue.push_back(segment);
+    wait_counts(4, 4, 20000);
+    check_pass_end(1, 3);
+  endtask
+
+  // order of START and DRAIN
+
+  task automatic check_drain_pause(input int beat, input string what);
+    logic [31:0] status;
+    while (!(drain_beat == beat && drain_stall > 0)) begin
+      @(negedge core_clk);
+    end
+    register_read(ADDRESS_STATUS, status);
+    if (drain_beat != beat) begin
+      fail_fatal($sformatf("bench: the drain went on before STATUS was read %s", what));
+    end
+    if (status[11:8] != 4'hF) begin
+      fail($sformatf("bench: STATUS reads %08h %s, pass 1's activations are not committed yet", status, what));
+    end
+    if (status[STATUS_RUNNING] || !status[STATUS_START_PENDING] || !status[STATUS_DRAIN]) begin
+      fail($sformatf("STATUS reads %08h %s, the START must wait for the drain to end", status, what));
+    end
+  endtask
+
+  // DRAIN then START written during pass 0, so pass 1 starts from zero while the receiver stalls
+  // the end of the drain. START then DRAIN during pass 1, so pass 2 adds onto pass 1 before the
+  // drain, which waits at pass 1's end until pass 2 has had its activations and has run.
+  task automatic run_drain_order();
+    logic [31:0] status;
+    longint low;
+    longint high;
+    beat_t activations [$];
+
+    if (pass_drain[0] < 0 || pass_drain[1] >= 0 || pass_drain[2] < 0) begin
+      fail_fatal("case command_order: drains must follow passes 0 and 2 alone");
+    end
+
+    stage_pass(0, 0, 0);
+    push_staged();
+    register_write(ADDRESS_COMMAND, COMMAND_START);
+    wait_status(STATUS_RUNNING, 1'b1, 6000);
+    drain_expect.push_back(pass_drain[0]);
+    register_write(ADDRESS_COMMAND, COMMAND_DRAIN);
+    stage_pass(1, 1, 1);
+    push_staged();
+    register_write(ADDRESS_COMMAND, COMMAND_START);
+    register_read(ADDRESS_STATUS, status);
+    if (!status[STATUS_RUNNING] || !status[STATUS_START_PENDING] || !status[STATUS_DRAIN]) begin
+      fail_fatal($sformatf("bench: STATUS reads %08h, pass 0 ended before DRAIN and START were written", status));
+    end
+
+    // receiver stalls with ten beats left and with the last beat waiting
+    drain_pauses[DRAIN_BEATS - 10] = 300;
+    drain_pauses[DRAIN_BEATS - 1] = 300;
+    check_drain_pause(DRAIN_BEATS - 10, "with ten drain beats left");
+    check_pass_end(0, 0);
+    check_drain_pause(DRAIN_BEATS - 1, "with the last drain beat waiting");
+    drain_pauses.delete();
+
+    wait_status(STATUS_RUNNING, 1'b1, 6000);
+    stage_pass(2, 2, 1);
+    take_activations(activations);
+    push_staged();
+    register_write(ADDRESS_COMMAND, COMMAND_START);
+    drain_expect.push_back(pass_drain[2]);
+    register_write(ADDRESS_COMMAND, COMMAND_DRAIN);
+    register_read(ADDRESS_STATUS, status);
+    if (!status[STATUS_RUNNING] || !status[STATUS_START_PENDING] || !status[STATUS_DRAIN]) begin
+      fail_fatal($sformatf("bench: STATUS reads %08h, pass 1 ended before START and DRAIN were written", status));
+    end
+    wait_passes(2, 10000, low, high);
+    check_pass_end(1, 1);
+
+    // both wait at the pass end, the START first
+    core_cycles(400);
+    check_waiting_start(32'(1 << STATUS_START_PENDING | 1 << STATUS_DRAIN), 32'h0000_0F0F,
+                        "with a START and then a DRAIN pending and pass 2's activations not sent");
+    if (drain_first_valid >= 0 || drains_completed != 1) begin
+      fail("the drain written after pass 2's START began before pass 2");
+    end
+    foreach (activations[i]) begin
+      load_queue.push_back(activations[i]);
+    end
+    wait_counts(3, 2, 20000);
+    check_pass_end(2, 2);
+  endtask
+
   // main
 
   initial begin
@@ -2016,8 +2518,10 @@ module ssa_top_tb;
     $display("run %s, core_clk period %0.3f ns, cfg_clk period 8 ns", test_name, period_ns);
 
     case (test_name)
-      "workload", "dense_steps", "sparse_preload", "stream", "accumulate", "breach", "sparse_fields": case_name = test_name;
+      "workload", "dense_steps", "sparse_preload", "stream", "accumulate", "breach", "sparse_fields", "late_crossing": case_name = test_name;
       "backpressure": case_name = "sparse_preload";
+      "bank_hold": case_name = "stream";
+      "drain_order": case_name = "command_order";
       default: case_name = "small";
     endcase
     load_case(case_name);
@@ -2034,10 +2538,15 @@ module ssa_top_tb;
       "breach": setup_breach();
       "core_reset": run_core_reset();
       "cfg_reset": run_cfg_reset();
+      "reset_timing": run_reset_timing();
       "registers": run_registers();
+      "late_crossing": run_late_crossing();
+      "bank_hold": run_bank_hold();
+      "drain_order": run_drain_order();
       default: fail_fatal($sformatf("unknown run %s", test_name));
     endcase
-    if (test_name != "core_reset" && test_name != "cfg_reset" && test_name != "registers") begin
+    if (test_name != "core_reset" && test_name != "cfg_reset" && test_name != "registers" && test_name != "late_crossing"
+        && test_name != "bank_hold" && test_name != "drain_order" && test_name != "reset_timing") begin
       play(0, case_pass_count - 1);
     end
     if (test_name == "workload") begin

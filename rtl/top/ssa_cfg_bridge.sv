@@ -27,38 +27,43 @@ module ssa_cfg_bridge (
   logic        request_cfg;
   logic        request_core;
   logic        take;
+  logic        armed;
   logic        acknowledge_core;
   logic [31:0] read_data_core;
   logic        acknowledge_cfg;
   logic        acknowledge_seen;
 
   // request, cfg side
+  // the request path has no reset. a request that the master holds through a cfg
+  // reset then still reads high in the core, where it waits for the master to drop it.
   always_ff @(posedge cfg_clk) begin
-    if (cfg_reset) begin
-      request_cfg <= 1'b0;
-    end else begin
-      request_cfg <= cfg_req;
-    end
+    request_cfg <= cfg_req;
   end
 
   ssa_sync u_request_sync (
     .clk      (core_clk),
-    .rst      (bridge_reset),
+    .rst      (1'b0),
     .async_in (request_cfg),
     .sync_out (request_core)
   );
 
   // take and acknowledge, core side
   // a request is not taken during a core reset, but one already taken is
-  // acknowledged, so these flops follow only the cfg reset.
-  assign take = request_core & ~access & ~acknowledge_core & ~core_reset;
+  // acknowledged, so these flops follow only the cfg reset. after a cfg reset
+  // the request must be seen low before the next one is taken, so an access that
+  // was taken before the reset is not done again for the same request.
+  assign take = request_core & armed & ~access & ~acknowledge_core & ~core_reset;
 
   always_ff @(posedge core_clk) begin
     if (bridge_reset) begin
       access <= 1'b0;
+      armed <= 1'b0;
       acknowledge_core <= 1'b0;
     end else begin
       access <= take;
+      if (!request_core) begin
+        armed <= 1'b1;
+      end
       if (access) begin
         acknowledge_core <= 1'b1;
       end else if (!request_core) begin
@@ -104,7 +109,7 @@ module ssa_cfg_bridge (
     end
   end
 
-  // drops at once when cfg_rst_n is asserted
+  // falls with the synchronized cfg reset, a cycle ahead of acknowledge_seen
   assign cfg_ack = acknowledge_seen & ~cfg_reset;
 
 endmodule
