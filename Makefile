@@ -23,11 +23,12 @@ ORFS_AFTER_SYNTH = $(ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 
 # a stage restarts when the content of its inputs changes: each stage keeps a hash of
 # its inputs beside the database it starts with, and a changed hash removes that database,
-# so the stock flow builds it and every later stage again
+# so the stock flow builds it and every later stage again. the floorplan hashes the netlist
+# itself, so that an edit to a file of rtl/common that the level does not use stops there
 LEVEL_RTL = rtl/common/ssa_pkg.sv $(filter-out %/ssa_pkg.sv,$(wildcard rtl/common/*.sv)) \
 	$(wildcard rtl/$(subst ssa_,,$*)/*.sv)
 SYNTH_INPUTS = flow/common.mk flow/$*/config.mk $(LEVEL_RTL)
-FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v.inputs constraints/$*/func.sdc flow/$*/pins.tcl flow/$*/macros.tcl \
+FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v constraints/$*/func.sdc flow/$*/pins.tcl flow/$*/macros.tcl \
 	$(addprefix flow/scripts/,free_scan_enable.tcl pins.tcl macros.tcl scan_replace.tcl pdn.tcl)
 PLACE_INPUTS = $(RESULTS)/2_1_floorplan.odb.inputs $(addprefix flow/scripts/,scan_stitch.tcl place_report.tcl)
 define restart
@@ -44,12 +45,16 @@ LEF = $(FLOW_HOME)/platforms/asap7/lef
 .PHONY: all synth floorplan place clean
 all: place
 
-# views of a placed partition for the top: an abstract LEF and one Liberty view a corner,
-# each corner in a session of its own; the flow names no typical corner, so its list is given here
-ABSTRACTS = $(BUILD)/abstracts
-ABSTRACT_INPUTS = $(RESULTS)/3_3_place_gp.odb.inputs constraints/$*/func.sdc flow/scripts/top_abstract.tcl
-abstract-%: place-%
-	@sum=$$(cat $(ABSTRACT_INPUTS) | sha1sum | cut -c1-40); \
+# views of a partition for the top: an abstract LEF and one Liberty view a corner, each corner
+# in a session of its own; the flow names no typical corner, so its list is given here. they come
+# from the routed database with its clock tree, or for the quick path of CI from the placed one
+ABSTRACT_STAGE ?= final
+export ABSTRACTS = $(BUILD)/abstracts
+ABSTRACT_SOURCE_place = $(RESULTS)/3_3_place_gp.odb.inputs
+ABSTRACT_SOURCE_final = $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef
+ABSTRACT_INPUTS = $(ABSTRACT_SOURCE_$(ABSTRACT_STAGE)) constraints/$*/func.sdc flow/scripts/top_abstract.tcl
+abstract-%: $(ABSTRACT_STAGE)-%
+	@sum=$$( (echo $(ABSTRACT_STAGE); cat $(ABSTRACT_INPUTS)) | sha1sum | cut -c1-40); \
 	if [ ! -f $(ABSTRACTS)/$*/$*_fast.lib ] || [ "$$sum" != "$$(cat $(ABSTRACTS)/$*/inputs 2>/dev/null)" ]; then \
 		$(MAKE) --no-print-directory do-abstract-$* || exit 1; \
 		echo $$sum > $(ABSTRACTS)/$*/inputs; \
@@ -57,7 +62,7 @@ abstract-%: place-%
 do-abstract-%:
 	mkdir -p $(ABSTRACTS)/$*
 	for corner in slow typical fast; do \
-		PLACED_ODB=$(RESULTS)/3_place.odb ABSTRACT_DIR=$(ABSTRACTS)/$* \
+		ABSTRACT_STAGE=$(ABSTRACT_STAGE) LEVEL_RESULTS=$(RESULTS) ABSTRACT_DIR=$(ABSTRACTS)/$* \
 		$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk \
 			WORK_HOME=$(ABSTRACTS)/$* NUM_CORES=$(NUM_CORES) CORNERS=$$corner \
 			TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \

@@ -1,5 +1,5 @@
 # clock tree, routing and finishing of the partitions
-BACKEND_LEVELS := ssa_tile ssa_merge
+BACKEND_LEVELS := ssa_tile ssa_merge ssa_top
 BACKEND_REPORTS = $(BUILD)/$*/reports/asap7/$*/base
 
 # the stages restart from the placed database as it stands, which place-% builds; the stock flow
@@ -28,7 +28,7 @@ route-%: cts-%
 
 # extraction, final database, GDS and a picture of the wiring
 FINAL_LEFS = $(LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	$(wildcard $(LEF)/fake*.lef)
+	$(wildcard $(LEF)/fake*.lef) $(wildcard $(ABSTRACTS)/*/*.lef)
 final-%: route-%
 	$(ORFS_AFTER_PLACE) finish
 	$(OPENROAD) -db $(RESULTS)/6_final.odb flow/scripts/slvt_share.tcl

@@ -54,6 +54,7 @@ export SCAN_CHAINS = 4
 # the tree is built without repair, which follows in the hook once the port budgets count from the tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_setup.tcl
+export CLOCK_WIRE_LAYER ?= M5
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 40

@@ -56,7 +56,7 @@ flow_checks() {
   partition_checks ssa_tile &
   partition_checks ssa_merge &
   wait
-  step synth-ssa_top make synth-ssa_top || return
+  step synth-ssa_top make synth-ssa_top ABSTRACT_STAGE=place || return
   step early-ssa_top signoff_step run signoff/ssa_top.toml --early build/ssa_top/results/asap7/ssa_top/base/1_2_yosys.v \
     -j 4 --out build/signoff/ci-early-ssa_top
 }

@@ -1,6 +1,6 @@
-# clock wires are estimated on M5, the layer the tree mostly uses;
+# clock wires are estimated on the layer that the tree mostly uses, M5 in a partition;
 # the platform's clock estimate of 51 ohm/um is that of a narrow low layer
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
 # memory clock pins
 # the tree builder would give the memories a macro tree of their own, clocked well

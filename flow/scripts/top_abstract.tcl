@@ -1,7 +1,11 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(PLACED_ODB)
+if {$::env(ABSTRACT_STAGE) eq "final"} {
+  read_db $::env(LEVEL_RESULTS)/6_final.odb
+} else {
+  read_db $::env(LEVEL_RESULTS)/3_place.odb
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # write_timing_model counts the clock port's driving cell into every arc,
@@ -24,7 +28,13 @@ unset_case_analysis [get_ports scan_en]
 unset_path_exceptions -from [get_ports scan_in*]
 unset_path_exceptions -to [get_ports scan_out*]
 
-estimate_parasitics -placement
+# the routed view carries the tree's latency in its clock pin's arcs
+if {$::env(ABSTRACT_STAGE) eq "final"} {
+  read_spef $::env(LEVEL_RESULTS)/6_final.spef
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 # one corner a session, so that each view has its own clock-to-output

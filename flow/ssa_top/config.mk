@@ -3,9 +3,10 @@ export RTL_FOLDER = top
 export MACROS = fakeregfile_128x64
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
-# partitions as hardened blocks, from the abstracts of their placed databases
+# partitions as hardened blocks, from their abstracts, with the GDS of their routed databases
 export ABSTRACTS ?= $(PROJECT_ROOT)/build/abstracts
 PARTITIONS = ssa_tile ssa_merge
+export ADDITIONAL_GDS = $(foreach level,$(PARTITIONS),$(ABSTRACTS)/../$(level)/results/asap7/$(level)/base/6_final.gds)
 export ADDITIONAL_LEFS += $(foreach level,$(PARTITIONS),$(ABSTRACTS)/$(level)/$(level).lef)
 export ADDITIONAL_LIBS += $(foreach level,$(PARTITIONS),$(ABSTRACTS)/$(level)/$(level)_slow.lib)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) \
@@ -24,3 +25,8 @@ export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 
 # placement
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_scan_stitch.tcl
+
+# clock tree
+# the trunk from the southwest pin to the partitions runs on M6 and M7, so the tree is
+# estimated with M6's resistance, not with that of the low layers
+export CLOCK_WIRE_LAYER = M6
