@@ -60,14 +60,14 @@
       "+test=workload",
       "+test=dense_steps",
       "+test=sparse_preload",
-      "+test=stream",
-      "+test=accumulate",
+      "+test=stream,bank_hold",
+      "+test=accumulate,drain_order",
       "+test=core_reset",
-      "+test=cfg_reset",
+      "+test=cfg_reset,reset_timing",
       "+test=backpressure",
       "+test=breach",
       "+test=registers",
-      "+test=sparse_fields"
+      "+test=sparse_fields,late_crossing"
     ],
     "instance": "dut.u_merge"
   },

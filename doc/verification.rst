@@ -7,9 +7,13 @@ nowhere else. It is written from the Interface page, with the latency budget
 of the Partitions page, the Specification and the Design review, and it never
 looks inside the design. The data of every pass come from the case
 files of the reference model, and every result that leaves the drain port is
-compared with the model's. Each run is selected with ``+test=NAME`` and ends
-with ``BENCH PASS`` or with ``BENCH FAIL`` lines that name the failed check,
-the time and the ``core_clk`` cycle.
+compared with the model's. A run plays the test that ``+test=NAME`` selects,
+or several tests in turn when the names are separated by commas
+(``+test=stream,bank_hold``). Both resets are asserted between two tests, as at
+the start of a run, and the bench's own records and settings start afresh.
+Each test must end within 150 us of simulated time or the watchdog fails the
+run. A run ends with ``BENCH PASS`` or with ``BENCH FAIL`` lines that name the
+failed check, the time and the ``core_clk`` cycle.
 
 Structure
 ---------
@@ -31,12 +35,12 @@ Structure
        random values while ``ld_valid`` is low.
    * - Drain monitor
      - Compares every beat taken from the drain port with the expected drain
-       and drives ``dr_ready``, always high or random, in one run with a
+       and drives ``dr_ready``, always high or random, in one test with a
        stall before each of the last beats of a drain, and in another low
        for a set time once a given number of beats has been taken.
    * - Register master
      - Runs the four-phase handshake on ``cfg_clk``. It raises ``cfg_req`` in
-       the first cycle in which it sees ``cfg_ack`` low and, in some runs,
+       the first cycle in which it sees ``cfg_ack`` low and, in some tests,
        drives random address and data while ``cfg_req`` is low.
    * - Port monitors
      - The checks of the next section, active in every run.
@@ -72,7 +76,7 @@ results unchanged.
 Port checks
 -----------
 
-These checks run in every run, from the moment the first reset has acted.
+These checks run in every test, from the moment the first reset has acted.
 
 .. list-table::
    :header-rows: 1
@@ -137,14 +141,14 @@ from it (a count of zero, or a(4) of zero with every block in the other
 buffer) open again in polls that begin two block steps after the poll that saw
 its pass begin.
 
-Runs
-----
+Tests
+-----
 
 .. list-table::
    :header-rows: 1
    :widths: 15 15 70
 
-   * - Run
+   * - Test
      - Case
      - What it does and checks
    * - workload
@@ -216,7 +220,7 @@ Runs
        acknowledge (R15). Then six core resets 5 ps before an edge, 5 ps
        after one and in mid-cycle, held to the next falling edge or one cycle
        longer, while load beats are offered and a drain runs, with the checks
-       of the core_reset run after each. A last pass and drain must be exact
+       of the core_reset test after each. A last pass and drain must be exact
        (R14).
    * - backpressure
      - sparse_preload
@@ -234,7 +238,7 @@ Runs
        is loaded eight times with ``START`` written ahead, and each time
        ``core_rst_n`` is low for one cycle, 192 + 4k cycles (k = 0 to 7) after
        its last load beat was taken. These points cover every phase of a
-       block step. After each reset the checks of the core_reset run apply,
+       block step. After each reset the checks of the core_reset test apply,
        ``ERROR`` included, since no conflict that the reset interrupted may be
        reported. A last load runs the pass to its drain, with exact results
        and ``ERROR`` at the lane conflict bit alone.
@@ -343,7 +347,9 @@ Where the specification leaves a choice, the bench takes these readings.
 - Cycles after a change of a reset pin are counted by rising edges from the
   bench's own change, so ``ld_ready`` is low at the first four edges after
   the release and a beat is taken at the fifth. The bench changes the pins at
-  least 5 ps away from an edge, where the count is exact in simulation.
+  least 5 ps away from an edge, where the count is exact in simulation. A core
+  reset that would fall in the time step of a ``core_clk`` edge is moved 10 ps
+  later, because the order of the two is not defined there.
 - ``cfg_rdata`` may change while a read waits for its acknowledge. The
   specification holds it until the next read is acknowledged, and the plan
   crosses it as a qualified signal, so its change can show before the
@@ -361,7 +367,7 @@ Where the specification leaves a choice, the bench takes these readings.
   write. The bench allows two cycles beyond the write cycles of all of them
   for the start of the port's pipeline.
 - A commit beat whose target is open, sent when no other beat waits, takes
-  effect within eight cycles of being taken. The late_crossing run uses this
+  effect within eight cycles of being taken. The late_crossing test uses this
   for the largest number of idle steps that it accepts.
 
 Not checked
@@ -379,7 +385,7 @@ Not checked
   in a row, and the reset pins only asynchronous clears.
 - Scan, ``ROWS`` below 8, and the function of ``ZERO_POINT`` and
   ``ACT_MODE`` in the final RTL drop. The base must read them as zero, which
-  the registers run checks.
+  the registers test checks.
 - The wrap of the ``COUNT`` fields.
 - The exact cycle in which ``STATUS`` fields change, beyond the polls above.
 
@@ -460,10 +466,47 @@ current draw, which stays as long as the RTL does.
 Running
 -------
 
+Sign-off runs the bench once for each entry of the bench's plusargs in
+``design.json``, at most twelve runs in all, and the partitions' configurations
+use the same entries. The tests are grouped as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Tests, in order
+   * - ``+test=workload``
+     - workload, alone so that its figures come from a run of its own
+   * - ``+test=dense_steps``
+     - dense_steps
+   * - ``+test=sparse_preload``
+     - sparse_preload
+   * - ``+test=stream,bank_hold``
+     - stream, bank_hold (both on the stream case)
+   * - ``+test=accumulate,drain_order``
+     - accumulate, drain_order
+   * - ``+test=core_reset``
+     - core_reset
+   * - ``+test=cfg_reset,reset_timing``
+     - cfg_reset, reset_timing
+   * - ``+test=backpressure``
+     - backpressure
+   * - ``+test=breach``
+     - breach
+   * - ``+test=registers``
+     - registers
+   * - ``+test=sparse_fields,late_crossing``
+     - sparse_fields, late_crossing
+
+The eleven runs take 3 to 4 s together on one thread, against the 40 s that
+``design.json`` allows.
+
 ``tb/run.sh`` builds the bench with Verilator under ``build/bench/`` (or the
-folder that ``BENCH_BUILD`` names) and runs every run, or those named on its
-command line, and prints one line per run with its verdict. Each run's log is
-``NAME.log`` in that folder. ``BENCH_ARGS``
+folder that ``BENCH_BUILD`` names) and plays these runs, or those named on its
+command line (``stream,bank_hold`` for one run of two tests), and prints one
+line per run with its verdict. Each run's log is ``NAME.log`` in that folder.
+``BENCH_ARGS``
 adds plusargs: ``+trace`` prints every load beat taken, every register access
 and the port values around each core reset, and ``+seed=N`` changes the
 random gaps and reset points. A run that fails against the RTL is listed in

@@ -5,7 +5,8 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 build=${BENCH_BUILD:-build/bench}
-runs="workload dense_steps sparse_preload stream accumulate core_reset cfg_reset backpressure breach registers sparse_fields late_crossing bank_hold drain_order reset_timing"
+# one run per entry of the bench's plusargs in design.json, tests joined by commas
+runs="workload dense_steps sparse_preload stream,bank_hold accumulate,drain_order core_reset cfg_reset,reset_timing backpressure breach registers sparse_fields,late_crossing"
 if [ $# -gt 0 ]; then
   runs="$*"
 fi

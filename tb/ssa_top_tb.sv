@@ -86,6 +86,7 @@ module ssa_top_tb;
 
   // failures
 
+  string run_name = "";
   string test_name = "";
   int failures = 0;
   longint cycle = 0;
@@ -94,7 +95,7 @@ module ssa_top_tb;
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL: %0d failures in run %s", failures, test_name);
+      $display("BENCH FAIL: %0d failures in run %s", failures, run_name);
     end
     $finish;
   endfunction
@@ -114,9 +115,16 @@ module ssa_top_tb;
     finish_run();
   endfunction
 
+  // each test of a run gets 150 us
+  realtime test_begin_time = 0.0;
+
   initial begin
-    #150000.0;
-    fail_fatal("watchdog: run did not finish within 150 us");
+    forever begin
+      #1000.0;
+      if ($realtime - test_begin_time > 150000.0) begin
+        fail_fatal($sformatf("watchdog: test %s did not finish within 150 us", test_name));
+      end
+    end
   end
 
   // case data
@@ -832,7 +840,13 @@ module ssa_top_tb;
 
   // resets
 
-  function automatic void core_reset_assert();
+  // A fall in the time step of a core_clk edge races with that edge, so it is moved 10 ps later.
+  task automatic core_reset_assert();
+    realtime since_edge;
+    since_edge = $realtime - core_edge_time;
+    if (since_edge < 0.004 || period_ns - since_edge < 0.004) begin
+      #0.010;
+    end
     if (trace) begin
       $display("trace %0d: core_rst_n falls at %0.3f ns with ld_ready %0d and dr_valid %0d", cycle, $realtime, ld_ready, dr_valid);
     end
@@ -854,7 +868,7 @@ module ssa_top_tb;
       previous_used[t][0] = 0;
       previous_used[t][1] = 0;
     end
-  endfunction
+  endtask
 
   task automatic core_reset_release();
     @(negedge core_clk);
@@ -2459,19 +2473,41 @@ module ssa_top_tb;
 
   // main
 
-  initial begin
-    core_rst_n = 1'b0;
-    cfg_rst_n = 1'b0;
-    ld_valid = 1'b0;
-    ld_tag = '0;
-    ld_data = '0;
-    dr_ready = 1'b0;
-    cfg_req = 1'b0;
-    cfg_we = 1'b0;
-    cfg_addr = '0;
-    cfg_wdata = '0;
-    scan_en = 1'b0;
-    scan_in = '0;
+  function automatic string case_of(input string name);
+    case (name)
+      "workload", "dense_steps", "sparse_preload", "stream", "accumulate", "breach", "sparse_fields", "late_crossing": return name;
+      "backpressure": return "sparse_preload";
+      "bank_hold": return "stream";
+      "drain_order": return "command_order";
+      "core_reset", "cfg_reset", "reset_timing", "registers": return "small";
+      default: return "";
+    endcase
+  endfunction
+
+  // settings and records that one test of a run must not pass on to the next
+  function automatic void clear_test_state();
+    play_preload = 0;
+    play_start_first = 0;
+    play_hold_mode = HOLD_NONE;
+    play_hold_pass = 0;
+    play_hold_tile = 0;
+    play_hold_second = 0;
+    play_hold_cycles = 1100;
+    load_gap_percent = 0;
+    load_noise = 0;
+    cfg_noise = 0;
+    drain_ready_percent = 100;
+    drain_end_stall = 0;
+    drain_stall = 0;
+    drain_pauses.delete();
+    drains_completed = 0;
+    drain_cycles_sum = 0;
+    drain_cycles_count = 0;
+    last_drain_cycle = 0;
+    first_accept_cycle = -1;
+    beats_accepted = 0;
+    rate_violations = 0;
+    hold_release_cycle = 0;
     for (int t = 0; t < TILES; t++) begin
       bench_next[t] = 0;
       previous_used[t][0] = 0;
@@ -2482,10 +2518,12 @@ module ssa_top_tb;
       history_kind[k] = 0;
       history_cycle[k] = 0;
     end
+    history_count = 0;
     for (int p = 0; p < PASSES_MAX; p++) begin
       slot_last_accept[p] = -1;
       slot_first_activation[p] = -1;
       slot_last_activation[p] = -1;
+      slot_activation_cycles[p].delete();
       begin_low[p] = 0;
       begin_high[p] = 0;
       end_low[p] = 0;
@@ -2494,6 +2532,9 @@ module ssa_top_tb;
       idle_expected[p] = 0;
       result_cycles[p] = 0;
       result_steps[p] = 0;
+      start_request_cycle[p] = 0;
+      drain_request_cycle[p] = 0;
+      drain_sequence[p] = -1;
       for (int t = 0; t < TILES; t++) begin
         slot_first_buffer[p][t] = 0;
         for (int target = 0; target < 3; target++) begin
@@ -2503,31 +2544,21 @@ module ssa_top_tb;
         end
       end
     end
+  endfunction
 
-    begin
-      int seed;
-      if ($value$plusargs("seed=%d", seed)) begin
-        void'($urandom(seed));
-      end
-    end
-    void'($value$plusargs("cases=%s", case_root));
-    trace = $test$plusargs("trace");
-    if (!$value$plusargs("test=%s", test_name)) begin
-      fail_fatal("no +test=NAME given");
-    end
-    $display("run %s, core_clk period %0.3f ns, cfg_clk period 8 ns", test_name, period_ns);
+  // Both resets between two tests of a run, with the timing of reset_all. The core reset goes
+  // through the bench's own tracking, because the port checks are active by then.
+  task automatic reset_between_tests();
+    core_reset_assert();
+    cfg_reset_assert();
+    repeat (5) @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    core_reset_release();
+    repeat (2) @(negedge cfg_clk);
+  endtask
 
-    case (test_name)
-      "workload", "dense_steps", "sparse_preload", "stream", "accumulate", "breach", "sparse_fields", "late_crossing": case_name = test_name;
-      "backpressure": case_name = "sparse_preload";
-      "bank_hold": case_name = "stream";
-      "drain_order": case_name = "command_order";
-      default: case_name = "small";
-    endcase
-    load_case(case_name);
-    reset_all();
-
-    case (test_name)
+  task automatic run_test(input string name);
+    case (name)
       "workload": setup_workload();
       "dense_steps": setup_dense_steps();
       "sparse_preload": setup_sparse_preload();
@@ -2543,31 +2574,94 @@ module ssa_top_tb;
       "late_crossing": run_late_crossing();
       "bank_hold": run_bank_hold();
       "drain_order": run_drain_order();
-      default: fail_fatal($sformatf("unknown run %s", test_name));
+      default: fail_fatal($sformatf("unknown test %s", name));
     endcase
-    if (test_name != "core_reset" && test_name != "cfg_reset" && test_name != "registers" && test_name != "late_crossing"
-        && test_name != "bank_hold" && test_name != "drain_order" && test_name != "reset_timing") begin
+    if (name != "core_reset" && name != "cfg_reset" && name != "registers" && name != "late_crossing"
+        && name != "bank_hold" && name != "drain_order" && name != "reset_timing") begin
       play(0, case_pass_count - 1);
     end
-    if (test_name == "workload") begin
+    if (name == "workload") begin
       run_workload();
     end
-    if (test_name == "breach") begin
+    if (name == "breach") begin
       run_breach();
       run_reset_pulses();
     end
+  endtask
 
-    core_cycles(40);
-    if (load_queue.size() > 0 || load_presented_valid) begin
-      fail("load beats left over at the end of the run");
+  initial begin
+    string names [$];
+    int start;
+    longint first_cycle;
+
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    ld_valid = 1'b0;
+    ld_tag = '0;
+    ld_data = '0;
+    dr_ready = 1'b0;
+    cfg_req = 1'b0;
+    cfg_we = 1'b0;
+    cfg_addr = '0;
+    cfg_wdata = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    clear_test_state();
+
+    begin
+      int seed;
+      if ($value$plusargs("seed=%d", seed)) begin
+        void'($urandom(seed));
+      end
     end
-    if (drain_expect.size() > 0) begin
-      fail("a drain ordered by the run did not finish");
+    void'($value$plusargs("cases=%s", case_root));
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("test=%s", run_name)) begin
+      fail_fatal("no +test=NAME given");
     end
-    if (rate_violations > 1) begin
-      fail($sformatf("ld_ready fell %0d times in all while beats alternated over the four tiles", rate_violations));
+
+    // +test=A,B runs A and then B, with both resets between them
+    start = 0;
+    for (int i = 0; i <= run_name.len(); i++) begin
+      if (i == run_name.len() || run_name[i] == ",") begin
+        names.push_back(run_name.substr(start, i - 1));
+        start = i + 1;
+      end
     end
-    $display("%0d load beats taken, %0d drains checked, %0d cycles", beats_accepted, drains_completed, cycle);
+    foreach (names[i]) begin
+      if (case_of(names[i]) == "") begin
+        fail_fatal($sformatf("unknown test '%s' in run %s", names[i], run_name));
+      end
+    end
+    $display("run %s, core_clk period %0.3f ns, cfg_clk period 8 ns", run_name, period_ns);
+
+    foreach (names[i]) begin
+      test_name = names[i];
+      test_begin_time = $realtime;
+      first_cycle = cycle;
+      $display("test %s", test_name);
+      clear_test_state();
+      load_case(case_of(test_name));
+      if (i == 0) begin
+        reset_all();
+      end else begin
+        reset_between_tests();
+      end
+      run_test(test_name);
+
+      core_cycles(40);
+      if (load_queue.size() > 0 || load_presented_valid) begin
+        fail($sformatf("load beats left over at the end of test %s", test_name));
+      end
+      if (drain_expect.size() > 0) begin
+        fail($sformatf("a drain ordered by test %s did not finish", test_name));
+      end
+      if (rate_violations > 1) begin
+        fail($sformatf("ld_ready fell %0d times in all in test %s while beats alternated over the four tiles", rate_violations, test_name));
+      end
+      $display("test %s: %0d load beats taken, %0d drains checked, %0d cycles", test_name, beats_accepted, drains_completed,
+               cycle - first_cycle);
+    end
     finish_run();
   end
 
