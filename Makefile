@@ -142,3 +142,9 @@ clean-%:
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# own checks: scan shift through every chain of a level, and the four-state run after reset
+include scripts/scan_shift.mk
+.PHONY: four-state
+four-state:
+	scripts/four_state.sh

@@ -35,6 +35,8 @@ signoff_step() {
 # function checks of every level, mutants included
 function_checks() {
   step model "$python" -m model.selftest
+  step four-state scripts/four_state.sh
+  step reset-structure "$python" scripts/reset_structure.py
   for level in ssa_tile ssa_merge ssa_top; do
     step "function-$level" signoff_step run signoff/$level.toml --only lock,design,bench,mutants \
       -j "$jobs" --out build/signoff/ci-function-$level

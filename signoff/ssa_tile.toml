@@ -120,3 +120,11 @@ build = "openroad -exit -no_init tests/faults/turn_buffer_to_edge.tcl"
 command = "env LEVEL=ssa_tile ODB=build/ssa_tile/results/asap7/ssa_tile/base/3_place.odb openroad -exit -no_init scripts/check_floorplan.tcl"
 says = "pins face west with 0.0 um of logic room"
 needs = ["build/ssa_tile/results/asap7/ssa_tile/base/3_place.odb"]
+
+# a chain cut in its middle fails the gate-level shift simulation
+[[fault]]
+name = "scan_chain_cut"
+build = "env BREAK_CHAIN=1 WRITE_ODB=build/ssa_tile/results/asap7/ssa_tile/base/6_final.odb openroad -exit -no_init -db build/ssa_tile/results/asap7/ssa_tile/base/6_final.odb tb/scan/break_chain.tcl"
+command = "scripts/scan_shift.sh ssa_tile"
+says = "SCAN SHIFT FAIL: ssa_tile, chains 1"
+needs = ["build/ssa_tile/results/asap7/ssa_tile/base/6_final.odb"]
