@@ -148,3 +148,8 @@ include scripts/scan_shift.mk
 .PHONY: four-state
 four-state:
 	scripts/four_state.sh
+
+# every level to GDS from a clean build, the sign-off command and the own checks
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh

@@ -6,31 +6,11 @@ cd "$(dirname "$0")/.."
 export TMPDIR=${TMPDIR:-/tmp}
 python=${PYTHON:-/usr/bin/python3}
 jobs=${CI_CORES:-6}
-mkdir -p build/ci
-rm -f build/ci/*.status
+STEPS=build/ci
+mkdir -p $STEPS
+rm -f $STEPS/*.status
 
-# one check: its log, and a status line that the summary reads
-step() {
-  local name=$1
-  shift
-  local log=build/ci/$name.log
-  local start=$SECONDS
-  if "$@" > "$log" 2>&1; then
-    echo "pass $name $((SECONDS - start))" > "build/ci/$name.status"
-  else
-    echo "FAIL $name $((SECONDS - start))" > "build/ci/$name.status"
-    return 1
-  fi
-}
-
-# a signoff verdict other than PASS, PARTIAL or OPEN fails the step
-signoff_step() {
-  local out
-  out=$(signoff "$@" 2>&1)
-  local status=$?
-  echo "$out"
-  [ $status -eq 0 ] && echo "$out" | tail -n 1 | grep -q -E '^SIGNOFF (PASS|PARTIAL|OPEN)'
-}
+. scripts/steps.sh
 
 # function checks of every level, mutants included
 function_checks() {
@@ -67,23 +47,4 @@ function_checks &
 flow_checks &
 wait
 
-passed=0
-failed=0
-for status in build/ci/*.status; do
-  read -r verdict name seconds < "$status"
-  echo "$verdict  $name ($seconds s)"
-  if [ "$verdict" = pass ]; then
-    passed=$((passed + 1))
-  else
-    failed=$((failed + 1))
-    tail -n 15 "build/ci/$name.log" | sed 's/^/      /'
-  fi
-done
-# a check that did not run counts as failed
-expected=12
-if [ $((passed + failed)) -lt $expected ]; then
-  echo "$((expected - passed - failed)) checks did not run"
-  failed=$((expected - passed))
-fi
-echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary ci 14

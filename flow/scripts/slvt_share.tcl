@@ -46,6 +46,7 @@ set share [expr {100.0 * [dict get $count SL] / $total}]
 puts [format "slvt_share: %s: %d cells, LVT %d, RVT %d, SLVT %d (%.1f%%, limit %.0f%%)" \
   $source $total [dict get $count L] [dict get $count R] [dict get $count SL] $share $limit]
 if {$share > $limit} {
+  puts "slvt_share: FAIL, the SLVT share is over the limit"
   exit 1
 }
 exit 0

@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# every level from its RTL to GDS, then the sign-off command and the project's own checks
+set -u
+cd "$(dirname "$0")/.."
+
+export TMPDIR=${TMPDIR:-/tmp}
+python=${PYTHON:-/usr/bin/python3}
+STEPS=build/signoff_steps
+mkdir -p $STEPS
+rm -f $STEPS/*.status
+
+# only a pass is signed off
+ACCEPTED=PASS
+. scripts/steps.sh
+
+results() {
+  echo "build/$1/results/asap7/$1/base"
+}
+
+# layouts: the partitions side by side, then the top on their routed views
+step layout-ssa_tile make timing-ssa_tile &
+step layout-ssa_merge make timing-ssa_merge &
+wait
+step layout-ssa_top make timing-ssa_top
+
+# sign-off, the partitions first, since the top's levels check reads their verdicts
+for level in ssa_tile ssa_merge ssa_top; do
+  step "signoff-$level" signoff_step run signoff/$level.toml -j 8
+done
+
+# own checks of each level
+for level in ssa_tile ssa_merge ssa_top; do
+  step "scan-shift-$level" scripts/scan_shift.sh $level
+  step "floorplan-$level" env LEVEL=$level ODB=$(results $level)/6_final.odb \
+    openroad -exit -no_init scripts/check_floorplan.tcl
+  step "slvt-$level" openroad -exit -no_init -db $(results $level)/6_final.odb flow/scripts/slvt_share.tcl
+done
+step four-state scripts/four_state.sh
+step reset-structure "$python" scripts/reset_structure.py
+
+# across the hierarchy
+step flat-timing make flat-timing
+step clock-skew make clock-skew
+
+summary signoff 19
