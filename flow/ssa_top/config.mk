@@ -30,3 +30,12 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_scan_stitch.tcl
 # the trunk from the southwest pin to the partitions runs on M6 and M7, so the tree is
 # estimated with M6's resistance, not with that of the low layers
 export CLOCK_WIRE_LAYER = M6
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_setup.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_repair.tcl
+
+# the partitions' registers and the top's meet at 565 ps, within a 40 ps window, by buffers of
+# about 30 ps; 565 leaves 30 ps to the 595 ps limit for the latest leaves of the east band
+export CLOCK_TARGET_PS = 565
+export CLOCK_WINDOW_PS = 40
+export CLOCK_STEP_PS = 35
+export CLOCK_BALANCE_BUFFER = BUFx12f_ASAP7_75t_L

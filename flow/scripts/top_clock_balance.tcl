@@ -1,0 +1,257 @@
+# the partitions' clock pins and the top's registers meet at one latency
+set block [ord::get_db_block]
+set target $::env(CLOCK_TARGET_PS)
+set window $::env(CLOCK_WINDOW_PS)
+set clock_buffer [[ord::get_db] findMaster $::env(CLOCK_BALANCE_BUFFER)]
+estimate_parasitics -placement
+
+# internal latency of each partition, from the max_clock_tree_path arc of its slow view
+proc internal_latency {master} {
+  set file [open $::env(ABSTRACTS)/$master/${master}_slow.lib]
+  set text [read $file]
+  close $file
+  set pin [string first {pin("core_clk")} $text]
+  if {$pin < 0 || ![regexp -start $pin {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} \
+      $text -> latency]} {
+    utl::error FLW 920 "No max_clock_tree_path on core_clk in the view of $master."
+  }
+  return $latency
+}
+
+proc arrival {iterm} {
+  set pin [sta::find_pin [$iterm getName /]]
+  return [get_property $pin arrival_max_rise]
+}
+
+proc location {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# the register tree's nets, with the arrival at their driver's output
+proc tree_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    lappend nets [list $net $inst [arrival $output]]
+  }
+  return $nets
+}
+
+# clock gates
+# a gate whose registers arrive late takes its clock one level up the tree, ahead of its leaf buffer
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set times {}
+  set nets [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[string match BUF* [[$load getMaster] getName]]} {
+        lappend nets [[$load findITerm Y] getNet]
+      } elseif {[regexp {^(SDF|DFF)} [[$load getMaster] getName]]} {
+        lappend times [arrival $iterm]
+      }
+    }
+  }
+  if {![llength $times] || [tcl::mathfunc::max {*}$times] <= $target} continue
+  set clock [$inst findITerm CLK]
+  set leaf [[$clock getNet] getFirstDriverInst]
+  if {$leaf eq "NULL" || ![string match BUF* [[$leaf getMaster] getName]]} continue
+  set upper [[$leaf findITerm A] getNet]
+  $clock disconnect
+  $clock connect $upper
+  utl::info FLW 924 "[$inst getName] clocked ahead of [$leaf getName]."
+}
+estimate_parasitics -placement
+
+# partitions
+# each clock pin left the root before the tree was built; it is now driven by a buffer at the pin,
+# fed from the tree net whose arrival leaves room for the buffer and the partition's own latency
+set latency {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [string match fake* [[$inst getMaster] getName]]} continue
+  dict set latency [$inst getName] [internal_latency [[$inst getMaster] getName]]
+}
+set nets [tree_nets]
+set count 0
+dict for {name internal} $latency {
+  set inst [$block findInst $name]
+  set pin [$inst findITerm core_clk]
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set wanted [expr {$target - $internal - 40.0}]
+  set best ""
+  foreach entry $nets {
+    lassign $entry net driver time
+    if {$time > $wanted} continue
+    lassign [location $driver] x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / [$block getDbUnitsPerMicron]}]
+    # about 0.6 ps a micron on the wire to the pin
+    set score [expr {$wanted - $time - 0.6 * $distance}]
+    if {$score < 0} continue
+    if {$best eq "" || $score < $best_score} {
+      set best $net
+      set best_score $score
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 921 "No tree net reaches $name/core_clk early enough for $internal ps inside it."
+  }
+  # the buffer stands just outside the edge that holds the pin
+  set outline [$inst getBBox]
+  set gap 2000
+  if {$pin_y <= [$outline yMin] + $gap} {
+    set pin_y [expr {[$outline yMin] - $gap}]
+  } elseif {$pin_y >= [$outline yMax] - $gap} {
+    set pin_y [expr {[$outline yMax] + $gap}]
+  } elseif {$pin_x <= [$outline xMin] + $gap} {
+    set pin_x [expr {[$outline xMin] - $gap}]
+  } else {
+    set pin_x [expr {[$outline xMax] + $gap}]
+  }
+  set buffer [odb::dbInst_create $block $clock_buffer clkbuf_partition_[incr count]]
+  set net [odb::dbNet_create $block clknet_partition_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 922 "$name/core_clk fed from [$best getName] ([format %.0f [lindex [lsearch -inline -index 0 $nets $best] 2]] ps)."
+}
+global_connect
+estimate_parasitics -placement
+
+# delay where the tree is early
+# sinks are register clock pins and partition clock pins, a partition's counted with its own latency;
+# a net all of whose sinks are early by more than a buffer's delay gets a buffer ahead of its loads,
+# the highest such net first, then the leaf nets are trimmed into the window
+proc clock_sinks {latency} {
+  set sinks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      if {![dict exists $latency [$inst getName]]} continue
+      set iterm [$inst findITerm core_clk]
+      set extra [dict get $latency [$inst getName]]
+    } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
+      set iterm [$inst findITerm CLK]
+      set extra 0.0
+    } else {
+      continue
+    }
+    if {[$iterm getNet] eq "NULL" || [root_net [$iterm getNet]] ne $::core_root} continue
+    set time [arrival $iterm]
+    if {$time eq "" || $time == 0} continue
+    lappend sinks [list $iterm [expr {$time + $extra}]]
+  }
+  return $sinks
+}
+
+# the net above, through buffers and clock gates
+proc parent_net {net} {
+  set driver [$net getFirstDriverInst]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set master [[$driver getMaster] getName]
+  if {[string match BUF* $master]} {
+    return [[$driver findITerm A] getNet]
+  }
+  if {[string match ICG* $master]} {
+    return [[$driver findITerm CLK] getNet]
+  }
+  return ""
+}
+
+# only the core clock's tree is balanced
+proc root_net {net} {
+  while {1} {
+    set parent [parent_net $net]
+    if {$parent eq "" || $parent eq "NULL"} {
+      return [$net getName]
+    }
+    set net $parent
+  }
+}
+set ::core_root [[[$block findBTerm core_clk] getNet] getName]
+
+proc insert_delay {net name} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [sta::find_pin [$iterm getName /]]
+    }
+  }
+  set driver [$net getFirstDriverInst]
+  set options {}
+  if {$driver ne "NULL"} {
+    set options [list -location [list [ord::dbu_to_microns [[$driver getBBox] xMin]] [ord::dbu_to_microns [[$driver getBBox] yMin]]]]
+  }
+  insert_buffer -net [$net getName] -load_pins $loads -buffer_cell [$::clock_buffer getName] \
+    -buffer_name clkbuf_$name -net_name clknet_$name {*}$options
+}
+
+set ::clock_buffer $clock_buffer
+set step $::env(CLOCK_STEP_PS)
+for {set round 1} {$round <= 10} {incr round} {
+  set latest {}
+  set nets {}
+  foreach sink [clock_sinks $latency] {
+    lassign $sink iterm time
+    set net [$iterm getNet]
+    while {$net ne "" && $net ne "NULL"} {
+      set name [$net getName]
+      if {![dict exists $latest $name] || [dict get $latest $name] < $time} {
+        dict set latest $name $time
+        dict set nets $name $net
+      }
+      set net [parent_net $net]
+    }
+  }
+  set chosen {}
+  dict for {name time} $latest {
+    if {$target - $time < $step} continue
+    set net [dict get $nets $name]
+    set parent [parent_net $net]
+    if {$parent ne "" && $parent ne "NULL" && $target - [dict get $latest [$parent getName]] >= $step} continue
+    lappend chosen $net
+  }
+  set inserted 0
+  foreach net $chosen {
+    insert_delay $net delay_${round}_[incr inserted]
+  }
+  estimate_parasitics -placement
+  utl::info FLW 923 "Clock delay round $round: $inserted buffers."
+  if {!$inserted} break
+}
+
+# leaf nets into the window
+for {set round 1} {$round <= 4} {incr round} {
+  set leaves {}
+  foreach sink [clock_sinks $latency] {
+    dict lappend leaves [[[lindex $sink 0] getNet] getName] [lindex $sink 1]
+  }
+  set inserted 0
+  set late 0
+  dict for {name times} $leaves {
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    if {$mean > $target} {
+      incr late
+    } elseif {$mean < $target - $window} {
+      insert_delay [$block findNet $name] trim_${round}_[incr inserted]
+    }
+  }
+  estimate_parasitics -placement
+  utl::info FLW 925 "Clock trim round $round: $inserted leaf buffers, $late leaves past $target ps."
+  if {!$inserted} break
+}
