@@ -132,14 +132,24 @@ module ssa_accumulator
       .wmask ({WORD_WIDTH{1'b1}})
     );
 
+  end
+
+  // registers power up at random and the reset reaches them a few edges later,
+  // so the checks wait for the first reset
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= reset_seen | rst;
+  end
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : bank_check
     always_ff @(posedge clk) begin
-      if (!rst) begin
+      if (reset_seen && !rst) begin
         assert (!(accumulate_read[bank] && drain_read[bank]));
         assert (!(sweeping && (accumulate_read[bank] || drain_read[bank])));
-        assert (!(read_clear && add));
+        assert (!(bank_port[bank].read_clear && bank_port[bank].add));
       end
     end
-
   end
 
 endmodule

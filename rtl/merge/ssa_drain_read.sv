@@ -187,8 +187,16 @@ module ssa_drain_read
     drain_data <= entry_data[read_pointer[1:0]];
   end
 
+  // registers power up at random and the reset reaches them a few edges later,
+  // so the checks wait for the first reset
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    reset_seen <= reset_seen | rst;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
       assert (!(drain_start && drain_busy));
       assert (in_flight <= 3'(QUEUE_DEPTH));
     end

@@ -212,8 +212,16 @@ module ssa_merge
     end
   end
 
+  // registers power up at random and the reset reaches them a few edges later,
+  // so the checks wait for the first reset
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (!rst) begin
+    reset_seen <= reset_seen | rst;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reset_seen && !rst) begin
       for (int bank = 0; bank < BANKS; bank++) begin
         assert (accumulate_write[bank] == (check_write[2][2*bank] | check_write[3][2*bank+1]));
         if (check_write[2][2*bank]) begin
@@ -227,7 +235,7 @@ module ssa_merge
   end
 
   always_ff @(posedge core_clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert (!(drain_start && sweep_busy));
     end
   end

@@ -55,8 +55,16 @@ module ssa_sample_pairing
     end
   end
 
+  // registers power up at random and the reset reaches them a few edges later,
+  // so the checks wait for the first reset
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    reset_seen <= reset_seen | rst;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
       assert (!(even_read && odd_read));
     end
   end

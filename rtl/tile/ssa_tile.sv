@@ -176,8 +176,16 @@ module ssa_tile
     end
   end
 
+  // registers power up at random and the reset reaches them a few edges later,
+  // so the checks wait for the first reset
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (!rst) begin
+    reset_seen <= reset_seen | rst;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reset_seen && !rst) begin
       if (history_valid[LATENCY-1]) begin
         assert ({out_step_valid, out_first, out_last, out_sample} == history_fields[LATENCY-1]);
       end else begin

@@ -183,8 +183,16 @@ module ssa_tile_control
     end
   end
 
+  // registers power up at random and the reset reaches them a few edges later,
+  // so the checks wait for the first reset
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    reset_seen <= reset_seen | rst;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
       assert (!(map_write && map_read));
       assert (!(buffer_write && buffer_read && buffer_write_select == buffer_read_select));
       assert (!(prefetch && buffer_read));

@@ -48,6 +48,14 @@ module ssa_block_sequencer
   output logic [15:0]            pass_steps
 );
 
+  // registers power up at random and the reset reaches them a few edges later,
+  // so the checks wait for the first reset
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    reset_seen <= reset_seen | core_reset;
+  end
+
   // a buffer reopens four cycles into the step after the prefetch of its last
   // block, so its first write reaches the tile pins 34 cycles after that
   // prefetch order, past the tile's last read of the block.
@@ -400,7 +408,7 @@ module ssa_block_sequencer
     assign prefetch_block[tile] = chosen_block;
 
     always_ff @(posedge core_clk) begin
-      if (!core_reset) begin
+      if (reset_seen && !core_reset) begin
         assert (!(commit_buffer[2*tile] && buffer_committed[2*tile]));
         assert (!(commit_buffer[2*tile + 1] && buffer_committed[2*tile + 1]));
         assert (!(commit_bank[tile] && bank_committed[tile]));

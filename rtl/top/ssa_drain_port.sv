@@ -17,6 +17,14 @@ module ssa_drain_port (
   output logic [127:0] dr_data
 );
 
+  // registers power up at random and the reset reaches them a few edges later,
+  // so the checks wait for the first reset
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    reset_seen <= reset_seen | core_reset;
+  end
+
   // the merge answers drain_ready two cycles later, so drain_ready stays high
   // only while there is room for the beats of the last two drain_ready cycles
   // and one more. three entries and the output register keep the full rate.
@@ -113,7 +121,7 @@ module ssa_drain_port (
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_reset) begin
+    if (reset_seen && !core_reset) begin
       assert (!(push && count == 2'(DEPTH)));
     end
   end

@@ -103,6 +103,14 @@ module ssa_strip_feed
   end
 
   // latency: address register to tile pins in three cycles
+  // registers power up at random and the reset reaches them only on the third edge,
+  // so the checks wait for the first reset
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    reset_seen <= reset_seen | core_reset;
+  end
+
   for (genvar tile = 0; tile < TILES; tile++) begin : g_latency
     logic [2:0]      check_read;
     logic [2:0][4:0] check_sample;
@@ -117,7 +125,7 @@ module ssa_strip_feed
     end
 
     always_ff @(posedge core_clk) begin
-      if (!core_reset && check_read[2]) begin
+      if (reset_seen && !core_reset && check_read[2]) begin
         assert (act_valid[tile] && act_block_valid[tile] && act_sample[tile] == check_sample[2]);
       end
     end
