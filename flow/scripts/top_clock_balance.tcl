@@ -1,4 +1,4 @@
-# the partitions' clock pins and the top's registers meet at one latency
+# the partitions' registers, the memories and the top's registers meet at one latency
 set block [ord::get_db_block]
 set target $::env(CLOCK_TARGET_PS)
 set window $::env(CLOCK_WINDOW_PS)
@@ -72,19 +72,30 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 
-# partitions
-# each clock pin left the root before the tree was built; it is now driven by a buffer at the pin,
-# fed from the tree net whose arrival leaves room for the buffer and the partition's own latency
+# partitions and memories
+# their clock pins left the root before the tree was built; each block is now driven by a buffer at
+# its pins, fed from the tree net whose arrival leaves room for the buffer and the block's own
+# latency. a partition's is its view's, and a memory is clocked ahead of the registers by the lead
 set latency {}
+set terminals {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] || [string match fake* [[$inst getMaster] getName]]} continue
-  dict set latency [$inst getName] [internal_latency [[$inst getMaster] getName]]
+  dict set latency [$inst getName] [expr {[internal_latency [[$inst getMaster] getName]] + $::env(CLOCK_PARTITION_MARGIN_PS)}]
+  dict set terminals [$inst getName] core_clk
 }
+foreach pin $::memory_clock_pins {
+  lassign $pin name terminal
+  dict set latency $name $::env(CLOCK_MEMORY_LEAD_PS)
+  dict lappend terminals $name $terminal
+}
+set ::memory_clock_pins {}
+set ::terminals $terminals
 set nets [tree_nets]
 set count 0
 dict for {name internal} $latency {
   set inst [$block findInst $name]
-  set pin [$inst findITerm core_clk]
+  set pins [lmap terminal [dict get $terminals $name] {$inst findITerm $terminal}]
+  set pin [lindex $pins 0]
   set box [$pin getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -104,7 +115,7 @@ dict for {name internal} $latency {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 921 "No tree net reaches $name/core_clk early enough for $internal ps inside it."
+    utl::error FLW 921 "No tree net reaches $name early enough for $internal ps inside it."
   }
   # the buffer stands just outside the edge that holds the pin
   set outline [$inst getBBox]
@@ -123,16 +134,18 @@ dict for {name internal} $latency {
   $net setSigType CLOCK
   [$buffer findITerm A] connect $best
   [$buffer findITerm Y] connect $net
-  $pin connect $net
+  foreach pin $pins {
+    $pin connect $net
+  }
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  utl::info FLW 922 "$name/core_clk fed from [$best getName] ([format %.0f [lindex [lsearch -inline -index 0 $nets $best] 2]] ps)."
+  utl::info FLW 922 "$name fed from [$best getName] ([format %.0f [lindex [lsearch -inline -index 0 $nets $best] 2]] ps)."
 }
 global_connect
 estimate_parasitics -placement
 
 # delay where the tree is early
-# sinks are register clock pins and partition clock pins, a partition's counted with its own latency;
+# sinks are register clock pins and the blocks' clock pins, each block counted with its own latency;
 # a net all of whose sinks are early by more than a buffer's delay gets a buffer ahead of its loads,
 # the highest such net first, then the leaf nets are trimmed into the window
 proc clock_sinks {latency} {
@@ -141,7 +154,7 @@ proc clock_sinks {latency} {
     set master [$inst getMaster]
     if {[$master isBlock]} {
       if {![dict exists $latency [$inst getName]]} continue
-      set iterm [$inst findITerm core_clk]
+      set iterm [$inst findITerm [lindex [dict get $::terminals [$inst getName]] 0]]
       set extra [dict get $latency [$inst getName]]
     } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
       set iterm [$inst findITerm CLK]

@@ -39,3 +39,8 @@ export CLOCK_TARGET_PS = 565
 export CLOCK_WINDOW_PS = 40
 export CLOCK_STEP_PS = 35
 export CLOCK_BALANCE_BUFFER = BUFx12f_ASAP7_75t_L
+# the activation banks are clocked ahead of the registers, which eases the 50 ps of hold on their inputs
+export CLOCK_MEMORY_LEAD_PS = 30
+# a routed tile's view gives 200 ps of latency where flat timing reads its registers at 211 to 237 ps
+# with the derates, so the partitions count 20 ps more than their views
+export CLOCK_PARTITION_MARGIN_PS = 20
