@@ -144,8 +144,10 @@ clean-%:
 ci:
 	scripts/ci.sh
 
-# own checks: scan shift through every chain of a level, and the four-state run after reset
+# own checks: scan shift through every chain of a level, timing and clock across the hierarchy,
+# and the four-state run after reset
 include scripts/scan_shift.mk
+include scripts/hierarchy.mk
 .PHONY: four-state
 four-state:
 	scripts/four_state.sh

@@ -18,10 +18,10 @@ results() {
 }
 
 # layouts: the partitions side by side, then the top on their routed views
-step layout-ssa_tile make timing-ssa_tile &
-step layout-ssa_merge make timing-ssa_merge &
+step layout-ssa_tile make place-ssa_tile timing-ssa_tile &
+step layout-ssa_merge make place-ssa_merge timing-ssa_merge &
 wait
-step layout-ssa_top make timing-ssa_top
+step layout-ssa_top make place-ssa_top timing-ssa_top
 
 # sign-off, the partitions first, since the top's levels check reads their verdicts
 for level in ssa_tile ssa_merge ssa_top; do

@@ -60,3 +60,11 @@ name = "dr_last_reset_lost"
 build = "sed -i '/dr_last <= 1.b0;/d' rtl/top/ssa_drain_port.sv"
 command = "scripts/four_state.sh"
 says = "dr_last x at core edge 1 after the release"
+
+# the floorplan check fails on a 20 um channel between the quad and the merge
+[[fault]]
+name = "wide_merge_channel"
+build = "openroad -exit -no_init tests/faults/widen_merge_channel.tcl"
+command = "env LEVEL=ssa_top ODB=build/ssa_top/results/asap7/ssa_top/base/3_place.odb openroad -exit -no_init scripts/check_floorplan.tcl"
+says = "to u_merge 20.0"
+needs = ["build/ssa_top/results/asap7/ssa_top/base/3_place.odb"]

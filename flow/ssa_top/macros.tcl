@@ -7,9 +7,11 @@ set south [microns [$core yMin]]
 set north [microns [$core yMax]]
 
 # west band, north and south strips, channels between partitions
+# place_macro moves a macro up onto its grid by up to about 0.03 um, so the channels are
+# asked for a little under their limit of 12 um
 set band 30.0
 set strip 10.0
-set channel 12.0
+set channel 11.95
 
 # tile quad: the north row in R0 takes its inputs from the north strip, the south row
 # is mirrored so that its inputs face the south strip; outputs stay on the east edge

@@ -1,0 +1,18 @@
+name,figure,value
+ssa_tile,bench_activation_reload_cycles,250
+ssa_tile,bench_cycles_per_block,32
+ssa_tile,bench_drain_cycles,512
+ssa_tile,bench_pass_start_cycles,57
+ssa_tile,bench_sustained_cycles_per_block,53.56
+ssa_tile,cell_area_um2,3066.74
+ssa_tile,core_area_um2,7403.64
+ssa_tile,die_area_um2,8169.02
+ssa_tile,excepted_endpoints,8
+ssa_tile,exceptions,4
+ssa_tile,hold_slack_ns,0.005333
+ssa_tile,period_ns,0.943
+ssa_tile,power_mw,28.2393
+ssa_tile,setup_slack_ns,0.038052
+ssa_tile,synth_cells,19773
+ssa_tile,timed_endpoints,10722
+ssa_tile,wire_length_um,71019.3
