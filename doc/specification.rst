@@ -636,7 +636,9 @@ the testbench's workload run.
 Each partition carries its own grid up to M6. The top joins the partitions'
 M6 supply pins from M7 and carries a mesh on M8 and M9. The top is fed at M9
 source points on an assumed bump pitch of 50 um per rail, which chip
-integration must confirm. Feeding every strap would hide the drop.
+integration must confirm. Each bump is taken as a 16 um pad that joins the M9
+straps of its rail beneath it, and the VSS bumps sit half a pitch from the VDD
+bumps in both directions. Feeding every strap would hide the drop.
 
 Threshold voltage
 -----------------

@@ -382,7 +382,15 @@ Not checked
   resolves cleanly in simulation, so the structure that contains it is
   checked by ``scripts/reset_structure.py`` instead. Every asynchronously
   cleared flop of the design must reach only the first of two plain flops
-  in a row, and the reset pins only asynchronous clears.
+  in a row, and the reset pins only asynchronous clears. One weakness
+  stands: the drain port has a synchronizer of its own (``u_drain_sync``),
+  apart from the one whose output the merge takes a cycle later, and the two
+  can resolve the release of a reset pulse that no edge samples a cycle
+  apart. The overlap that keeps a stale drain beat from leaving then has no
+  margin. No test or check covers this.
+- The first edges after power-up. Registers start at random, and the reset
+  reaches the logic on the third edge, so the RTL checks wait for a flag that
+  the first reset sets. Sign-off's gate-level runs start from random states.
 - Scan, ``ROWS`` below 8, and the function of ``ZERO_POINT`` and
   ``ACT_MODE`` in the final RTL drop. The base must read them as zero, which
   the registers test checks.

@@ -19,6 +19,14 @@ lef = "build/abstracts/ssa_merge/ssa_merge.lef"
 gds = "build/ssa_merge/results/asap7/ssa_merge/base/6_final.gds"
 lib = { slow = "build/abstracts/ssa_merge/ssa_merge_slow.lib", typical = "build/abstracts/ssa_merge/ssa_merge_typical.lib", fast = "build/abstracts/ssa_merge/ssa_merge_fast.lib" }
 
+
+# the top is fed at bump sites 50 um apart on each rail, VSS half a pitch from VDD, each a 16 um
+# pad joined to the M9 straps of its rail beneath it, as the specification assumes; the lists are
+# printed by flow/scripts/bump_points.tcl on the top's floorplan
+[power]
+sources.VDD = [["M9", 7.252, 4.500], ["M9", 7.252, 12.500], ["M9", 7.252, 20.500], ["M9", 7.252, 54.500], ["M9", 7.252, 62.500], ["M9", 7.252, 70.500], ["M9", 7.252, 104.500], ["M9", 7.252, 112.500], ["M9", 7.252, 120.500], ["M9", 7.252, 154.500], ["M9", 7.252, 162.500], ["M9", 7.252, 170.500], ["M9", 18.052, 4.500], ["M9", 18.052, 12.500], ["M9", 18.052, 20.500], ["M9", 18.052, 54.500], ["M9", 18.052, 62.500], ["M9", 18.052, 70.500], ["M9", 18.052, 104.500], ["M9", 18.052, 112.500], ["M9", 18.052, 120.500], ["M9", 18.052, 154.500], ["M9", 18.052, 162.500], ["M9", 18.052, 170.500], ["M9", 61.252, 4.500], ["M9", 61.252, 12.500], ["M9", 61.252, 20.500], ["M9", 61.252, 54.500], ["M9", 61.252, 62.500], ["M9", 61.252, 70.500], ["M9", 61.252, 104.500], ["M9", 61.252, 112.500], ["M9", 61.252, 120.500], ["M9", 61.252, 154.500], ["M9", 61.252, 162.500], ["M9", 61.252, 170.500], ["M9", 104.452, 4.500], ["M9", 104.452, 12.500], ["M9", 104.452, 20.500], ["M9", 104.452, 54.500], ["M9", 104.452, 62.500], ["M9", 104.452, 70.500], ["M9", 104.452, 104.500], ["M9", 104.452, 112.500], ["M9", 104.452, 120.500], ["M9", 104.452, 154.500], ["M9", 104.452, 162.500], ["M9", 104.452, 170.500], ["M9", 115.252, 4.500], ["M9", 115.252, 12.500], ["M9", 115.252, 20.500], ["M9", 115.252, 54.500], ["M9", 115.252, 62.500], ["M9", 115.252, 70.500], ["M9", 115.252, 104.500], ["M9", 115.252, 112.500], ["M9", 115.252, 120.500], ["M9", 115.252, 154.500], ["M9", 115.252, 162.500], ["M9", 115.252, 170.500], ["M9", 158.452, 4.500], ["M9", 158.452, 12.500], ["M9", 158.452, 20.500], ["M9", 158.452, 54.500], ["M9", 158.452, 62.500], ["M9", 158.452, 70.500], ["M9", 158.452, 104.500], ["M9", 158.452, 112.500], ["M9", 158.452, 120.500], ["M9", 158.452, 154.500], ["M9", 158.452, 162.500], ["M9", 158.452, 170.500], ["M9", 169.252, 4.500], ["M9", 169.252, 12.500], ["M9", 169.252, 20.500], ["M9", 169.252, 54.500], ["M9", 169.252, 62.500], ["M9", 169.252, 70.500], ["M9", 169.252, 104.500], ["M9", 169.252, 112.500], ["M9", 169.252, 120.500], ["M9", 169.252, 154.500], ["M9", 169.252, 162.500], ["M9", 169.252, 170.500], ["M9", 212.452, 4.500], ["M9", 212.452, 12.500], ["M9", 212.452, 20.500], ["M9", 212.452, 54.500], ["M9", 212.452, 62.500], ["M9", 212.452, 70.500], ["M9", 212.452, 104.500], ["M9", 212.452, 112.500], ["M9", 212.452, 120.500], ["M9", 212.452, 154.500], ["M9", 212.452, 162.500], ["M9", 212.452, 170.500], ["M9", 255.652, 4.500], ["M9", 255.652, 12.500], ["M9", 255.652, 20.500], ["M9", 255.652, 54.500], ["M9", 255.652, 62.500], ["M9", 255.652, 70.500], ["M9", 255.652, 104.500], ["M9", 255.652, 112.500], ["M9", 255.652, 120.500], ["M9", 255.652, 154.500], ["M9", 255.652, 162.500], ["M9", 255.652, 170.500], ["M9", 266.452, 4.500], ["M9", 266.452, 12.500], ["M9", 266.452, 20.500], ["M9", 266.452, 54.500], ["M9", 266.452, 62.500], ["M9", 266.452, 70.500], ["M9", 266.452, 104.500], ["M9", 266.452, 112.500], ["M9", 266.452, 120.500], ["M9", 266.452, 154.500], ["M9", 266.452, 162.500], ["M9", 266.452, 170.500], ["M9", 309.652, 4.500], ["M9", 309.652, 12.500], ["M9", 309.652, 20.500], ["M9", 309.652, 54.500], ["M9", 309.652, 62.500], ["M9", 309.652, 70.500], ["M9", 309.652, 104.500], ["M9", 309.652, 112.500], ["M9", 309.652, 120.500], ["M9", 309.652, 154.500], ["M9", 309.652, 162.500], ["M9", 309.652, 170.500], ["M9", 320.452, 4.500], ["M9", 320.452, 12.500], ["M9", 320.452, 20.500], ["M9", 320.452, 54.500], ["M9", 320.452, 62.500], ["M9", 320.452, 70.500], ["M9", 320.452, 104.500], ["M9", 320.452, 112.500], ["M9", 320.452, 120.500], ["M9", 320.452, 154.500], ["M9", 320.452, 162.500], ["M9", 320.452, 170.500], ["M9", 363.652, 4.500], ["M9", 363.652, 12.500], ["M9", 363.652, 20.500], ["M9", 363.652, 54.500], ["M9", 363.652, 62.500], ["M9", 363.652, 70.500], ["M9", 363.652, 104.500], ["M9", 363.652, 112.500], ["M9", 363.652, 120.500], ["M9", 363.652, 154.500], ["M9", 363.652, 162.500], ["M9", 363.652, 170.500]]
+sources.VSS = [["M9", 36.452, 29.500], ["M9", 36.452, 37.500], ["M9", 36.452, 45.500], ["M9", 36.452, 79.500], ["M9", 36.452, 87.500], ["M9", 36.452, 95.500], ["M9", 36.452, 129.500], ["M9", 36.452, 137.500], ["M9", 36.452, 145.500], ["M9", 36.452, 179.500], ["M9", 36.452, 186.849], ["M9", 79.652, 29.500], ["M9", 79.652, 37.500], ["M9", 79.652, 45.500], ["M9", 79.652, 79.500], ["M9", 79.652, 87.500], ["M9", 79.652, 95.500], ["M9", 79.652, 129.500], ["M9", 79.652, 137.500], ["M9", 79.652, 145.500], ["M9", 79.652, 179.500], ["M9", 79.652, 186.849], ["M9", 90.452, 29.500], ["M9", 90.452, 37.500], ["M9", 90.452, 45.500], ["M9", 90.452, 79.500], ["M9", 90.452, 87.500], ["M9", 90.452, 95.500], ["M9", 90.452, 129.500], ["M9", 90.452, 137.500], ["M9", 90.452, 145.500], ["M9", 90.452, 179.500], ["M9", 90.452, 186.849], ["M9", 133.652, 29.500], ["M9", 133.652, 37.500], ["M9", 133.652, 45.500], ["M9", 133.652, 79.500], ["M9", 133.652, 87.500], ["M9", 133.652, 95.500], ["M9", 133.652, 129.500], ["M9", 133.652, 137.500], ["M9", 133.652, 145.500], ["M9", 133.652, 179.500], ["M9", 133.652, 186.849], ["M9", 144.452, 29.500], ["M9", 144.452, 37.500], ["M9", 144.452, 45.500], ["M9", 144.452, 79.500], ["M9", 144.452, 87.500], ["M9", 144.452, 95.500], ["M9", 144.452, 129.500], ["M9", 144.452, 137.500], ["M9", 144.452, 145.500], ["M9", 144.452, 179.500], ["M9", 144.452, 186.849], ["M9", 187.652, 29.500], ["M9", 187.652, 37.500], ["M9", 187.652, 45.500], ["M9", 187.652, 79.500], ["M9", 187.652, 87.500], ["M9", 187.652, 95.500], ["M9", 187.652, 129.500], ["M9", 187.652, 137.500], ["M9", 187.652, 145.500], ["M9", 187.652, 179.500], ["M9", 187.652, 186.849], ["M9", 230.852, 29.500], ["M9", 230.852, 37.500], ["M9", 230.852, 45.500], ["M9", 230.852, 79.500], ["M9", 230.852, 87.500], ["M9", 230.852, 95.500], ["M9", 230.852, 129.500], ["M9", 230.852, 137.500], ["M9", 230.852, 145.500], ["M9", 230.852, 179.500], ["M9", 230.852, 186.849], ["M9", 241.652, 29.500], ["M9", 241.652, 37.500], ["M9", 241.652, 45.500], ["M9", 241.652, 79.500], ["M9", 241.652, 87.500], ["M9", 241.652, 95.500], ["M9", 241.652, 129.500], ["M9", 241.652, 137.500], ["M9", 241.652, 145.500], ["M9", 241.652, 179.500], ["M9", 241.652, 186.849], ["M9", 284.852, 29.500], ["M9", 284.852, 37.500], ["M9", 284.852, 45.500], ["M9", 284.852, 79.500], ["M9", 284.852, 87.500], ["M9", 284.852, 95.500], ["M9", 284.852, 129.500], ["M9", 284.852, 137.500], ["M9", 284.852, 145.500], ["M9", 284.852, 179.500], ["M9", 284.852, 186.849], ["M9", 295.652, 29.500], ["M9", 295.652, 37.500], ["M9", 295.652, 45.500], ["M9", 295.652, 79.500], ["M9", 295.652, 87.500], ["M9", 295.652, 95.500], ["M9", 295.652, 129.500], ["M9", 295.652, 137.500], ["M9", 295.652, 145.500], ["M9", 295.652, 179.500], ["M9", 295.652, 186.849], ["M9", 338.852, 29.500], ["M9", 338.852, 37.500], ["M9", 338.852, 45.500], ["M9", 338.852, 79.500], ["M9", 338.852, 87.500], ["M9", 338.852, 95.500], ["M9", 338.852, 129.500], ["M9", 338.852, 137.500], ["M9", 338.852, 145.500], ["M9", 338.852, 179.500], ["M9", 338.852, 186.849]]
+
 # shift mode: every port gets half of the 10 ns period
 [[timing.port]]
 name = "*"
