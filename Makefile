@@ -100,6 +100,7 @@ synth-ssa_top: private SYNTH_INPUTS += $(ABSTRACTS)/ssa_tile/inputs $(ABSTRACTS)
 floorplan-ssa_top: private FLOORPLAN_INPUTS += flow/scripts/top_pdn.tcl flow/scripts/top_fastroute.tcl
 place-ssa_top: private PLACE_INPUTS += flow/scripts/top_pdn.tcl flow/scripts/top_fastroute.tcl flow/scripts/top_scan_stitch.tcl
 cts-ssa_top: private CTS_INPUTS += $(wildcard flow/scripts/top_clock_*.tcl)
+route-ssa_top: private ROUTE_INPUTS += flow/scripts/top_route_setup.tcl
 
 # trial global route of the placed top: timing, congestion by channel and pictures
 PROBE_INPUTS = $(RESULTS)/3_3_place_gp.odb.inputs $(addprefix flow/scripts/,top_fastroute.tcl top_route_probe.tcl)

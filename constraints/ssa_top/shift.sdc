@@ -56,3 +56,12 @@ set_input_delay {*}$cfg -max $outside [get_ports {cfg_req cfg_we cfg_addr* cfg_w
 set_input_delay {*}$cfg -min 0 [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
 set_output_delay {*}$cfg -max $outside [get_ports {cfg_ack cfg_rdata*}]
 set_output_delay {*}$cfg -min 0 [get_ports {cfg_ack cfg_rdata*}]
+
+# crossings between the clocks
+# no chain crosses between core_clk and cfg_clk, so the paths between them are the functional
+# crossings of func.sdc, into D pins that the scan enable leaves unselected; they keep the same
+# bound of one period and no hold check
+set_max_delay -ignore_clock_latency $period -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $period -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]

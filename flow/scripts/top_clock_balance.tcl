@@ -28,15 +28,23 @@ proc location {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# the register tree's nets, with the arrival at their driver's output
+# the nets of the core clock's tree ahead of every clock gate, with the arrival at their driver's output
 proc tree_nets {} {
+  set root [[[ord::get_db_block] findBTerm core_clk] getNet]
   set nets {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set output [$inst findITerm Y]
-    set net [$output getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-    lappend nets [list $net $inst [arrival $output]]
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [$inst findITerm Y]
+      set next [$output getNet]
+      if {$next eq "NULL"} continue
+      lappend nets [list $next $inst [arrival $output]]
+      lappend queue $next
+    }
   }
   return $nets
 }
@@ -154,7 +162,18 @@ proc clock_sinks {latency} {
     set master [$inst getMaster]
     if {[$master isBlock]} {
       if {![dict exists $latency [$inst getName]]} continue
-      set iterm [$inst findITerm [lindex [dict get $::terminals [$inst getName]] 0]]
+      # a register file's write clock has no arc that times it, so the timed terminal counts
+      set iterm ""
+      foreach terminal [dict get $::terminals [$inst getName]] {
+        set candidate [$inst findITerm $terminal]
+        set time [arrival $candidate]
+        if {$time ne "" && $time != 0} {
+          set iterm $candidate
+        }
+      }
+      if {$iterm eq ""} {
+        utl::error FLW 926 "No clock arrival at [$inst getName]."
+      }
       set extra [dict get $latency [$inst getName]]
     } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
       set iterm [$inst findITerm CLK]
@@ -198,13 +217,15 @@ proc root_net {net} {
 }
 set ::core_root [[[$block findBTerm core_clk] getNet] getName]
 
-proc insert_delay {net name} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [sta::find_pin [$iterm getName /]]
+proc insert_delay {net name {iterms {}}} {
+  if {![llength $iterms]} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend iterms $iterm
+      }
     }
   }
+  set loads [lmap iterm $iterms {sta::find_pin [$iterm getName /]}]
   set driver [$net getFirstDriverInst]
   set options {}
   if {$driver ne "NULL"} {
@@ -250,18 +271,20 @@ for {set round 1} {$round <= 10} {incr round} {
 
 # leaf nets into the window
 for {set round 1} {$round <= 4} {incr round} {
+  # only the leaf's own sinks move behind the new buffer, so a block fed from the leaf keeps its time
   set leaves {}
   foreach sink [clock_sinks $latency] {
-    dict lappend leaves [[[lindex $sink 0] getNet] getName] [lindex $sink 1]
+    dict lappend leaves [[[lindex $sink 0] getNet] getName] $sink
   }
   set inserted 0
   set late 0
-  dict for {name times} $leaves {
+  dict for {name sinks} $leaves {
+    set times [lmap sink $sinks {lindex $sink 1}]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     if {$mean > $target} {
       incr late
     } elseif {$mean < $target - $window} {
-      insert_delay [$block findNet $name] trim_${round}_[incr inserted]
+      insert_delay [$block findNet $name] trim_${round}_[incr inserted] [lmap sink $sinks {lindex $sink 0}]
     }
   }
   estimate_parasitics -placement

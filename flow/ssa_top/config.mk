@@ -44,3 +44,6 @@ export CLOCK_MEMORY_LEAD_PS = 30
 # a routed tile's view gives 200 ps of latency where flat timing reads its registers at 211 to 237 ps
 # with the derates, so the partitions count 20 ps more than their views
 export CLOCK_PARTITION_MARGIN_PS = 20
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route_setup.tcl
