@@ -16,3 +16,4 @@ ssa_merge-route-1,ssa_merge,final (GDS),26.7,0.0,2.4 (func fast); -33.1 (shift s
 ssa_tile-route-2,ssa_tile,final (GDS),35.6,0.0,4.6 (func and shift fast),0,0 (router),3884
 ssa_merge-route-2,ssa_merge,detailed route (stopped),not run,not run,not run,0,not run,not measured
 ssa_tile-route-3,ssa_tile,final (GDS); SIGNOFF PASS,38.1,0.0,5.3 (func fast),0,0,3857
+ssa_merge-route-3,ssa_merge,final (GDS); superseded,-2.0,-2.0,3.7 (func fast),0,0 (router),not measured
