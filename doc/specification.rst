@@ -622,6 +622,19 @@ alone would take about 290 ps, over the top's share. Insertion and skew across
 the hierarchy are measured by the project's own script on the top's clock
 tree.
 
+The routed partitions need about 200 to 240 ps from their pins, well inside
+their 300 ps, so the top balances to a target of 565 ps rather than to the
+budget split. The tree builder would put the partitions on a tree of their
+own and delay every register of the top to their latency. Instead, the
+partitions' and the activation banks' clock pins are held off the tree while
+it is built for the top's registers and clock gates. Each of them is then
+driven by a buffer at its pins, fed from the net ahead of the clock gates
+whose arrival leaves room for its own latency (the partition's view plus
+20 ps, and a lead of 30 ps for a bank). Where every register below a net is
+early by more than a buffer, a buffer is placed ahead of that net's loads, the
+highest such net first, and leaf nets are then brought into a window of 40 ps
+below the target. The tree's nets are routed on M6 and M7 as estimated.
+
 Power
 -----
 
