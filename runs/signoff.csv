@@ -1,4 +1,21 @@
 name,figure,value
+ssa_merge,bench_activation_reload_cycles,250
+ssa_merge,bench_cycles_per_block,32
+ssa_merge,bench_drain_cycles,512
+ssa_merge,bench_pass_start_cycles,57
+ssa_merge,bench_sustained_cycles_per_block,53.56
+ssa_merge,cell_area_um2,4187.38
+ssa_merge,core_area_um2,13519.5
+ssa_merge,die_area_um2,14564.6
+ssa_merge,excepted_endpoints,8
+ssa_merge,exceptions,4
+ssa_merge,hold_slack_ns,0.006335
+ssa_merge,period_ns,0.943
+ssa_merge,power_mw,93.4829
+ssa_merge,setup_slack_ns,0.003821
+ssa_merge,synth_cells,27668
+ssa_merge,timed_endpoints,16270
+ssa_merge,wire_length_um,218219
 ssa_tile,bench_activation_reload_cycles,250
 ssa_tile,bench_cycles_per_block,32
 ssa_tile,bench_drain_cycles,512
