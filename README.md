@@ -9,7 +9,7 @@ activation banks, the block sequencer, the register port and the drain. It is
 implemented on ASAP7 for 1.06 GHz at the slow corner with
 OpenROAD-flow-scripts, as three hardened levels.
 
-![ssa_tile after detailed routing, run ssa_tile-route-1](runs/ssa_tile-route-1.png)
+![ssa_tile after detailed routing, run ssa_tile-route-3](runs/ssa_tile-route-3.png)
 
 The documents are in [doc/](doc/index.rst): the interface (ports, registers,
 load and drain formats), the partition contracts, the specification with its
@@ -18,40 +18,39 @@ model, the testbench and the constraints.
 
 ## Status
 
-The design is not signed off, and no `signoff run` of a whole level has been
-made. What stands: the RTL of every level, the reference model, the
-testbench, the constraints by mode, and the flow of every level through
-placement, with a trial global route of the top. The tile alone has gone on
-through its clock tree, routing and GDS (run ssa_tile-route-1, commit
-424e3c0): functional setup and hold are met at both corners on extracted
-parasitics, and hold in shift mode misses by up to 33.2 ps. The merge's and
-the top's clock trees and routing, the hand-off views, scan shift
-simulation, the final RTL drop and the project's own hierarchy checks are
-open. The tile and merge figures below
-come from runs on the partition RTL of commit baad743, which is unchanged
-since. The top's come from commit 9089b46 (run ssa_top-place-3), except the
-outline and the SLVT share, which run ssa_top-place-2 gave first and
-ssa_top-place-3 kept. The bench and mutant figures come from commit 2e8b2fc.
+The design is not signed off as a whole. Both partitions are: `signoff run`
+gave SIGNOFF PASS for `ssa_tile` (run ssa_tile-route-3; layout built at commit
+8082f23, checked with the RTL of commit 578fb4c, whose tile netlist is the same
+byte for byte) and for `ssa_merge` (run ssa_merge-route-4, RTL of commit
+578fb4c, configuration of commit 03a42ca). The top (run ssa_top-route-1) has
+its clock tree balanced with the partitions and is through global routing with
+no overflow; its detailed routing, GDS and whole `signoff run` are open, as
+are flat timing and scan shift on the routed top. The final RTL drop has not
+arrived and is not built, and the RTL is not frozen yet. The open items stand
+in [signoff/pending](signoff/pending).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Cycles per block within a pass | at most 32 | 32.00 | bench `test=workload` |
 | Activation bank read to accumulator write | at most 22 cycles | 20 (21 for odd lanes), asserted in the RTL of each level | every bench run |
-| Mutants caught, all and control | 85% and 70% | top 27/30 and 20/20, merge 30/30 and 20/20, tile 28/30 and 16/20 | `signoff --only mutants` |
-| Tile placed setup WNS at 0.943 ns, SS, 5% OCV | no violation (within 47 ps of the period at placement) | +71.6 ps | ssa_tile-place-5 |
-| Merge placed setup WNS | as above | +37.0 ps | ssa_merge-place-4 |
-| Top setup WNS at trial global route | as above | +79.6 ps (was -88.9 ps before the drain port fix) | ssa_top-place-3 |
-| Top trial global route | no overflow, centre channel for tile0 and tile2 only | 0 gcells over capacity on M2 to M7; centre channel 162 tile0/tile2 nets, none of tile1/tile3 | ssa_top-place-3 |
-| Tile utilization (cells, taps, macros over the core) | about 50% base, 54% with the drop | 50.1% | ssa_tile-place-5 |
-| Merge utilization | 46% | 46.2% | ssa_merge-place-4 |
-| Channels between partitions | at most 12 um | 12 um | ssa_top-place-2 |
+| Mutants caught, all and control | 85% and 70% | top 27/30 and 20/20, merge 30/30 and 20/20, tile 28/30 and 16/20 | `signoff --only mutants`, commit bde05d4 |
+| Line and branch coverage | 90% each | 100% at every level | `signoff --only coverage`, commit bde05d4 |
+| Tile setup and hold, 0.943 ns, SS and FF, 5% OCV, extracted | met | setup +38.1 ps, hold +5.3 ps (FF), both modes | ssa_tile-route-3 |
+| Merge setup and hold | met | setup +3.8 ps, hold +6.3 ps (FF), both modes | ssa_merge-route-4 |
+| Top setup and hold | met | setup +0.6 ps and hold +10.0 ps in the flow at global route (scan enable free) | ssa_top-route-1 |
+| Insertion delay, skew | at most 595 ps, within 100 ps across the hierarchy | slow corner 491.7 to 552.5 ps, skew 60.8 ps; fast 318.9 to 377.2 ps, skew 58.3 ps (top at global route, placement estimate) | ssa_top-route-1, `scripts/clock_hierarchy.tcl` |
+| Flat timing across the hierarchy | met in both modes at both corners | func slow setup +3.9 ps, hold +13.7 ps; func fast hold -1.9 ps on 3 paths (same estimate); shift not run | ssa_top-route-1, `scripts/flat_timing.tcl` |
+| Static IR drop | 1.0% per partition, 2.0% top | tile 0.62%, merge 0.74%, top not measured | ssa_tile-route-3, ssa_merge-route-4 |
+| Router DRC, sign-off DRC and LVS | clean | tile and merge 0 markers, sign-off drc and lvs passed; top not routed yet | ssa_tile-route-3, ssa_merge-route-4 |
+| Tile utilization (cells, taps, macros over the core) | about 50% base, 54% with the drop | 52.6% routed | ssa_tile-route-3 |
+| Merge utilization | 46% | 46.2% placed, 48.2% routed | ssa_merge-route-4 |
+| Channels between partitions | at most 12 um | 11.962 and 11.976 um between partitions, 10.0 to 10.3 um to the core edges | ssa_top-route-1, `scripts/check_floorplan.tcl` |
 | Top outline | about 2:1 | 366.8 x 188.9 um (1.94:1) | ssa_top-place-2 |
-| SLVT share per level | at most 35% | 0% on every level | ssa_tile-place-5, ssa_merge-place-4, ssa_top-place-2 |
-| Tile cells | about 23,000 | 20,104 placed (ROWS = 8) | ssa_tile-place-5 |
-| Merge cells | about 19,000 | 28,795 placed | ssa_merge-place-4 |
-| Top's own cells | about 10,000 | 11,613 placed | ssa_top-place-3 |
-| Insertion delay, skew | at most 595 ps, within 100 ps across the hierarchy | inside the tile 213 to 238 ps, 25 ps of skew; across the hierarchy not measured | ssa_tile-route-1 |
-| Static IR drop | 1.0% per partition, 2.0% top | not measured | |
+| SLVT share per level | at most 35% | tile 0.3%, merge 0.2%, top 0% placed | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-1 |
+| Tile cells | about 23,000 | 21,704 routed (ROWS = 8) | ssa_tile-route-3 |
+| Merge cells | about 19,000 | 31,620 routed | ssa_merge-route-4 |
+| Scan shift through every chain | passes | tile 4 x 638-639 flops and merge 4 x 920 pass; top not run | `scripts/scan_shift.sh` on the routed partitions |
+| Power at the workload | none set | tile 28.2 mW (memories 20.9 mW), merge 93.5 mW (memories 79.1 mW) | ssa_tile-route-3, ssa_merge-route-4 |
 
 The run records are in [runs/](runs/), with their table in
 [runs/runs.csv](runs/runs.csv).
@@ -67,7 +66,9 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the reference model's self-test and `signoff run --only
+It runs the reference model's self-test, the four-state run
+(`scripts/four_state.sh`), the reset structure check
+(`scripts/reset_structure.py`) and `signoff run --only
 lock,design,bench,mutants` at every level, and beside them the tile and the
 merge through placement, each with the floorplan check
 (`scripts/check_floorplan.tcl`) and `signoff run --early` on its placed
@@ -76,10 +77,15 @@ database, and the top's synthesis on the partitions' placed views with
 
 | Target | What it builds |
 |---|---|
-| `make place-ssa_tile`, `make place-ssa_merge` | a partition through detailed placement, under `build/LEVEL/` |
-| `make place-ssa_top` | the top on the placed partitions' abstracts |
-| `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
-| `tb/run.sh [RUN ...]` | builds the testbench with Verilator and runs it outside `signoff` |
+| `make signoff` | every level from its RTL to GDS, `signoff run` at each level and the own checks below (`scripts/signoff.sh`); hours |
+| `make place-LEVEL` | a level through detailed placement, under `build/LEVEL/`; the top on the routed partitions' views |
+| `make timing-LEVEL` | a placed level through its clock tree, routing, GDS and timing on extracted parasitics |
+| `make abstract-LEVEL` | a partition's LEF and its Liberty view for each corner, from its routed database |
+| `make scan-shift-LEVEL` | gate-level shift through every scan chain of the level |
+| `make flat-timing`, `make clock-skew` | timing, insertion delay and skew across the hierarchy on the routed levels |
+| `make four-state` | the four-state run after reset |
+| `python3 -m model.make_cases` | regenerates `tests/cases/` from the reference model |
+| `tb/run.sh [TEST ...]` | builds the testbench with Verilator and runs it outside `signoff` |
 
 `build/` can be a link to a cache folder. Every stage is rebuilt from the
 committed files.
