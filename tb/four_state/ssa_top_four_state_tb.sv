@@ -156,6 +156,20 @@ module ssa_top_four_state_tb;
     end
   endtask
 
+  // the edge that is being sampled, counted from the last fall or release of the domain's reset
+  task automatic count_edge(input string domain, input string reset_name, input logic reset_n, input int edge_count,
+                            input int fall_edge, output int after_fall, output int after_release, output string edge_name);
+    after_fall = 0;
+    after_release = 0;
+    if (reset_n === 1'b1) begin
+      after_release = edge_count + 1;
+      edge_name = $sformatf("at %s edge %0d after the release", domain, after_release);
+    end else begin
+      after_fall = fall_edge + 1;
+      edge_name = $sformatf("at %s edge %0d after the fall of %s", domain, after_fall, reset_name);
+    end
+  endtask
+
   // core outputs, sampled at each rising edge as a receiver sees them.
   // ld_ready and dr_valid are low from edge 3 after the fall through edge 4 after
   // the release, and an idle engine takes a load beat at edge 5
@@ -164,15 +178,7 @@ module ssa_top_four_state_tb;
     int after_release;
     string edge_name;
 
-    after_fall = 0;
-    after_release = 0;
-    if (core_rst_n === 1'b1) begin
-      after_release = core_edge + 1;
-      edge_name = $sformatf("at core edge %0d after the release", after_release);
-    end else begin
-      after_fall = core_fall_edge + 1;
-      edge_name = $sformatf("at core edge %0d after the fall of core_rst_n", after_fall);
-    end
+    count_edge("core", "core_rst_n", core_rst_n, core_edge, core_fall_edge, after_fall, after_release, edge_name);
     if ((after_fall >= 3 || (after_release >= 1 && after_release <= 4)) && (ld_ready !== 1'b0 || dr_valid !== 1'b0)) begin
       fail($sformatf("ld_ready %b, dr_valid %b %s, both must be 0", ld_ready, dr_valid, edge_name));
     end
@@ -201,15 +207,7 @@ module ssa_top_four_state_tb;
     int after_release;
     string edge_name;
 
-    after_fall = 0;
-    after_release = 0;
-    if (cfg_rst_n === 1'b1) begin
-      after_release = cfg_edge + 1;
-      edge_name = $sformatf("at cfg edge %0d after the release", after_release);
-    end else begin
-      after_fall = cfg_fall_edge + 1;
-      edge_name = $sformatf("at cfg edge %0d after the fall of cfg_rst_n", after_fall);
-    end
+    count_edge("cfg", "cfg_rst_n", cfg_rst_n, cfg_edge, cfg_fall_edge, after_fall, after_release, edge_name);
     if (after_fall >= 3 && cfg_ack !== 1'b0) begin
       fail($sformatf("cfg_ack %b %s, must be 0", cfg_ack, edge_name));
     end
