@@ -19,7 +19,7 @@ signoff_step() {
   out=$(signoff "$@" 2>&1)
   local status=$?
   echo "$out"
-  [ $status -eq 0 ] && echo "$out" | tail -n 1 | grep -q -E "^SIGNOFF ($ACCEPTED)\$"
+  [ $status -eq 0 ] && echo "$out" | tail -n 1 | grep -q -E "^SIGNOFF ($ACCEPTED)( |$)"
 }
 
 # one line a check and a closing count; a check that did not run counts as failed
