@@ -1,7 +1,7 @@
 ssa_top-route-1
 ===============
 
-The top's first clock tree and routing, on the routed partitions' views (the
+The top's first clock tree, routing and GDS, on the routed partitions' views (the
 tile of ``ssa_tile-route-3``; the merge of ``ssa_merge-route-3``, whose pins and
 outline ``ssa_merge-route-4`` keeps). Placement met setup by 100.3 ps (11,455
 cells, 2,964 flops).
@@ -50,3 +50,53 @@ estimate (clock wires on M6), so the top's figures are estimates::
 
 By instance at the slow corner the tiles' flops sit at 504 to 545 ps, the
 merge's at 492 to 521 ps and the top's own at 526 to 553 ps.
+
+Detailed routing and GDS
+------------------------
+
+.. image:: ssa_top-route-1.png
+
+Detailed routing ended with no marker (4,694, 439, 367, ... 7, 0 by
+iteration) after about 95 minutes on 4 threads. The flow's final report
+stopped on the drop analysis (PSM-0021), since the platform gives M8 and M9
+no resistance; a pre-report hook now sets the extraction rules' values, and
+the report and the GDS were then made by the stock flow's finishing stage
+alone. The configuration change restarted the tree stage's hash, so the next
+``make timing-ssa_top`` rebuilds from the tree.
+
+Flat timing and the clock across the hierarchy, on the extracted final
+databases of all three levels (``make flat-timing``, ``scripts/clock_hierarchy.tcl``)::
+
+   func slow: setup wns -0.5 ps (load unpack word[0] to a clock gate enable), hold +13.8 ps
+   func fast: hold wns -14.6 ps, tns -309.3 ps (load unpack entry to data registers)
+   shift slow: hold wns -23.1 ps
+   slow: insertion 467.4 to 590.3 ps, skew 122.9 ps (top's own flops 493.4 to 590.3 ps)
+   fast: insertion 305.0 to 395.1 ps, skew 90.1 ps
+
+The top's own flops spread over 96.8 ps once routed, against 26.5 ps in the
+estimate at global route, so the balancing must be redone on the routed
+clock, and the skew at the slow corner misses the 100 ps limit.
+
+``signoff run signoff/ssa_top.toml`` (started on this database, not finished
+at the end of the session) had failed, when last read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Finding
+   * - slack
+     - setup -0.46 ps at SS (1 endpoint), hold -14.6 ps at FF (61 endpoints), -3.3 ps at TT, -1.9 ps in shift mode
+   * - electrical
+     - slew over 320 ps at 12 strip feed pins at SS (up to 379 ps)
+   * - routing
+     - 12 nets on M8, above the top's M7 (M8 was given to the global router with no capacity, and the clock was allowed up to M8)
+   * - macros
+     - the merge's LEF differs from the one the top was placed with: ssa_merge-route-4 got a new outline, because the partitions' cores are sized from their cell area
+   * - structure, crossings
+     - cfg_addr[1:0] unread, and 103 crossings without entries; both answered in the configuration, and ``--only structure,crossings`` then passed
+
+Placement, size, design, grid, parasitics, corners, equiv, bench, clocks,
+constrained, coverage, exceptions, sdc, gatesim and power had passed. The
+partitions' outlines must be fixed (their die areas stated, as the RTL freeze
+asks) before the top is placed again on ssa_merge-route-4.

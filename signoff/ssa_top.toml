@@ -76,3 +76,47 @@ build = "openroad -exit -no_init tests/faults/widen_merge_channel.tcl"
 command = "env LEVEL=ssa_top ODB=build/ssa_top/results/asap7/ssa_top/base/3_place.odb openroad -exit -no_init scripts/check_floorplan.tcl"
 says = "to u_merge 20.0"
 needs = ["build/ssa_top/results/asap7/ssa_top/base/3_place.odb"]
+
+# registers are 32-bit words, and the interface ignores bits 1 and 0 of cfg_addr
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "cfg_addr is a byte address of 32-bit registers, whose bits 1 and 0 the interface ignores"
+
+# register port handshake and its held fields
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_bridge.request_cfg", "u_cfg_bridge.acknowledge_core"]
+reason = "the four-phase request and acknowledge each cross through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cfg_addr", "cfg_we", "cfg_wdata"]
+to = ["u_cfg_bridge.access_address", "u_cfg_bridge.access_write", "u_cfg_bridge.access_wdata"]
+reason = "the master holds address, direction and write data from the raise of cfg_req until it sees cfg_ack, and the core takes them when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_bridge.read_data_core"]
+to = ["u_cfg_bridge.cfg_rdata"]
+reason = "the core holds the read data from before it raises the acknowledge, and the cfg_clk side takes it when the synchronized acknowledge rises"
+
+# resets, each caught by two asynchronously cleared flops of its synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset_control.u_core_sync.catch1_n", "u_reset_control.u_core_sync.catch2_n", "u_reset_control.u_drain_sync.catch1_n", "u_reset_control.u_drain_sync.catch2_n"]
+reason = "core_rst_n is asynchronous and reaches only the catch flops of the core and drain synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_reset_control.u_bridge_sync.catch1_n", "u_reset_control.u_bridge_sync.catch2_n"]
+reason = "the core side of the register port follows cfg_rst_n through the catch flops of its own synchronizer"
+
+# scan inputs
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_merge.scan_in", "u_tile*.scan_in"]
+reason = "the partitions' scan inputs are read only with scan_en high, which is held low in functional mode"

@@ -47,3 +47,6 @@ export CLOCK_PARTITION_MARGIN_PS = 20
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route_setup.tcl
+
+# finishing
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_setup.tcl

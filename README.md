@@ -9,7 +9,7 @@ activation banks, the block sequencer, the register port and the drain. It is
 implemented on ASAP7 for 1.06 GHz at the slow corner with
 OpenROAD-flow-scripts, as three hardened levels.
 
-![ssa_tile after detailed routing, run ssa_tile-route-3](runs/ssa_tile-route-3.png)
+![ssa_top after detailed routing, run ssa_top-route-1; the partitions are blank](runs/ssa_top-route-1.png)
 
 The documents are in [doc/](doc/index.rst): the interface (ports, registers,
 load and drain formats), the partition contracts, the specification with its
@@ -22,11 +22,15 @@ The design is not signed off as a whole. Both partitions are: `signoff run`
 gave SIGNOFF PASS for `ssa_tile` (run ssa_tile-route-3; layout built at commit
 8082f23, checked with the RTL of commit 578fb4c, whose tile netlist is the same
 byte for byte) and for `ssa_merge` (run ssa_merge-route-4, RTL of commit
-578fb4c, configuration of commit 03a42ca). The top (run ssa_top-route-1) has
-its clock tree balanced with the partitions and is through global routing with
-no overflow; its detailed routing, GDS and whole `signoff run` are open, as
-are flat timing and scan shift on the routed top. The final RTL drop has not
-arrived and is not built, and the RTL is not frozen yet. The open items stand
+578fb4c, configuration of commit 03a42ca). The top (run ssa_top-route-1, flow of commit
+a535df3) is routed with no router marker and has GDS, but is not signed off: it misses
+setup by 0.5 ps and hold by 14.6 ps at FF inside its load unpack, 12 strip
+feed pins are over the slew limit, 12 nets run on M8, and the skew across the
+hierarchy is 122.9 ps at the slow corner, over the 100 ps limit. It was also
+placed on the merge outline of run ssa_merge-route-3, which the rebuilt merge
+does not keep, so it must be placed again once the partitions' outlines are
+fixed. The final RTL drop has not arrived and is not built, and the RTL is not
+frozen yet. The open items stand
 in [signoff/pending](signoff/pending).
 
 | Target | Specification | Measured | Run |
@@ -37,11 +41,11 @@ in [signoff/pending](signoff/pending).
 | Line and branch coverage | 90% each | 100% at every level | `signoff --only coverage`, commit bde05d4 |
 | Tile setup and hold, 0.943 ns, SS and FF, 5% OCV, extracted | met | setup +38.1 ps, hold +5.3 ps (FF), both modes | ssa_tile-route-3 |
 | Merge setup and hold | met | setup +3.8 ps, hold +6.3 ps (FF), both modes | ssa_merge-route-4 |
-| Top setup and hold | met | setup +0.6 ps and hold +10.0 ps in the flow at global route (scan enable free) | ssa_top-route-1 |
-| Insertion delay, skew | at most 595 ps, within 100 ps across the hierarchy | slow corner 491.7 to 552.5 ps, skew 60.8 ps; fast 318.9 to 377.2 ps, skew 58.3 ps (top at global route, placement estimate) | ssa_top-route-1, `scripts/clock_hierarchy.tcl` |
-| Flat timing across the hierarchy | met in both modes at both corners | func slow setup +3.9 ps, hold +13.7 ps; func fast hold -1.9 ps on 3 paths (same estimate); shift not run | ssa_top-route-1, `scripts/flat_timing.tcl` |
+| Top setup and hold | met | setup -0.5 ps (SS), hold -14.6 ps (FF) and -1.9 ps (shift), extracted | ssa_top-route-1, signoff and `scripts/flat_timing.tcl` |
+| Insertion delay, skew | at most 595 ps, within 100 ps across the hierarchy | routed: slow corner 467.4 to 590.3 ps, skew 122.9 ps (over); fast 305.0 to 395.1 ps, skew 90.1 ps. At global route the estimate was 60.8 ps | ssa_top-route-1, `scripts/clock_hierarchy.tcl` |
+| Flat timing across the hierarchy | met in both modes at both corners | func SS setup -0.5 ps, func FF hold -14.6 ps, shift SS hold -23.1 ps, all inside the top; the partitions' paths pass | ssa_top-route-1, `scripts/flat_timing.tcl` |
 | Static IR drop | 1.0% per partition, 2.0% top | tile 0.62%, merge 0.74%, top not measured | ssa_tile-route-3, ssa_merge-route-4 |
-| Router DRC, sign-off DRC and LVS | clean | tile and merge 0 markers, sign-off drc and lvs passed; top not routed yet | ssa_tile-route-3, ssa_merge-route-4 |
+| Router DRC, sign-off DRC and LVS | clean | tile and merge 0 markers, sign-off drc and lvs passed; top 0 router markers, sign-off drc and lvs not finished | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-1 |
 | Tile utilization (cells, taps, macros over the core) | about 50% base, 54% with the drop | 52.6% routed | ssa_tile-route-3 |
 | Merge utilization | 46% | 46.2% placed, 48.2% routed | ssa_merge-route-4 |
 | Channels between partitions | at most 12 um | 11.962 and 11.976 um between partitions, 10.0 to 10.3 um to the core edges | ssa_top-route-1, `scripts/check_floorplan.tcl` |
