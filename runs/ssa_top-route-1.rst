@@ -93,10 +93,13 @@ at the end of the session) had failed, when last read:
      - 12 nets on M8, above the top's M7 (M8 was given to the global router with no capacity, and the clock was allowed up to M8)
    * - macros
      - the merge's LEF differs from the one the top was placed with: ssa_merge-route-4 got a new outline, because the partitions' cores are sized from their cell area
+   * - ir
+     - 3.36% on VDD and 4.60% on VSS against 2.0%, worst at the merge (312.5, 94.8 um), with the top fed at the 156 VDD and 121 VSS points of the plan's bumps
    * - structure, crossings
      - cfg_addr[1:0] unread, and 103 crossings without entries; both answered in the configuration, and ``--only structure,crossings`` then passed
 
 Placement, size, design, grid, parasitics, corners, equiv, bench, clocks,
-constrained, coverage, exceptions, sdc, gatesim and power had passed. The
+constrained, coverage, exceptions, sdc, gatesim, power, rtl and mutants had
+passed; drc, lvs, levels and faults had not reported. The
 partitions' outlines must be fixed (their die areas stated, as the RTL freeze
 asks) before the top is placed again on ssa_merge-route-4.

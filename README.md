@@ -25,7 +25,8 @@ byte for byte) and for `ssa_merge` (run ssa_merge-route-4, RTL of commit
 578fb4c, configuration of commit 03a42ca). The top (run ssa_top-route-1, flow of commit
 a535df3) is routed with no router marker and has GDS, but is not signed off: it misses
 setup by 0.5 ps and hold by 14.6 ps at FF inside its load unpack, 12 strip
-feed pins are over the slew limit, 12 nets run on M8, and the skew across the
+feed pins are over the slew limit, 12 nets run on M8, its drop at the bumps of the plan is 4.6%
+against 2.0%, and the skew across the
 hierarchy is 122.9 ps at the slow corner, over the 100 ps limit. It was also
 placed on the merge outline of run ssa_merge-route-3, which the rebuilt merge
 does not keep, so it must be placed again once the partitions' outlines are
@@ -44,7 +45,7 @@ in [signoff/pending](signoff/pending).
 | Top setup and hold | met | setup -0.5 ps (SS), hold -14.6 ps (FF) and -1.9 ps (shift), extracted | ssa_top-route-1, signoff and `scripts/flat_timing.tcl` |
 | Insertion delay, skew | at most 595 ps, within 100 ps across the hierarchy | routed: slow corner 467.4 to 590.3 ps, skew 122.9 ps (over); fast 305.0 to 395.1 ps, skew 90.1 ps. At global route the estimate was 60.8 ps | ssa_top-route-1, `scripts/clock_hierarchy.tcl` |
 | Flat timing across the hierarchy | met in both modes at both corners | func SS setup -0.5 ps, func FF hold -14.6 ps, shift SS hold -23.1 ps, all inside the top; the partitions' paths pass | ssa_top-route-1, `scripts/flat_timing.tcl` |
-| Static IR drop | 1.0% per partition, 2.0% top | tile 0.62%, merge 0.74%, top not measured | ssa_tile-route-3, ssa_merge-route-4 |
+| Static IR drop | 1.0% per partition, 2.0% top | tile 0.62%, merge 0.74%, top 3.36% (VDD) and 4.60% (VSS), over, worst at the merge | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-1 |
 | Router DRC, sign-off DRC and LVS | clean | tile and merge 0 markers, sign-off drc and lvs passed; top 0 router markers, sign-off drc and lvs not finished | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-1 |
 | Tile utilization (cells, taps, macros over the core) | about 50% base, 54% with the drop | 52.6% routed | ssa_tile-route-3 |
 | Merge utilization | 46% | 46.2% placed, 48.2% routed | ssa_merge-route-4 |
