@@ -28,7 +28,7 @@ ORFS_AFTER_SYNTH = $(ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 LEVEL_RTL = rtl/common/ssa_pkg.sv $(filter-out %/ssa_pkg.sv,$(wildcard rtl/common/*.sv)) \
 	$(wildcard rtl/$(subst ssa_,,$*)/*.sv)
 SYNTH_INPUTS = flow/common.mk flow/$*/config.mk $(LEVEL_RTL)
-FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v constraints/$*/func.sdc flow/$*/pins.tcl flow/$*/macros.tcl \
+FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v flow/$*/config.mk constraints/$*/func.sdc flow/$*/pins.tcl flow/$*/macros.tcl \
 	$(addprefix flow/scripts/,free_scan_enable.tcl pins.tcl macros.tcl scan_replace.tcl pdn.tcl)
 PLACE_INPUTS = $(RESULTS)/2_1_floorplan.odb.inputs $(addprefix flow/scripts/,scan_stitch.tcl place_report.tcl)
 define restart

@@ -4,7 +4,7 @@ export MACROS = fakeram7_256x32 fakeram7_64x28
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 # floorplan
-# the base fills half of the core, so that the drop reaches 54% in the same outline;
-# the netlist is sized to 46.5% because scan flops and taps add about 3.5 points after the core is set
-export CORE_UTILIZATION = 46.5
-export CORE_ASPECT_RATIO = 0.7
+# the outline of the specification (Floorplan), frozen at RTL freeze: a core of 103.086 x 71.82 um
+# that the base fills to about half and the drop to 54%, with a 2 um inset on the site grid
+export DIE_AREA = 0 0 107.174 76.222
+export CORE_AREA = 2.052 2.16 105.138 73.98
