@@ -534,27 +534,34 @@ The first implementation redid these sizes from the synthesized netlists. The
 tile has fewer cells than planned but more area a cell, and the merge has
 about 50% more cells than planned, so both cores grew at the planned
 utilization. The outline follows from them, with bands, strips and channels
-as planned.
+as planned. These outlines are frozen at RTL freeze. Every later build of a
+level, the final RTL drop included, uses the same die and core, stated here
+and in each level's flow configuration, and no longer sizes its core from its
+cell area.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 16 24 24 18 18
 
-   * - Item
-     - Plan
-     - First implementation
+   * - Level
+     - Die
+     - Core
+     - Utilization
      - Run
-   * - Tile
-     - core 6,130 um2, about 97 x 63 um
-     - core 103.1 x 71.8 um (7,404 um2), outline 107.2 x 76.2 um, 50.1%
-     - ssa_tile-place-5
-   * - Merge
-     - core 9,090 um2, about 66 x 138 um
-     - core 80.3 x 168.5 um (13,529 um2), outline 84.4 x 172.8 um, 46.2%
-     - ssa_merge-place-4
-   * - Top
-     - about 324 x 158 um
+   * - ``ssa_tile``
+     - 107.174 x 76.222 um
+     - 103.086 x 71.820 um at (2.052, 2.160)
+     - 52.6% base, 54% planned with the drop
+     - ssa_tile-route-3
+   * - ``ssa_merge``
+     - 84.334 x 172.701 um
+     - 80.244 x 168.480 um at (2.052, 2.160)
+     - 46.2% placed
+     - ssa_merge-route-4
+   * - ``ssa_top``
      - 366.8 x 188.9 um (1.94:1)
+     - 362.8 x 184.9 um at (2.0, 2.0)
+     - west band about 45%
      - ssa_top-place-2
 
 The height of 158 um is two strips of 10 um, two tile cores of 63 um and the

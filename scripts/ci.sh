@@ -18,7 +18,7 @@ function_checks() {
   step four-state scripts/four_state.sh
   step reset-structure "$python" scripts/reset_structure.py
   for level in ssa_tile ssa_merge ssa_top; do
-    step "function-$level" signoff_step run signoff/$level.toml --only lock,design,bench,mutants \
+    step "function-$level" signoff_step run signoff/$level.toml --only lock,design,bench,coverage,mutants \
       -j "$jobs" --out build/signoff/ci-function-$level
   done
 }

@@ -128,3 +128,11 @@ build = "env BREAK_CHAIN=1 WRITE_ODB=build/ssa_tile/results/asap7/ssa_tile/base/
 command = "scripts/scan_shift.sh ssa_tile"
 says = "SCAN SHIFT FAIL: ssa_tile, chains 1"
 needs = ["build/ssa_tile/results/asap7/ssa_tile/base/6_final.odb"]
+
+# the SLVT share check fails on the tile's netlist mapped wholly to SLVT
+[[fault]]
+name = "all_slvt"
+build = "sed -i -E 's/_ASAP7_75t_[LR]\\b/_ASAP7_75t_SL/g' build/ssa_tile/results/asap7/ssa_tile/base/1_2_yosys.v"
+command = "tclsh flow/scripts/slvt_share.tcl build/ssa_tile/results/asap7/ssa_tile/base/1_2_yosys.v"
+says = "slvt_share: FAIL, the SLVT share is over the limit"
+needs = ["build/ssa_tile/results/asap7/ssa_tile/base/1_2_yosys.v"]

@@ -60,6 +60,17 @@ in [signoff/pending](signoff/pending).
 The run records are in [runs/](runs/), with their table in
 [runs/runs.csv](runs/runs.csv).
 
+## RTL freeze
+
+The RTL is frozen at the RTL of commit 578fb4c, which every signed-off layout
+was built from. The partitions' pin placement (`flow/ssa_tile/pins.tcl`,
+`flow/ssa_merge/pins.tcl`) and the outlines of every level (the die and core
+areas in `flow/*/config.mk`, stated in the specification, section Floorplan)
+are frozen with it. A later change to any of them needs a reason from a
+report, a review or a failing test, given in its commit and in `runs/`. The
+final RTL drop is built into the same outlines and pins. Coverage runs in CI
+from the freeze on.
+
 ## Building and testing
 
 The project needs the tools of the machine image: `signoff` (the sign-off
@@ -74,7 +85,7 @@ The test command, which CI runs on every landing:
 It runs the reference model's self-test, the four-state run
 (`scripts/four_state.sh`), the reset structure check
 (`scripts/reset_structure.py`) and `signoff run --only
-lock,design,bench,mutants` at every level, and beside them the tile and the
+lock,design,bench,coverage,mutants` at every level, and beside them the tile and the
 merge through placement, each with the floorplan check
 (`scripts/check_floorplan.tcl`) and `signoff run --early` on its placed
 database, and the top's synthesis on the partitions' placed views with
