@@ -53,8 +53,10 @@ export ABSTRACTS = $(BUILD)/abstracts
 ABSTRACT_SOURCE_place = $(RESULTS)/3_3_place_gp.odb.inputs
 ABSTRACT_SOURCE_final = $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef
 ABSTRACT_INPUTS = $(ABSTRACT_SOURCE_$(ABSTRACT_STAGE)) constraints/$*/func.sdc flow/scripts/top_abstract.tcl
+# a SPEF names the hour it was written, which a hash of its content must leave out
+content = cat $(filter-out %.spef,$(1)); sed '/^\*DATE /d' $(filter %.spef,$(1)) /dev/null
 abstract-%: $(ABSTRACT_STAGE)-%
-	@sum=$$( (echo $(ABSTRACT_STAGE); cat $(ABSTRACT_INPUTS)) | sha1sum | cut -c1-40); \
+	@sum=$$( (echo $(ABSTRACT_STAGE); $(call content,$(ABSTRACT_INPUTS))) | sha1sum | cut -c1-40); \
 	if [ ! -f $(ABSTRACTS)/$*/$*_fast.lib ] || [ "$$sum" != "$$(cat $(ABSTRACTS)/$*/inputs 2>/dev/null)" ]; then \
 		$(MAKE) --no-print-directory do-abstract-$* || exit 1; \
 		echo $$sum > $(ABSTRACTS)/$*/inputs; \
@@ -96,7 +98,8 @@ place-%: floorplan-%
 
 # the top synthesizes its own RTL, with the partitions as black boxes from their views
 synth-ssa_top: abstract-ssa_tile abstract-ssa_merge
-synth-ssa_top: private SYNTH_INPUTS += $(ABSTRACTS)/ssa_tile/inputs $(ABSTRACTS)/ssa_merge/inputs
+synth-ssa_top: private SYNTH_INPUTS += $(foreach level,ssa_tile ssa_merge,\
+	$(addprefix $(ABSTRACTS)/$(level)/$(level),.lef _slow.lib _typical.lib _fast.lib))
 floorplan-ssa_top: private FLOORPLAN_INPUTS += flow/scripts/top_pdn.tcl flow/scripts/top_fastroute.tcl
 place-ssa_top: private PLACE_INPUTS += flow/scripts/top_pdn.tcl flow/scripts/top_fastroute.tcl flow/scripts/top_scan_stitch.tcl
 cts-ssa_top: private CTS_INPUTS += $(wildcard flow/scripts/top_clock_*.tcl)
@@ -139,6 +142,7 @@ clean-%:
 
 # clock tree, routing and views of the partitions
 -include flow/backend.mk
+include flow/eco.mk
 
 # the checks of every landing
 .PHONY: ci

@@ -642,6 +642,18 @@ early by more than a buffer, a buffer is placed ahead of that net's loads, the
 highest such net first, and leaf nets are then brought into a window of 40 ps
 below the target. The tree's nets are routed on M6 and M7 as estimated.
 
+The estimate is not close enough for the limit. On the first routed top the
+registers arrived about 25 ps earlier than estimated, except in the drain
+band, whose long leaf nets arrived up to 45 ps later, so the skew across the
+hierarchy came to 122.9 ps. The routed top is therefore changed once more on
+its extracted parasitics (``flow/scripts/top_eco.tcl``). Every register leaf,
+partition and bank is given its range of arrival, a partition from its view's
+earliest and latest paths. Groups later than 560 ps lose balancing buffers
+above them, from the leaf up, where no group below would fall under 480 ps,
+and groups earlier than 480 ps gain buffers on their own net while they stay
+under 560 ps. Hold, setup and slew are then repaired on the same parasitics,
+and only the changed nets are routed again.
+
 Power
 -----
 
@@ -654,7 +666,12 @@ points to the cells and partition pins. Every SRAM macro is assumed to draw
 the testbench's workload run.
 
 Each partition carries its own grid up to M6. The top joins the partitions'
-M6 supply pins from M7 and carries a mesh on M8 and M9. The top is fed at M9
+M6 supply pins from M7 and carries a mesh on M8 and M9. The merge draws about
+6 W/mm2, about twice the engine's mean, and the bumps reach it through M8
+across and M9 along. Both layers therefore carry 2 um straps 1 um apart (M8's
+widest, and its spacing for that width), a pair every 6 um, and M7 carries
+0.544 um pairs every 5.4 um, which leaves four fifths of its tracks to the
+signals that cross the partitions. The top is fed at M9
 source points on an assumed bump pitch of 50 um per rail, which chip
 integration must confirm. Each bump is taken as a 16 um pad that joins the M9
 straps of its rail beneath it, and the VSS bumps sit half a pitch from the VDD

@@ -13,9 +13,10 @@ STA = sta -no_init -exit -threads $(NUM_CORES)
 .PHONY: flat-timing clock-skew hierarchy-views
 hierarchy-views: $(HIER_SPEFS)
 
-# netlist and parasitics of each level, written together
+# netlist and parasitics of each level, written together; the routed top is the one after its change
+HIER_VARIANT_ssa_top = $(if $(filter 6_final,$(HIER_STAGE)),eco,base)
 define hierarchy_views
-$(HIER_VIEWS)/$(1).spef: $(BUILD)/$(1)/results/asap7/$(1)/base/$(HIER_STAGE).odb scripts/hierarchy_views.tcl
+$(HIER_VIEWS)/$(1).spef: $(BUILD)/$(1)/results/asap7/$(1)/$(or $(HIER_VARIANT_$(1)),base)/$(HIER_STAGE).odb scripts/hierarchy_views.tcl
 	@mkdir -p $(HIER_VIEWS)
 	rm -f $(HIER_VIEWS)/$(1).v $$@
 	ODB=$$< NETLIST=$(HIER_VIEWS)/$(1).v SPEF=$$@.partial PARASITICS=$(HIER_PARASITICS) \

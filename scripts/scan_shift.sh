@@ -28,7 +28,9 @@ netlist() {
   name=$1
   results=build/$name/results/asap7/$name/base
   odb=$results/6_final.odb
-  if [ ! -f "$odb" ]; then
+  if [ -f "build/$name/results/asap7/$name/eco/6_final.odb" ]; then
+    odb=build/$name/results/asap7/$name/eco/6_final.odb
+  elif [ ! -f "$odb" ]; then
     odb=$results/3_place.odb
   fi
   if [ ! -f "$odb" ]; then

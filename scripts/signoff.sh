@@ -13,8 +13,13 @@ rm -f $STEPS/*.status
 ACCEPTED=PASS
 . scripts/steps.sh
 
+# the top's routed database is the one after its change
 results() {
-  echo "build/$1/results/asap7/$1/base"
+  if [ "$1" = ssa_top ]; then
+    echo "build/$1/results/asap7/$1/eco"
+  else
+    echo "build/$1/results/asap7/$1/base"
+  fi
 }
 
 # layouts: the partitions side by side, then the top on their routed views

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/ssa_top/results/asap7/ssa_top/base/1_2_yosys.v"
-odb = "build/ssa_top/results/asap7/ssa_top/base/6_final.odb"
-gds = "build/ssa_top/results/asap7/ssa_top/base/6_final.gds"
+odb = "build/ssa_top/results/asap7/ssa_top/eco/6_final.odb"
+gds = "build/ssa_top/results/asap7/ssa_top/eco/6_final.gds"
 
 # hardened partitions, by the views and GDS of their routed databases
 [[macro]]
@@ -24,8 +24,517 @@ lib = { slow = "build/abstracts/ssa_merge/ssa_merge_slow.lib", typical = "build/
 # pad joined to the M9 straps of its rail beneath it, as the specification assumes; the lists are
 # printed by flow/scripts/bump_points.tcl on the top's floorplan
 [power]
-sources.VDD = [["M9", 7.252, 4.500], ["M9", 7.252, 12.500], ["M9", 7.252, 20.500], ["M9", 7.252, 54.500], ["M9", 7.252, 62.500], ["M9", 7.252, 70.500], ["M9", 7.252, 104.500], ["M9", 7.252, 112.500], ["M9", 7.252, 120.500], ["M9", 7.252, 154.500], ["M9", 7.252, 162.500], ["M9", 7.252, 170.500], ["M9", 18.052, 4.500], ["M9", 18.052, 12.500], ["M9", 18.052, 20.500], ["M9", 18.052, 54.500], ["M9", 18.052, 62.500], ["M9", 18.052, 70.500], ["M9", 18.052, 104.500], ["M9", 18.052, 112.500], ["M9", 18.052, 120.500], ["M9", 18.052, 154.500], ["M9", 18.052, 162.500], ["M9", 18.052, 170.500], ["M9", 61.252, 4.500], ["M9", 61.252, 12.500], ["M9", 61.252, 20.500], ["M9", 61.252, 54.500], ["M9", 61.252, 62.500], ["M9", 61.252, 70.500], ["M9", 61.252, 104.500], ["M9", 61.252, 112.500], ["M9", 61.252, 120.500], ["M9", 61.252, 154.500], ["M9", 61.252, 162.500], ["M9", 61.252, 170.500], ["M9", 104.452, 4.500], ["M9", 104.452, 12.500], ["M9", 104.452, 20.500], ["M9", 104.452, 54.500], ["M9", 104.452, 62.500], ["M9", 104.452, 70.500], ["M9", 104.452, 104.500], ["M9", 104.452, 112.500], ["M9", 104.452, 120.500], ["M9", 104.452, 154.500], ["M9", 104.452, 162.500], ["M9", 104.452, 170.500], ["M9", 115.252, 4.500], ["M9", 115.252, 12.500], ["M9", 115.252, 20.500], ["M9", 115.252, 54.500], ["M9", 115.252, 62.500], ["M9", 115.252, 70.500], ["M9", 115.252, 104.500], ["M9", 115.252, 112.500], ["M9", 115.252, 120.500], ["M9", 115.252, 154.500], ["M9", 115.252, 162.500], ["M9", 115.252, 170.500], ["M9", 158.452, 4.500], ["M9", 158.452, 12.500], ["M9", 158.452, 20.500], ["M9", 158.452, 54.500], ["M9", 158.452, 62.500], ["M9", 158.452, 70.500], ["M9", 158.452, 104.500], ["M9", 158.452, 112.500], ["M9", 158.452, 120.500], ["M9", 158.452, 154.500], ["M9", 158.452, 162.500], ["M9", 158.452, 170.500], ["M9", 169.252, 4.500], ["M9", 169.252, 12.500], ["M9", 169.252, 20.500], ["M9", 169.252, 54.500], ["M9", 169.252, 62.500], ["M9", 169.252, 70.500], ["M9", 169.252, 104.500], ["M9", 169.252, 112.500], ["M9", 169.252, 120.500], ["M9", 169.252, 154.500], ["M9", 169.252, 162.500], ["M9", 169.252, 170.500], ["M9", 212.452, 4.500], ["M9", 212.452, 12.500], ["M9", 212.452, 20.500], ["M9", 212.452, 54.500], ["M9", 212.452, 62.500], ["M9", 212.452, 70.500], ["M9", 212.452, 104.500], ["M9", 212.452, 112.500], ["M9", 212.452, 120.500], ["M9", 212.452, 154.500], ["M9", 212.452, 162.500], ["M9", 212.452, 170.500], ["M9", 255.652, 4.500], ["M9", 255.652, 12.500], ["M9", 255.652, 20.500], ["M9", 255.652, 54.500], ["M9", 255.652, 62.500], ["M9", 255.652, 70.500], ["M9", 255.652, 104.500], ["M9", 255.652, 112.500], ["M9", 255.652, 120.500], ["M9", 255.652, 154.500], ["M9", 255.652, 162.500], ["M9", 255.652, 170.500], ["M9", 266.452, 4.500], ["M9", 266.452, 12.500], ["M9", 266.452, 20.500], ["M9", 266.452, 54.500], ["M9", 266.452, 62.500], ["M9", 266.452, 70.500], ["M9", 266.452, 104.500], ["M9", 266.452, 112.500], ["M9", 266.452, 120.500], ["M9", 266.452, 154.500], ["M9", 266.452, 162.500], ["M9", 266.452, 170.500], ["M9", 309.652, 4.500], ["M9", 309.652, 12.500], ["M9", 309.652, 20.500], ["M9", 309.652, 54.500], ["M9", 309.652, 62.500], ["M9", 309.652, 70.500], ["M9", 309.652, 104.500], ["M9", 309.652, 112.500], ["M9", 309.652, 120.500], ["M9", 309.652, 154.500], ["M9", 309.652, 162.500], ["M9", 309.652, 170.500], ["M9", 320.452, 4.500], ["M9", 320.452, 12.500], ["M9", 320.452, 20.500], ["M9", 320.452, 54.500], ["M9", 320.452, 62.500], ["M9", 320.452, 70.500], ["M9", 320.452, 104.500], ["M9", 320.452, 112.500], ["M9", 320.452, 120.500], ["M9", 320.452, 154.500], ["M9", 320.452, 162.500], ["M9", 320.452, 170.500], ["M9", 363.652, 4.500], ["M9", 363.652, 12.500], ["M9", 363.652, 20.500], ["M9", 363.652, 54.500], ["M9", 363.652, 62.500], ["M9", 363.652, 70.500], ["M9", 363.652, 104.500], ["M9", 363.652, 112.500], ["M9", 363.652, 120.500], ["M9", 363.652, 154.500], ["M9", 363.652, 162.500], ["M9", 363.652, 170.500]]
-sources.VSS = [["M9", 36.452, 29.500], ["M9", 36.452, 37.500], ["M9", 36.452, 45.500], ["M9", 36.452, 79.500], ["M9", 36.452, 87.500], ["M9", 36.452, 95.500], ["M9", 36.452, 129.500], ["M9", 36.452, 137.500], ["M9", 36.452, 145.500], ["M9", 36.452, 179.500], ["M9", 36.452, 186.849], ["M9", 79.652, 29.500], ["M9", 79.652, 37.500], ["M9", 79.652, 45.500], ["M9", 79.652, 79.500], ["M9", 79.652, 87.500], ["M9", 79.652, 95.500], ["M9", 79.652, 129.500], ["M9", 79.652, 137.500], ["M9", 79.652, 145.500], ["M9", 79.652, 179.500], ["M9", 79.652, 186.849], ["M9", 90.452, 29.500], ["M9", 90.452, 37.500], ["M9", 90.452, 45.500], ["M9", 90.452, 79.500], ["M9", 90.452, 87.500], ["M9", 90.452, 95.500], ["M9", 90.452, 129.500], ["M9", 90.452, 137.500], ["M9", 90.452, 145.500], ["M9", 90.452, 179.500], ["M9", 90.452, 186.849], ["M9", 133.652, 29.500], ["M9", 133.652, 37.500], ["M9", 133.652, 45.500], ["M9", 133.652, 79.500], ["M9", 133.652, 87.500], ["M9", 133.652, 95.500], ["M9", 133.652, 129.500], ["M9", 133.652, 137.500], ["M9", 133.652, 145.500], ["M9", 133.652, 179.500], ["M9", 133.652, 186.849], ["M9", 144.452, 29.500], ["M9", 144.452, 37.500], ["M9", 144.452, 45.500], ["M9", 144.452, 79.500], ["M9", 144.452, 87.500], ["M9", 144.452, 95.500], ["M9", 144.452, 129.500], ["M9", 144.452, 137.500], ["M9", 144.452, 145.500], ["M9", 144.452, 179.500], ["M9", 144.452, 186.849], ["M9", 187.652, 29.500], ["M9", 187.652, 37.500], ["M9", 187.652, 45.500], ["M9", 187.652, 79.500], ["M9", 187.652, 87.500], ["M9", 187.652, 95.500], ["M9", 187.652, 129.500], ["M9", 187.652, 137.500], ["M9", 187.652, 145.500], ["M9", 187.652, 179.500], ["M9", 187.652, 186.849], ["M9", 230.852, 29.500], ["M9", 230.852, 37.500], ["M9", 230.852, 45.500], ["M9", 230.852, 79.500], ["M9", 230.852, 87.500], ["M9", 230.852, 95.500], ["M9", 230.852, 129.500], ["M9", 230.852, 137.500], ["M9", 230.852, 145.500], ["M9", 230.852, 179.500], ["M9", 230.852, 186.849], ["M9", 241.652, 29.500], ["M9", 241.652, 37.500], ["M9", 241.652, 45.500], ["M9", 241.652, 79.500], ["M9", 241.652, 87.500], ["M9", 241.652, 95.500], ["M9", 241.652, 129.500], ["M9", 241.652, 137.500], ["M9", 241.652, 145.500], ["M9", 241.652, 179.500], ["M9", 241.652, 186.849], ["M9", 284.852, 29.500], ["M9", 284.852, 37.500], ["M9", 284.852, 45.500], ["M9", 284.852, 79.500], ["M9", 284.852, 87.500], ["M9", 284.852, 95.500], ["M9", 284.852, 129.500], ["M9", 284.852, 137.500], ["M9", 284.852, 145.500], ["M9", 284.852, 179.500], ["M9", 284.852, 186.849], ["M9", 295.652, 29.500], ["M9", 295.652, 37.500], ["M9", 295.652, 45.500], ["M9", 295.652, 79.500], ["M9", 295.652, 87.500], ["M9", 295.652, 95.500], ["M9", 295.652, 129.500], ["M9", 295.652, 137.500], ["M9", 295.652, 145.500], ["M9", 295.652, 179.500], ["M9", 295.652, 186.849], ["M9", 338.852, 29.500], ["M9", 338.852, 37.500], ["M9", 338.852, 45.500], ["M9", 338.852, 79.500], ["M9", 338.852, 87.500], ["M9", 338.852, 95.500], ["M9", 338.852, 129.500], ["M9", 338.852, 137.500], ["M9", 338.852, 145.500], ["M9", 338.852, 179.500], ["M9", 338.852, 186.849]]
+sources.VDD = [
+  ["M9", 7.052, 4.500],
+  ["M9", 7.052, 12.500],
+  ["M9", 7.052, 20.500],
+  ["M9", 7.052, 54.500],
+  ["M9", 7.052, 62.500],
+  ["M9", 7.052, 70.500],
+  ["M9", 7.052, 104.500],
+  ["M9", 7.052, 112.500],
+  ["M9", 7.052, 120.500],
+  ["M9", 7.052, 154.500],
+  ["M9", 7.052, 162.500],
+  ["M9", 7.052, 170.500],
+  ["M9", 13.052, 4.500],
+  ["M9", 13.052, 12.500],
+  ["M9", 13.052, 20.500],
+  ["M9", 13.052, 54.500],
+  ["M9", 13.052, 62.500],
+  ["M9", 13.052, 70.500],
+  ["M9", 13.052, 104.500],
+  ["M9", 13.052, 112.500],
+  ["M9", 13.052, 120.500],
+  ["M9", 13.052, 154.500],
+  ["M9", 13.052, 162.500],
+  ["M9", 13.052, 170.500],
+  ["M9", 19.052, 4.500],
+  ["M9", 19.052, 12.500],
+  ["M9", 19.052, 20.500],
+  ["M9", 19.052, 54.500],
+  ["M9", 19.052, 62.500],
+  ["M9", 19.052, 70.500],
+  ["M9", 19.052, 104.500],
+  ["M9", 19.052, 112.500],
+  ["M9", 19.052, 120.500],
+  ["M9", 19.052, 154.500],
+  ["M9", 19.052, 162.500],
+  ["M9", 19.052, 170.500],
+  ["M9", 55.052, 4.500],
+  ["M9", 55.052, 12.500],
+  ["M9", 55.052, 20.500],
+  ["M9", 55.052, 54.500],
+  ["M9", 55.052, 62.500],
+  ["M9", 55.052, 70.500],
+  ["M9", 55.052, 104.500],
+  ["M9", 55.052, 112.500],
+  ["M9", 55.052, 120.500],
+  ["M9", 55.052, 154.500],
+  ["M9", 55.052, 162.500],
+  ["M9", 55.052, 170.500],
+  ["M9", 61.052, 4.500],
+  ["M9", 61.052, 12.500],
+  ["M9", 61.052, 20.500],
+  ["M9", 61.052, 54.500],
+  ["M9", 61.052, 62.500],
+  ["M9", 61.052, 70.500],
+  ["M9", 61.052, 104.500],
+  ["M9", 61.052, 112.500],
+  ["M9", 61.052, 120.500],
+  ["M9", 61.052, 154.500],
+  ["M9", 61.052, 162.500],
+  ["M9", 61.052, 170.500],
+  ["M9", 67.052, 4.500],
+  ["M9", 67.052, 12.500],
+  ["M9", 67.052, 20.500],
+  ["M9", 67.052, 54.500],
+  ["M9", 67.052, 62.500],
+  ["M9", 67.052, 70.500],
+  ["M9", 67.052, 104.500],
+  ["M9", 67.052, 112.500],
+  ["M9", 67.052, 120.500],
+  ["M9", 67.052, 154.500],
+  ["M9", 67.052, 162.500],
+  ["M9", 67.052, 170.500],
+  ["M9", 109.052, 4.500],
+  ["M9", 109.052, 12.500],
+  ["M9", 109.052, 20.500],
+  ["M9", 109.052, 54.500],
+  ["M9", 109.052, 62.500],
+  ["M9", 109.052, 70.500],
+  ["M9", 109.052, 104.500],
+  ["M9", 109.052, 112.500],
+  ["M9", 109.052, 120.500],
+  ["M9", 109.052, 154.500],
+  ["M9", 109.052, 162.500],
+  ["M9", 109.052, 170.500],
+  ["M9", 115.052, 4.500],
+  ["M9", 115.052, 12.500],
+  ["M9", 115.052, 20.500],
+  ["M9", 115.052, 54.500],
+  ["M9", 115.052, 62.500],
+  ["M9", 115.052, 70.500],
+  ["M9", 115.052, 104.500],
+  ["M9", 115.052, 112.500],
+  ["M9", 115.052, 120.500],
+  ["M9", 115.052, 154.500],
+  ["M9", 115.052, 162.500],
+  ["M9", 115.052, 170.500],
+  ["M9", 121.052, 4.500],
+  ["M9", 121.052, 12.500],
+  ["M9", 121.052, 20.500],
+  ["M9", 121.052, 54.500],
+  ["M9", 121.052, 62.500],
+  ["M9", 121.052, 70.500],
+  ["M9", 121.052, 104.500],
+  ["M9", 121.052, 112.500],
+  ["M9", 121.052, 120.500],
+  ["M9", 121.052, 154.500],
+  ["M9", 121.052, 162.500],
+  ["M9", 121.052, 170.500],
+  ["M9", 157.052, 4.500],
+  ["M9", 157.052, 12.500],
+  ["M9", 157.052, 20.500],
+  ["M9", 157.052, 54.500],
+  ["M9", 157.052, 62.500],
+  ["M9", 157.052, 70.500],
+  ["M9", 157.052, 104.500],
+  ["M9", 157.052, 112.500],
+  ["M9", 157.052, 120.500],
+  ["M9", 157.052, 154.500],
+  ["M9", 157.052, 162.500],
+  ["M9", 157.052, 170.500],
+  ["M9", 163.052, 4.500],
+  ["M9", 163.052, 12.500],
+  ["M9", 163.052, 20.500],
+  ["M9", 163.052, 54.500],
+  ["M9", 163.052, 62.500],
+  ["M9", 163.052, 70.500],
+  ["M9", 163.052, 104.500],
+  ["M9", 163.052, 112.500],
+  ["M9", 163.052, 120.500],
+  ["M9", 163.052, 154.500],
+  ["M9", 163.052, 162.500],
+  ["M9", 163.052, 170.500],
+  ["M9", 169.052, 4.500],
+  ["M9", 169.052, 12.500],
+  ["M9", 169.052, 20.500],
+  ["M9", 169.052, 54.500],
+  ["M9", 169.052, 62.500],
+  ["M9", 169.052, 70.500],
+  ["M9", 169.052, 104.500],
+  ["M9", 169.052, 112.500],
+  ["M9", 169.052, 120.500],
+  ["M9", 169.052, 154.500],
+  ["M9", 169.052, 162.500],
+  ["M9", 169.052, 170.500],
+  ["M9", 205.052, 4.500],
+  ["M9", 205.052, 12.500],
+  ["M9", 205.052, 20.500],
+  ["M9", 205.052, 54.500],
+  ["M9", 205.052, 62.500],
+  ["M9", 205.052, 70.500],
+  ["M9", 205.052, 104.500],
+  ["M9", 205.052, 112.500],
+  ["M9", 205.052, 120.500],
+  ["M9", 205.052, 154.500],
+  ["M9", 205.052, 162.500],
+  ["M9", 205.052, 170.500],
+  ["M9", 211.052, 4.500],
+  ["M9", 211.052, 12.500],
+  ["M9", 211.052, 20.500],
+  ["M9", 211.052, 54.500],
+  ["M9", 211.052, 62.500],
+  ["M9", 211.052, 70.500],
+  ["M9", 211.052, 104.500],
+  ["M9", 211.052, 112.500],
+  ["M9", 211.052, 120.500],
+  ["M9", 211.052, 154.500],
+  ["M9", 211.052, 162.500],
+  ["M9", 211.052, 170.500],
+  ["M9", 217.052, 4.500],
+  ["M9", 217.052, 12.500],
+  ["M9", 217.052, 20.500],
+  ["M9", 217.052, 54.500],
+  ["M9", 217.052, 62.500],
+  ["M9", 217.052, 70.500],
+  ["M9", 217.052, 104.500],
+  ["M9", 217.052, 112.500],
+  ["M9", 217.052, 120.500],
+  ["M9", 217.052, 154.500],
+  ["M9", 217.052, 162.500],
+  ["M9", 217.052, 170.500],
+  ["M9", 259.052, 4.500],
+  ["M9", 259.052, 12.500],
+  ["M9", 259.052, 20.500],
+  ["M9", 259.052, 54.500],
+  ["M9", 259.052, 62.500],
+  ["M9", 259.052, 70.500],
+  ["M9", 259.052, 104.500],
+  ["M9", 259.052, 112.500],
+  ["M9", 259.052, 120.500],
+  ["M9", 259.052, 154.500],
+  ["M9", 259.052, 162.500],
+  ["M9", 259.052, 170.500],
+  ["M9", 265.052, 4.500],
+  ["M9", 265.052, 12.500],
+  ["M9", 265.052, 20.500],
+  ["M9", 265.052, 54.500],
+  ["M9", 265.052, 62.500],
+  ["M9", 265.052, 70.500],
+  ["M9", 265.052, 104.500],
+  ["M9", 265.052, 112.500],
+  ["M9", 265.052, 120.500],
+  ["M9", 265.052, 154.500],
+  ["M9", 265.052, 162.500],
+  ["M9", 265.052, 170.500],
+  ["M9", 271.052, 4.500],
+  ["M9", 271.052, 12.500],
+  ["M9", 271.052, 20.500],
+  ["M9", 271.052, 54.500],
+  ["M9", 271.052, 62.500],
+  ["M9", 271.052, 70.500],
+  ["M9", 271.052, 104.500],
+  ["M9", 271.052, 112.500],
+  ["M9", 271.052, 120.500],
+  ["M9", 271.052, 154.500],
+  ["M9", 271.052, 162.500],
+  ["M9", 271.052, 170.500],
+  ["M9", 307.052, 4.500],
+  ["M9", 307.052, 12.500],
+  ["M9", 307.052, 20.500],
+  ["M9", 307.052, 54.500],
+  ["M9", 307.052, 62.500],
+  ["M9", 307.052, 70.500],
+  ["M9", 307.052, 104.500],
+  ["M9", 307.052, 112.500],
+  ["M9", 307.052, 120.500],
+  ["M9", 307.052, 154.500],
+  ["M9", 307.052, 162.500],
+  ["M9", 307.052, 170.500],
+  ["M9", 313.052, 4.500],
+  ["M9", 313.052, 12.500],
+  ["M9", 313.052, 20.500],
+  ["M9", 313.052, 54.500],
+  ["M9", 313.052, 62.500],
+  ["M9", 313.052, 70.500],
+  ["M9", 313.052, 104.500],
+  ["M9", 313.052, 112.500],
+  ["M9", 313.052, 120.500],
+  ["M9", 313.052, 154.500],
+  ["M9", 313.052, 162.500],
+  ["M9", 313.052, 170.500],
+  ["M9", 319.052, 4.500],
+  ["M9", 319.052, 12.500],
+  ["M9", 319.052, 20.500],
+  ["M9", 319.052, 54.500],
+  ["M9", 319.052, 62.500],
+  ["M9", 319.052, 70.500],
+  ["M9", 319.052, 104.500],
+  ["M9", 319.052, 112.500],
+  ["M9", 319.052, 120.500],
+  ["M9", 319.052, 154.500],
+  ["M9", 319.052, 162.500],
+  ["M9", 319.052, 170.500],
+  ["M9", 355.052, 4.500],
+  ["M9", 355.052, 12.500],
+  ["M9", 355.052, 20.500],
+  ["M9", 355.052, 54.500],
+  ["M9", 355.052, 62.500],
+  ["M9", 355.052, 70.500],
+  ["M9", 355.052, 104.500],
+  ["M9", 355.052, 112.500],
+  ["M9", 355.052, 120.500],
+  ["M9", 355.052, 154.500],
+  ["M9", 355.052, 162.500],
+  ["M9", 355.052, 170.500],
+  ["M9", 361.052, 4.500],
+  ["M9", 361.052, 12.500],
+  ["M9", 361.052, 20.500],
+  ["M9", 361.052, 54.500],
+  ["M9", 361.052, 62.500],
+  ["M9", 361.052, 70.500],
+  ["M9", 361.052, 104.500],
+  ["M9", 361.052, 112.500],
+  ["M9", 361.052, 120.500],
+  ["M9", 361.052, 154.500],
+  ["M9", 361.052, 162.500],
+  ["M9", 361.052, 170.500],
+]
+sources.VSS = [
+  ["M9", 34.052, 29.500],
+  ["M9", 34.052, 37.500],
+  ["M9", 34.052, 45.500],
+  ["M9", 34.052, 79.500],
+  ["M9", 34.052, 87.500],
+  ["M9", 34.052, 95.500],
+  ["M9", 34.052, 129.500],
+  ["M9", 34.052, 137.500],
+  ["M9", 34.052, 145.500],
+  ["M9", 34.052, 179.500],
+  ["M9", 34.052, 186.849],
+  ["M9", 40.052, 29.500],
+  ["M9", 40.052, 37.500],
+  ["M9", 40.052, 45.500],
+  ["M9", 40.052, 79.500],
+  ["M9", 40.052, 87.500],
+  ["M9", 40.052, 95.500],
+  ["M9", 40.052, 129.500],
+  ["M9", 40.052, 137.500],
+  ["M9", 40.052, 145.500],
+  ["M9", 40.052, 179.500],
+  ["M9", 40.052, 186.849],
+  ["M9", 46.052, 29.500],
+  ["M9", 46.052, 37.500],
+  ["M9", 46.052, 45.500],
+  ["M9", 46.052, 79.500],
+  ["M9", 46.052, 87.500],
+  ["M9", 46.052, 95.500],
+  ["M9", 46.052, 129.500],
+  ["M9", 46.052, 137.500],
+  ["M9", 46.052, 145.500],
+  ["M9", 46.052, 179.500],
+  ["M9", 46.052, 186.849],
+  ["M9", 82.052, 29.500],
+  ["M9", 82.052, 37.500],
+  ["M9", 82.052, 45.500],
+  ["M9", 82.052, 79.500],
+  ["M9", 82.052, 87.500],
+  ["M9", 82.052, 95.500],
+  ["M9", 82.052, 129.500],
+  ["M9", 82.052, 137.500],
+  ["M9", 82.052, 145.500],
+  ["M9", 82.052, 179.500],
+  ["M9", 82.052, 186.849],
+  ["M9", 88.052, 29.500],
+  ["M9", 88.052, 37.500],
+  ["M9", 88.052, 45.500],
+  ["M9", 88.052, 79.500],
+  ["M9", 88.052, 87.500],
+  ["M9", 88.052, 95.500],
+  ["M9", 88.052, 129.500],
+  ["M9", 88.052, 137.500],
+  ["M9", 88.052, 145.500],
+  ["M9", 88.052, 179.500],
+  ["M9", 88.052, 186.849],
+  ["M9", 94.052, 29.500],
+  ["M9", 94.052, 37.500],
+  ["M9", 94.052, 45.500],
+  ["M9", 94.052, 79.500],
+  ["M9", 94.052, 87.500],
+  ["M9", 94.052, 95.500],
+  ["M9", 94.052, 129.500],
+  ["M9", 94.052, 137.500],
+  ["M9", 94.052, 145.500],
+  ["M9", 94.052, 179.500],
+  ["M9", 94.052, 186.849],
+  ["M9", 130.052, 29.500],
+  ["M9", 130.052, 37.500],
+  ["M9", 130.052, 45.500],
+  ["M9", 130.052, 79.500],
+  ["M9", 130.052, 87.500],
+  ["M9", 130.052, 95.500],
+  ["M9", 130.052, 129.500],
+  ["M9", 130.052, 137.500],
+  ["M9", 130.052, 145.500],
+  ["M9", 130.052, 179.500],
+  ["M9", 130.052, 186.849],
+  ["M9", 136.052, 29.500],
+  ["M9", 136.052, 37.500],
+  ["M9", 136.052, 45.500],
+  ["M9", 136.052, 79.500],
+  ["M9", 136.052, 87.500],
+  ["M9", 136.052, 95.500],
+  ["M9", 136.052, 129.500],
+  ["M9", 136.052, 137.500],
+  ["M9", 136.052, 145.500],
+  ["M9", 136.052, 179.500],
+  ["M9", 136.052, 186.849],
+  ["M9", 142.052, 29.500],
+  ["M9", 142.052, 37.500],
+  ["M9", 142.052, 45.500],
+  ["M9", 142.052, 79.500],
+  ["M9", 142.052, 87.500],
+  ["M9", 142.052, 95.500],
+  ["M9", 142.052, 129.500],
+  ["M9", 142.052, 137.500],
+  ["M9", 142.052, 145.500],
+  ["M9", 142.052, 179.500],
+  ["M9", 142.052, 186.849],
+  ["M9", 184.052, 29.500],
+  ["M9", 184.052, 37.500],
+  ["M9", 184.052, 45.500],
+  ["M9", 184.052, 79.500],
+  ["M9", 184.052, 87.500],
+  ["M9", 184.052, 95.500],
+  ["M9", 184.052, 129.500],
+  ["M9", 184.052, 137.500],
+  ["M9", 184.052, 145.500],
+  ["M9", 184.052, 179.500],
+  ["M9", 184.052, 186.849],
+  ["M9", 190.052, 29.500],
+  ["M9", 190.052, 37.500],
+  ["M9", 190.052, 45.500],
+  ["M9", 190.052, 79.500],
+  ["M9", 190.052, 87.500],
+  ["M9", 190.052, 95.500],
+  ["M9", 190.052, 129.500],
+  ["M9", 190.052, 137.500],
+  ["M9", 190.052, 145.500],
+  ["M9", 190.052, 179.500],
+  ["M9", 190.052, 186.849],
+  ["M9", 196.052, 29.500],
+  ["M9", 196.052, 37.500],
+  ["M9", 196.052, 45.500],
+  ["M9", 196.052, 79.500],
+  ["M9", 196.052, 87.500],
+  ["M9", 196.052, 95.500],
+  ["M9", 196.052, 129.500],
+  ["M9", 196.052, 137.500],
+  ["M9", 196.052, 145.500],
+  ["M9", 196.052, 179.500],
+  ["M9", 196.052, 186.849],
+  ["M9", 232.052, 29.500],
+  ["M9", 232.052, 37.500],
+  ["M9", 232.052, 45.500],
+  ["M9", 232.052, 79.500],
+  ["M9", 232.052, 87.500],
+  ["M9", 232.052, 95.500],
+  ["M9", 232.052, 129.500],
+  ["M9", 232.052, 137.500],
+  ["M9", 232.052, 145.500],
+  ["M9", 232.052, 179.500],
+  ["M9", 232.052, 186.849],
+  ["M9", 238.052, 29.500],
+  ["M9", 238.052, 37.500],
+  ["M9", 238.052, 45.500],
+  ["M9", 238.052, 79.500],
+  ["M9", 238.052, 87.500],
+  ["M9", 238.052, 95.500],
+  ["M9", 238.052, 129.500],
+  ["M9", 238.052, 137.500],
+  ["M9", 238.052, 145.500],
+  ["M9", 238.052, 179.500],
+  ["M9", 238.052, 186.849],
+  ["M9", 244.052, 29.500],
+  ["M9", 244.052, 37.500],
+  ["M9", 244.052, 45.500],
+  ["M9", 244.052, 79.500],
+  ["M9", 244.052, 87.500],
+  ["M9", 244.052, 95.500],
+  ["M9", 244.052, 129.500],
+  ["M9", 244.052, 137.500],
+  ["M9", 244.052, 145.500],
+  ["M9", 244.052, 179.500],
+  ["M9", 244.052, 186.849],
+  ["M9", 280.052, 29.500],
+  ["M9", 280.052, 37.500],
+  ["M9", 280.052, 45.500],
+  ["M9", 280.052, 79.500],
+  ["M9", 280.052, 87.500],
+  ["M9", 280.052, 95.500],
+  ["M9", 280.052, 129.500],
+  ["M9", 280.052, 137.500],
+  ["M9", 280.052, 145.500],
+  ["M9", 280.052, 179.500],
+  ["M9", 280.052, 186.849],
+  ["M9", 286.052, 29.500],
+  ["M9", 286.052, 37.500],
+  ["M9", 286.052, 45.500],
+  ["M9", 286.052, 79.500],
+  ["M9", 286.052, 87.500],
+  ["M9", 286.052, 95.500],
+  ["M9", 286.052, 129.500],
+  ["M9", 286.052, 137.500],
+  ["M9", 286.052, 145.500],
+  ["M9", 286.052, 179.500],
+  ["M9", 286.052, 186.849],
+  ["M9", 292.052, 29.500],
+  ["M9", 292.052, 37.500],
+  ["M9", 292.052, 45.500],
+  ["M9", 292.052, 79.500],
+  ["M9", 292.052, 87.500],
+  ["M9", 292.052, 95.500],
+  ["M9", 292.052, 129.500],
+  ["M9", 292.052, 137.500],
+  ["M9", 292.052, 145.500],
+  ["M9", 292.052, 179.500],
+  ["M9", 292.052, 186.849],
+  ["M9", 334.052, 29.500],
+  ["M9", 334.052, 37.500],
+  ["M9", 334.052, 45.500],
+  ["M9", 334.052, 79.500],
+  ["M9", 334.052, 87.500],
+  ["M9", 334.052, 95.500],
+  ["M9", 334.052, 129.500],
+  ["M9", 334.052, 137.500],
+  ["M9", 334.052, 145.500],
+  ["M9", 334.052, 179.500],
+  ["M9", 334.052, 186.849],
+  ["M9", 340.052, 29.500],
+  ["M9", 340.052, 37.500],
+  ["M9", 340.052, 45.500],
+  ["M9", 340.052, 79.500],
+  ["M9", 340.052, 87.500],
+  ["M9", 340.052, 95.500],
+  ["M9", 340.052, 129.500],
+  ["M9", 340.052, 137.500],
+  ["M9", 340.052, 145.500],
+  ["M9", 340.052, 179.500],
+  ["M9", 340.052, 186.849],
+  ["M9", 346.052, 29.500],
+  ["M9", 346.052, 37.500],
+  ["M9", 346.052, 45.500],
+  ["M9", 346.052, 79.500],
+  ["M9", 346.052, 87.500],
+  ["M9", 346.052, 95.500],
+  ["M9", 346.052, 129.500],
+  ["M9", 346.052, 137.500],
+  ["M9", 346.052, 145.500],
+  ["M9", 346.052, 179.500],
+  ["M9", 346.052, 186.849],
+]
 
 # shift mode: every port gets half of the 10 ns period
 [[timing.port]]

@@ -44,5 +44,10 @@ foreach {net offset} {VDD 0.25 VSS 0.75} {
       }
     }
   }
-  puts "sources.$net = \[[join [lsort -unique -dictionary $points] {, }]\]"
+  # one point a line, since the tool's output splits lines of several kilobytes
+  puts "sources.$net = \["
+  foreach point [lsort -unique -dictionary $points] {
+    puts "  $point,"
+  }
+  puts "\]"
 }

@@ -1,0 +1,37 @@
+# change on the routed top: the clock balanced on its extracted tree, hold, setup and slew
+# repaired, and the changed nets routed again. the result is finished as the flow variant eco
+ECO_RESULTS = $(BUILD)/ssa_top/results/asap7/ssa_top/eco
+ECO_REPORTS = $(BUILD)/ssa_top/reports/asap7/ssa_top/eco
+ECO_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/scripts/top_eco.tcl flow/eco.mk
+ECO_SETTINGS = CLOCK_ECO_LATEST_PS=560 CLOCK_ECO_WINDOW_PS=80 ECO_SETUP_MARGIN_PS=5 ECO_HOLD_MARGIN_PS=8
+# the router passes over the whole top again, however few nets changed, so the change runs on
+# twelve threads, with the partitions' runs long done
+ECO_CORES = 12
+
+.PHONY: eco-ssa_top
+eco-ssa_top: eco-%: final-%
+	@mkdir -p $(ECO_RESULTS)
+	@sum=$$( ($(call content,$(ECO_INPUTS))) | sha1sum | cut -c1-40); \
+	if [ ! -f $(ECO_RESULTS)/6_final.gds ] || [ "$$sum" != "$$(cat $(ECO_RESULTS)/6_1_fill.odb.inputs 2>/dev/null)" ]; then \
+		rm -f $(ECO_RESULTS)/*; \
+		$(ORFS_AFTER_PLACE) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco ECO_SOURCE=$(RESULTS) $(ECO_SETTINGS) \
+			RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=6_eco run || exit 1; \
+		cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc; \
+		$(ORFS_AFTER_PLACE) FLOW_VARIANT=eco do-6_report do-gds || exit 1; \
+		echo $$sum > $(ECO_RESULTS)/6_1_fill.odb.inputs; \
+	fi
+	$(OPENROAD) -db $(ECO_RESULTS)/6_final.odb flow/scripts/slvt_share.tcl
+	klayout -zz -r flow/scripts/final_image.py -rd design=$(ECO_RESULTS)/6_final.def -rd lefs="$(FINAL_LEFS)" \
+		-rd image=$(ECO_REPORTS)/6_final.png
+
+# timing of the changed top on its extracted parasitics, one session for each mode and corner
+timing-ssa_top: timing-%: eco-%
+	rm -f $(ECO_REPORTS)/6_timing_summary.txt
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			MODE=$$mode MODE_SDC=$(CURDIR)/constraints/$*/$$mode.sdc \
+			$(ORFS_AFTER_PLACE) FLOW_VARIANT=eco CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/scripts/final_timing.tcl \
+				RUN_LOG_NAME_STEM=6_timing_$${mode}_$$corner run || exit 1; \
+		done; \
+	done
+	cat $(ECO_REPORTS)/6_timing_summary.txt
