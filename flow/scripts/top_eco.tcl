@@ -19,6 +19,20 @@ set_false_path -setup -to [get_ports scan_out*]
 set_propagated_clock [all_clocks]
 source $::env(FLOW_SCRIPTS)/top_clock_procs.tcl
 
+# clock gates
+# the clock gate of the RTL is an RVT cell, which takes about 120 ps at SS and leaves the gated
+# drain entries the latest registers of the engine. Its SLVT twin has the same layout, so the
+# swap needs no new routing
+set gate [[ord::get_db] findMaster ICGx1_ASAP7_75t_SL]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster $gate
+    incr swapped
+  }
+}
+utl::info FLW 936 "$swapped clock gates swapped to SLVT."
+
 # nets and their pins before the changes, so that only changed nets lose their wires
 proc net_pins {} {
   set pins {}
@@ -124,7 +138,8 @@ foreach inst [$block getInsts] {
 }
 set step [expr {[llength $gains] ? [tcl::mathop::+ {*}$gains] / [llength $gains] : 20.0}]
 
-# late groups lose balancing buffers, from the leaf up, where no group below would fall early
+# late groups lose balancing buffers, from the leaf up; a group below that falls early gains
+# buffers of its own in the next step
 set high $::env(CLOCK_ECO_LATEST_PS)
 set low [expr {$high - $::env(CLOCK_ECO_WINDOW_PS)}]
 set shift {}
@@ -139,13 +154,6 @@ dict for {name group} $groups {
     lassign $entry driver gain
     if {[$driver getName] in $removed} continue
     set output [[$driver findITerm Y] getNet]
-    set fits 1
-    foreach other [dict get $below [$output getName]] {
-      if {[lindex [dict get $groups $other] 0] + [dict get $shift $other] - $gain < $low} {
-        set fits 0
-      }
-    }
-    if {!$fits} continue
     lappend removed [$driver getName]
     foreach other [dict get $below [$output getName]] {
       dict set shift $other [expr {[dict get $shift $other] - $gain}]
