@@ -185,11 +185,8 @@ set planned [lmap {name group} $groups {list [expr {[lindex $group 0] + [dict ge
 utl::info FLW 933 "Clock sinks planned: [format %.1f [tcl::mathfunc::min {*}[lmap range $planned {lindex $range 0}]]] to\
   [format %.1f [tcl::mathfunc::max {*}[lmap range $planned {lindex $range 1}]]] ps."
 
-# repair on the extracted wires, the changed nets by their global routes
+# repair on the extracted wires; the new nets have none until they are routed
 remove_fillers
-source $::env(FLOW_SCRIPTS)/top_fastroute.tcl
-source $::env(FLOW_SCRIPTS)/top_route_setup.tcl
-global_route -start_incremental
 repair_design
 repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN_PS) -hold_margin $::env(ECO_HOLD_MARGIN_PS) \
   -skip_pin_swap -skip_gate_cloning -verbose
@@ -223,7 +220,11 @@ dict for {name pins} $after {
   incr changed
 }
 utl::info FLW 934 "$changed nets routed again."
-global_route -end_incremental
+
+# a global route of the whole top guides the router, which keeps the wires that stand
+source $::env(FLOW_SCRIPTS)/top_fastroute.tcl
+source $::env(FLOW_SCRIPTS)/top_route_setup.tcl
+global_route
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
