@@ -646,13 +646,14 @@ The estimate is not close enough for the limit. On the first routed top the
 registers arrived about 25 ps earlier than estimated, except in the drain
 band, whose long leaf nets arrived up to 45 ps later, so the skew across the
 hierarchy came to 122.9 ps. The routed top is therefore changed once more on
-its extracted parasitics (``flow/scripts/top_eco.tcl``). Every register leaf,
-partition and bank is given its range of arrival, a partition from its view's
-earliest and latest paths. Groups later than 560 ps lose balancing buffers
-above them, from the leaf up, where no group below would fall under 480 ps,
-and groups earlier than 480 ps gain buffers on their own net while they stay
-under 560 ps. Hold, setup and slew are then repaired on the same parasitics,
-and only the changed nets are routed again.
+its extracted parasitics (``flow/scripts/top_eco.tcl``). The top's clock
+gates are first swapped from the RTL's RVT cell to its SLVT twin, which has
+the same layout and takes about 30 ps less at SS. Every register leaf,
+partition and bank is then given its range of arrival, a partition from its
+view's earliest and latest paths. Groups later than 560 ps lose the balancing
+buffers above them, from the leaf up, and groups earlier than 480 ps gain
+buffers on their own net while they stay under 560 ps. Hold, setup and slew
+are repaired on the same parasitics, and the changed nets are routed again.
 
 Power
 -----

@@ -9,7 +9,7 @@ activation banks, the block sequencer, the register port and the drain. It is
 implemented on ASAP7 for 1.06 GHz at the slow corner with
 OpenROAD-flow-scripts, as three hardened levels.
 
-![ssa_top after detailed routing, run ssa_top-route-1; the partitions are blank](runs/ssa_top-route-1.png)
+![ssa_top after detailed routing and its change stage, run ssa_top-route-2; the partitions are blank](runs/ssa_top-route-2.png)
 
 The documents are in [doc/](doc/index.rst): the interface (ports, registers,
 load and drain formats), the partition contracts, the specification with its
@@ -19,20 +19,26 @@ model, the testbench and the constraints.
 ## Status
 
 The design is not signed off as a whole. Both partitions are: `signoff run`
-gave SIGNOFF PASS for `ssa_tile` (run ssa_tile-route-3; layout built at commit
-8082f23, checked with the RTL of commit 578fb4c, whose tile netlist is the same
-byte for byte) and for `ssa_merge` (run ssa_merge-route-4, RTL of commit
-578fb4c, configuration of commit 03a42ca). The top (run ssa_top-route-1, flow of commit
-a535df3) is routed with no router marker and has GDS, but is not signed off: it misses
-setup by 0.5 ps and hold by 14.6 ps at FF inside its load unpack, 12 strip
-feed pins are over the slew limit, 12 nets run on M8, its drop at the bumps of the plan is 4.6%
-against 2.0%, and the skew across the
-hierarchy is 122.9 ps at the slow corner, over the 100 ps limit. It was also
-placed on the merge outline of run ssa_merge-route-3, which the rebuilt merge
-does not keep, so it must be placed again once the partitions' outlines are
-fixed. The final RTL drop has not arrived and is not built, and the RTL is not
-frozen yet. The open items stand
-in [signoff/pending](signoff/pending).
+gave SIGNOFF PASS for `ssa_tile` (run ssa_tile-route-3) and for `ssa_merge`
+(run ssa_merge-route-4), both with the RTL of commit 578fb4c. Rebuilt from
+synthesis with the frozen outlines of commit d954069, both came out identical
+byte for byte to those runs, and `signoff run` gave SIGNOFF PASS again for both
+at commit d54a4eb.
+
+The top (run ssa_top-route-2, flow of commit 38d404f) was placed again on the
+frozen outlines with a thicker grid and signals capped at M7, routed with no
+router marker, and changed once more on its extracted parasitics
+(`flow/scripts/top_eco.tcl`). Before that change, `signoff run --only` passed
+placement, grid, routing, macros, power, ir (1.42% on VDD, 1.62% on VSS,
+against 2.0%) and lvs on it. On the changed top every timing item of
+`signoff run` passed in both modes at SS, TT and FF, as did clocks, sdc,
+gatesim, equiv, crossings, macros and routing, and the project's flat timing,
+clock check (skew 64.0 ps at SS) and scan shift passed. Still open at the top:
+12 strip feed pins over the slew limit (up to 491 ps against 320 ps), the west
+band's utilization after routing (52.6% against 45% planned), and drc, which
+has not reported on the top. The final RTL drop has not arrived
+and is not built. `make signoff` has not yet been run end to end from a clean
+checkout. The open items stand in [signoff/pending](signoff/pending).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -42,19 +48,19 @@ in [signoff/pending](signoff/pending).
 | Line and branch coverage | 90% each | 100% at every level | `signoff --only coverage`, commit bde05d4 |
 | Tile setup and hold, 0.943 ns, SS and FF, 5% OCV, extracted | met | setup +38.1 ps, hold +5.3 ps (FF), both modes | ssa_tile-route-3 |
 | Merge setup and hold | met | setup +3.8 ps, hold +6.3 ps (FF), both modes | ssa_merge-route-4 |
-| Top setup and hold | met | setup -0.5 ps (SS), hold -14.6 ps (FF) and -1.9 ps (shift), extracted | ssa_top-route-1, signoff and `scripts/flat_timing.tcl` |
-| Insertion delay, skew | at most 595 ps, within 100 ps across the hierarchy | routed: slow corner 467.4 to 590.3 ps, skew 122.9 ps (over); fast 305.0 to 395.1 ps, skew 90.1 ps. At global route the estimate was 60.8 ps | ssa_top-route-1, `scripts/clock_hierarchy.tcl` |
-| Flat timing across the hierarchy | met in both modes at both corners | func SS setup -0.5 ps, func FF hold -14.6 ps, shift SS hold -23.1 ps, all inside the top; the partitions' paths pass | ssa_top-route-1, `scripts/flat_timing.tcl` |
-| Static IR drop | 1.0% per partition, 2.0% top | tile 0.62%, merge 0.74%, top 3.36% (VDD) and 4.60% (VSS), over, worst at the merge | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-1 |
-| Router DRC, sign-off DRC and LVS | clean | tile and merge 0 markers, sign-off drc and lvs passed; top 0 router markers, sign-off drc and lvs not finished | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-1 |
+| Top setup and hold | met | every timing item of signoff passed (SS, TT, FF, both modes); flat: setup +3.9 ps (SS), hold +3.8 ps (FF), shift hold +3.6 ps | ssa_top-route-2 after its change, signoff and `scripts/flat_timing.tcl` |
+| Insertion delay, skew | at most 595 ps, within 100 ps across the hierarchy | slow corner 503.7 to 567.7 ps, skew 64.0 ps; fast 326.0 to 405.6 ps, skew 79.6 ps (before the change stage: 629.3 ps and 134.8 ps) | ssa_top-route-2, `scripts/clock_hierarchy.tcl` |
+| Flat timing across the hierarchy | met in both modes at both corners | all four sessions pass | ssa_top-route-2, `scripts/flat_timing.tcl` |
+| Static IR drop | 1.0% per partition, 2.0% top | tile 0.62%, merge 0.74%, top 1.42% (VDD) and 1.62% (VSS) before the change stage | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-2 |
+| Router DRC, sign-off DRC and LVS | clean | tile and merge 0 markers, sign-off drc and lvs passed; top 0 router markers, lvs passed before the change stage, drc not reported | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-2 |
 | Tile utilization (cells, taps, macros over the core) | about 50% base, 54% with the drop | 52.6% routed | ssa_tile-route-3 |
 | Merge utilization | 46% | 46.2% placed, 48.2% routed | ssa_merge-route-4 |
-| Channels between partitions | at most 12 um | 11.962 and 11.976 um between partitions, 10.0 to 10.3 um to the core edges | ssa_top-route-1, `scripts/check_floorplan.tcl` |
-| Top outline | about 2:1 | 366.8 x 188.9 um (1.94:1) | ssa_top-place-2 |
-| SLVT share per level | at most 35% | tile 0.3%, merge 0.2%, top 0% placed | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-1 |
+| Channels between partitions | at most 12 um | 11.962 and 11.976 um between partitions, 10.0 to 10.3 um to the core edges | ssa_top-route-2, `scripts/check_floorplan.tcl` |
+| Top outline | about 2:1 | 366.8 x 188.9 um (1.94:1); west band 44.0% placed, 52.6% routed (over 49%) | ssa_top-route-2 |
+| SLVT share per level | at most 35% | tile 0.3%, merge 0.2%, top 0.5% | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-2 |
 | Tile cells | about 23,000 | 21,704 routed (ROWS = 8) | ssa_tile-route-3 |
 | Merge cells | about 19,000 | 31,620 routed | ssa_merge-route-4 |
-| Scan shift through every chain | passes | tile 4 x 638-639 flops and merge 4 x 920 pass; top not run | `scripts/scan_shift.sh` on the routed partitions |
+| Scan shift through every chain | passes | tile 4 x 638-639 flops, merge 4 x 920, top 24 chains (1,101 cycles) pass | `scripts/scan_shift.sh` on the routed levels, ssa_top-route-2 |
 | Power at the workload | none set | tile 28.2 mW (memories 20.9 mW), merge 93.5 mW (memories 79.1 mW) | ssa_tile-route-3, ssa_merge-route-4 |
 
 The run records are in [runs/](runs/), with their table in
@@ -96,6 +102,7 @@ database, and the top's synthesis on the partitions' placed views with
 | `make signoff` | every level from its RTL to GDS, `signoff run` at each level and the own checks below (`scripts/signoff.sh`); hours |
 | `make place-LEVEL` | a level through detailed placement, under `build/LEVEL/`; the top on the routed partitions' views |
 | `make timing-LEVEL` | a placed level through its clock tree, routing, GDS and timing on extracted parasitics |
+| `make eco-ssa_top` | the routed top changed on its extracted parasitics: clock balance, hold, setup and slew repair, changed nets routed again (`flow/scripts/top_eco.tcl`, results under the flow variant `eco`); `make timing-ssa_top` times this database |
 | `make abstract-LEVEL` | a partition's LEF and its Liberty view for each corner, from its routed database |
 | `make scan-shift-LEVEL` | gate-level shift through every scan chain of the level |
 | `make flat-timing`, `make clock-skew` | timing, insertion delay and skew across the hierarchy on the routed levels |
