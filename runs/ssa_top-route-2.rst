@@ -159,8 +159,10 @@ where they passed) and the project checks, on the changed top:
      - every item passed; failed only on their pending rows, which are removed
    * - electrical
      - slew over 320 ps at 12 strip feed pins at SS, up to 491 ps (4 at TT, 1 at FF)
-   * - ir, lvs
-     - IR_LVS
+   * - ir
+     - 1.42% on VDD and 1.62% on VSS against 2.0%, worst at the banks g_bank[1] and g_bank[3]; failed only on its pending row, which is removed
+   * - lvs
+     - not reported when this record was written
 
 Before the change, the same database passed routing, macros, power, ir (1.42%
 on VDD, 1.62% on VSS) and lvs. drc was started on the database before the
