@@ -162,7 +162,13 @@ where they passed) and the project checks, on the changed top:
    * - ir
      - 1.42% on VDD and 1.62% on VSS against 2.0%, worst at the banks g_bank[1] and g_bank[3]; failed only on its pending row, which is removed
    * - lvs
-     - not reported when this record was written
+     - passed
+   * - constrained
+     - passed
+
+The run's figures: setup slack +8.2 ps and hold slack +3.8 ps over 14,760
+timed endpoints, 254.7 mW. It ended SIGNOFF FAIL on macros, routing, ir and
+slack, each only on its stale pending row, and OPEN on electrical.
 
 Before the change, the same database passed routing, macros, power, ir (1.42%
 on VDD, 1.62% on VSS) and lvs. drc was started on the database before the

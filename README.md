@@ -32,7 +32,7 @@ router marker, and changed once more on its extracted parasitics
 placement, grid, routing, macros, power, ir (1.42% on VDD, 1.62% on VSS,
 against 2.0%) and lvs on it. On the changed top every timing item of
 `signoff run` passed in both modes at SS, TT and FF, as did clocks, sdc,
-gatesim, equiv, crossings, macros, routing and ir, and the project's flat timing,
+gatesim, equiv, crossings, macros, routing, ir and lvs, and the project's flat timing,
 clock check (skew 64.0 ps at SS) and scan shift passed. Still open at the top:
 12 strip feed pins over the slew limit (up to 491 ps against 320 ps), the west
 band's utilization after routing (52.6% against 45% planned), and drc, which
@@ -48,11 +48,11 @@ checkout. The open items stand in [signoff/pending](signoff/pending).
 | Line and branch coverage | 90% each | 100% at every level | `signoff --only coverage`, commit bde05d4 |
 | Tile setup and hold, 0.943 ns, SS and FF, 5% OCV, extracted | met | setup +38.1 ps, hold +5.3 ps (FF), both modes | ssa_tile-route-3 |
 | Merge setup and hold | met | setup +3.8 ps, hold +6.3 ps (FF), both modes | ssa_merge-route-4 |
-| Top setup and hold | met | every timing item of signoff passed (SS, TT, FF, both modes); flat: setup +3.9 ps (SS), hold +3.8 ps (FF), shift hold +3.6 ps | ssa_top-route-2 after its change, signoff and `scripts/flat_timing.tcl` |
+| Top setup and hold | met | signoff: setup +8.2 ps, hold +3.8 ps, every item passed (SS, TT, FF, both modes); flat: setup +3.9 ps (SS), hold +3.8 ps (FF), shift hold +3.6 ps | ssa_top-route-2 after its change, signoff and `scripts/flat_timing.tcl` |
 | Insertion delay, skew | at most 595 ps, within 100 ps across the hierarchy | slow corner 503.7 to 567.7 ps, skew 64.0 ps; fast 326.0 to 405.6 ps, skew 79.6 ps (before the change stage: 629.3 ps and 134.8 ps) | ssa_top-route-2, `scripts/clock_hierarchy.tcl` |
 | Flat timing across the hierarchy | met in both modes at both corners | all four sessions pass | ssa_top-route-2, `scripts/flat_timing.tcl` |
 | Static IR drop | 1.0% per partition, 2.0% top | tile 0.62%, merge 0.74%, top 1.42% (VDD) and 1.62% (VSS), worst at the activation banks | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-2 |
-| Router DRC, sign-off DRC and LVS | clean | tile and merge 0 markers, sign-off drc and lvs passed; top 0 router markers, lvs passed before the change stage, drc not reported | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-2 |
+| Router DRC, sign-off DRC and LVS | clean | tile and merge 0 markers, sign-off drc and lvs passed; top 0 router markers and lvs passed, drc not reported | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-2 |
 | Tile utilization (cells, taps, macros over the core) | about 50% base, 54% with the drop | 52.6% routed | ssa_tile-route-3 |
 | Merge utilization | 46% | 46.2% placed, 48.2% routed | ssa_merge-route-4 |
 | Channels between partitions | at most 12 um | 11.962 and 11.976 um between partitions, 10.0 to 10.3 um to the core edges | ssa_top-route-2, `scripts/check_floorplan.tcl` |
