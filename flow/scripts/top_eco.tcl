@@ -109,13 +109,19 @@ set earliest [tcl::mathfunc::min {*}[lmap {net group} $groups {lindex $group 0}]
 utl::info FLW 931 "Clock sinks before the change: [format %.1f $earliest] to [format %.1f $latest] ps."
 
 # the balancing buffers of the tree stage above each group, with the delay that each adds
+proc balancing_delay {inst} {
+  if {![regexp {^clkbuf_(delay|trim)_} [$inst getName]]} {
+    return ""
+  }
+  return [expr {[arrival [$inst findITerm Y]] - [arrival [$inst findITerm A]]}]
+}
 proc delay_buffers {net} {
   set buffers {}
   while {$net ne "" && $net ne "NULL"} {
     set driver [$net getFirstDriverInst]
     if {$driver eq "NULL"} break
-    if {[regexp {^clkbuf_(delay|trim)_} [$driver getName]]} {
-      set gain [expr {[arrival [$driver findITerm Y]] - [arrival [$driver findITerm A]]}]
+    set gain [balancing_delay $driver]
+    if {$gain ne ""} {
       lappend buffers [list $driver $gain]
     }
     set net [parent_net $net]
@@ -132,8 +138,9 @@ dict for {name group} $groups {
 }
 set gains {}
 foreach inst [$block getInsts] {
-  if {[regexp {^clkbuf_(delay|trim)_} [$inst getName]]} {
-    lappend gains [expr {[arrival [$inst findITerm Y]] - [arrival [$inst findITerm A]]}]
+  set gain [balancing_delay $inst]
+  if {$gain ne ""} {
+    lappend gains $gain
   }
 }
 set step [expr {[llength $gains] ? [tcl::mathop::+ {*}$gains] / [llength $gains] : 20.0}]
@@ -235,4 +242,3 @@ if {![design_is_routed -verbose]} {
 }
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
