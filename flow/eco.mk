@@ -2,8 +2,10 @@
 # repaired, and the changed nets routed again. the result is finished as the flow variant eco
 ECO_RESULTS = $(BUILD)/ssa_top/results/asap7/ssa_top/eco
 ECO_REPORTS = $(BUILD)/ssa_top/reports/asap7/ssa_top/eco
-ECO_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/scripts/top_eco.tcl flow/eco.mk
-ECO_SETTINGS = CLOCK_ECO_LATEST_PS=560 CLOCK_ECO_WINDOW_PS=80 ECO_SETUP_MARGIN_PS=5 ECO_HOLD_MARGIN_PS=8
+ECO_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/scripts/top_eco.tcl flow/scripts/eco_slew.tcl flow/eco.mk
+# slew is repaired to 10% under the kit's 320 ps, since the routed wires of the changed nets differ
+ECO_SETTINGS = CLOCK_ECO_LATEST_PS=560 CLOCK_ECO_WINDOW_PS=80 ECO_SETUP_MARGIN_PS=5 ECO_HOLD_MARGIN_PS=8 \
+	ECO_SLEW_TARGET_PS=288 ECO_SLEW_GROUP_UM=20 ECO_SLEW_BUFFER=BUFx4_ASAP7_75t_R
 # the router passes over the whole top again, however few nets changed, so the change runs on
 # twelve threads, with the partitions' runs long done
 ECO_CORES = 12

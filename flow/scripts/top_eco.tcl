@@ -6,6 +6,8 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
+# the project's cell list, as in every stage of the flow
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # constraints of the routed top, as in the repair after the tree
@@ -192,9 +194,10 @@ set planned [lmap {name group} $groups {list [expr {[lindex $group 0] + [dict ge
 utl::info FLW 933 "Clock sinks planned: [format %.1f [tcl::mathfunc::min {*}[lmap range $planned {lindex $range 0}]]] to\
   [format %.1f [tcl::mathfunc::max {*}[lmap range $planned {lindex $range 1}]]] ps."
 
-# repair on the extracted wires; the new nets have none until they are routed
+# slew, then setup and hold, on the extracted wires; the new nets have none until they are routed
 remove_fillers
-repair_design
+source $::env(FLOW_SCRIPTS)/eco_slew.tcl
+repair_slew_extracted
 repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN_PS) -hold_margin $::env(ECO_HOLD_MARGIN_PS) \
   -skip_pin_swap -skip_gate_cloning -verbose
 
