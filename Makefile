@@ -2,8 +2,11 @@ FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= $(CURDIR)/build
 LEVELS := ssa_tile ssa_merge ssa_top
 
-# one thread count for every run, so that results repeat
+# one thread count for each level, so that results repeat: four for each partition, which
+# build side by side, and twelve for the top, which builds alone after them; at four its
+# router alone took about 110 minutes, too long for make signoff to end within a working session
 NUM_CORES := 4
+TOP_CORES := 12
 
 # the platform sets this list, so it goes on the flow's command line;
 # synthesis maps to LVT and RVT only, and SLVT comes in by repair on the paths that need it
@@ -103,6 +106,7 @@ synth-ssa_top: private SYNTH_INPUTS += $(foreach level,ssa_tile ssa_merge,\
 floorplan-ssa_top: private FLOORPLAN_INPUTS += flow/scripts/top_pdn.tcl flow/scripts/top_fastroute.tcl
 place-ssa_top: private PLACE_INPUTS += flow/scripts/top_pdn.tcl flow/scripts/top_fastroute.tcl flow/scripts/top_scan_stitch.tcl
 cts-ssa_top: private CTS_INPUTS += $(wildcard flow/scripts/top_clock_*.tcl)
+$(addsuffix -ssa_top,synth floorplan place cts route final route-probe congestion image): private NUM_CORES = $(TOP_CORES)
 route-ssa_top: private ROUTE_INPUTS += flow/scripts/top_route_setup.tcl
 
 # trial global route of the placed top: timing, congestion by channel and pictures

@@ -26,20 +26,28 @@ results() {
 step layout-ssa_tile make place-ssa_tile timing-ssa_tile &
 step layout-ssa_merge make place-ssa_merge timing-ssa_merge &
 wait
-step layout-ssa_top make place-ssa_top timing-ssa_top
 
-# sign-off, the partitions first, since the top's levels check reads their verdicts
-for level in ssa_tile ssa_merge ssa_top; do
-  step "signoff-$level" signoff_step run signoff/$level.toml -j 8
-done
-
-# own checks of each level
-for level in ssa_tile ssa_merge ssa_top; do
+# the partitions' sign-off and own checks run beside the top's layout, on the three cores that
+# its twelve threads leave; the top's sign-off comes after them, since its levels check reads
+# their verdicts
+own_checks() {
+  local level=$1
   step "scan-shift-$level" scripts/scan_shift.sh $level
   step "floorplan-$level" env LEVEL=$level ODB=$(results $level)/6_final.odb \
     openroad -exit -no_init scripts/check_floorplan.tcl
   step "slvt-$level" openroad -exit -no_init -db $(results $level)/6_final.odb flow/scripts/slvt_share.tcl
-done
+}
+(
+  for level in ssa_tile ssa_merge; do
+    step "signoff-$level" signoff_step run signoff/$level.toml -j 3
+    own_checks $level
+  done
+) &
+partitions=$!
+step layout-ssa_top make place-ssa_top timing-ssa_top
+wait $partitions
+step signoff-ssa_top signoff_step run signoff/ssa_top.toml -j 14
+own_checks ssa_top
 step four-state scripts/four_state.sh
 step reset-structure "$python" scripts/reset_structure.py
 
