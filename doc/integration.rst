@@ -161,8 +161,11 @@ RTL drop).
    * - LEF
      - Abstract with pins, obstructions and supply pins
    * - Liberty
-     - Timing model at the slow corner (SS, 0.63 V, 100 C) and the fast
-       corner (FF, 0.77 V, 0 C)
+     - Timing model at the slow corner (SS, 0.63 V, 100 C), the typical
+       corner and the fast corner (FF, 0.77 V, 0 C), each written in an
+       OpenROAD session of its own. Every input pin, and by default every
+       output, carries the kit's max_transition of 320 ps, so that the level
+       above repairs and checks the slew at the partition's pins
    * - Netlist
      - Verilog after scan stitching and routing
    * - SPEF
@@ -178,15 +181,16 @@ an estimate. Sign-off records go with each set of views.
 Open until sign-off
 -------------------
 
-* No view has been built yet. Every figure above is a budget or an
-  estimate, not a measurement.
-* The outline and the pin placement are fixed at RTL freeze, after the first
-  synthesis.
-* ROWS stays at 8 until the first synthesis decides it.
-* The form of the product stage (carry-save or not) follows from the PE
-  budget trial.
-* Insertion delay and skew are known only once the top's clock tree is
-  built.
-* The top's IR drop rests on the assumed bump pitch of 50 um.
+The README's status section and ``signoff/pending`` list what is signed off
+and what is open. Of the items once open here:
+
+* Every view is built by the Makefile from the repository; the partitions'
+  views come from their routed databases.
+* The outlines and the partitions' pin placement are frozen (README, RTL
+  freeze), with ROWS = 8.
+* Insertion delay and skew are measured across the hierarchy by
+  ``scripts/clock_hierarchy.tcl`` on flat timing of the routed levels.
+* The top's IR drop still rests on the assumed bump pitch of 50 um, which
+  chip integration must confirm.
 * The final RTL drop waits on the approval of its quantization flow, and
   both revisions are delivered.

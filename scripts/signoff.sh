@@ -48,6 +48,10 @@ step layout-ssa_top make place-ssa_top timing-ssa_top
 wait $partitions
 step signoff-ssa_top signoff_step run signoff/ssa_top.toml -j 14
 own_checks ssa_top
+# stands in for the top's drc item rule/M4.W.3 (signoff/pending): its markers must all lie on the
+# memories inside the partitions, which the top's drc leaves empty
+step drc-nested-ssa_top "$python" scripts/nested_macro_markers.py build/signoff/ssa_top/drc/violations.txt M4.W.3 \
+  $(results ssa_top)/6_final.def $(results ssa_tile)/6_final.def $(results ssa_merge)/6_final.def
 step four-state scripts/four_state.sh
 step reset-structure "$python" scripts/reset_structure.py
 
@@ -55,4 +59,4 @@ step reset-structure "$python" scripts/reset_structure.py
 step flat-timing make flat-timing
 step clock-skew make clock-skew
 
-summary signoff 19
+summary signoff 20
