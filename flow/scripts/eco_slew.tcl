@@ -1,8 +1,10 @@
 # slew repair on extracted wires, for the change stage of the routed top
 # repair_design estimates no wire on a net that it changes (EST-0027), so on a long routed net it
-# takes a small fix for enough. Here each net over the target keeps its extracted parasitics while
-# its driver is tried at each larger equivalent cell; a net that no driver brings within the
-# target is split, with a buffer halfway to each far load, which quarters the wire's part of the slew
+# takes a small fix for enough. Here a short net over the target keeps its extracted parasitics
+# while its driver is tried at each larger equivalent cell. A long net, or one that no driver
+# mends, is split with a buffer halfway to each far load, which quarters the wire's part of the
+# slew: a resized driver routes its net again, and on a long net the new route decides the slew
+# (run ssa_top-route-3: drivers sized on their old routes left 17 merge pins at up to 472 ps)
 
 # pins over their limit, which the caller lowers to the target for every pin
 proc slew_violators {} {
@@ -91,8 +93,32 @@ proc pin_location {pin} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# loads over the target get a buffer halfway from the driver; loads within a reach of each
-# other share one
+# a point inside a partition or a memory moves to the nearest of its edges, plus a row, since the
+# top's wires run in the channels around them
+proc outside_blocks {x y} {
+  set row [lindex [[ord::get_db_block] getRows] 0]
+  set step [expr {2 * [[$row getSite] getHeight]}]
+  for {set round 0} {$round < 4} {incr round} {
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
+      set choices [list \
+        [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $step}] $y] \
+        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $step}] $y] \
+        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $step}]] \
+        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $step}]]]
+      lassign [lindex [lsort -integer -index 0 $choices] 0] distance x y
+      set moved 1
+    }
+    if {!$moved} break
+  }
+  return [list $x $y]
+}
+
+# loads over the target get a buffer halfway from the driver, out of the partitions; loads within
+# a reach of each other share one
 proc split_net {net driver loads} {
   set block [ord::get_db_block]
   set reach [ord::microns_to_dbu $::env(ECO_SLEW_GROUP_UM)]
@@ -115,8 +141,9 @@ proc split_net {net driver loads} {
   }
   foreach group $groups {
     lassign $group gx gy members
-    set x [ord::dbu_to_microns [expr {($dx + $gx) / 2}]]
-    set y [ord::dbu_to_microns [expr {($dy + $gy) / 2}]]
+    lassign [outside_blocks [expr {($dx + $gx) / 2}] [expr {($dy + $gy) / 2}]] mx my
+    set x [ord::dbu_to_microns $mx]
+    set y [ord::dbu_to_microns $my]
     set name eco_slew_[incr ::slew_buffers]
     insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net [get_full_name $net] \
       -load_pins [lmap pin $members {get_full_name $pin}] -location [list $x $y] -buffer_name $name
@@ -125,7 +152,19 @@ proc split_net {net driver loads} {
   }
 }
 
+# the farthest load from the driver, Manhattan, in database units
+proc net_reach {driver net} {
+  lassign [pin_location $driver] dx dy
+  set reach 0
+  foreach load [get_pins -of_objects $net -filter "direction==input"] {
+    lassign [pin_location $load] x y
+    set reach [expr {max($reach, abs($x - $dx) + abs($y - $dy))}]
+  }
+  return $reach
+}
+
 proc repair_slew_extracted {} {
+  set reach [ord::microns_to_dbu $::env(ECO_SLEW_SIZE_UM)]
   set ::slew_target $::env(ECO_SLEW_TARGET_PS)
   set ::slew_buffers 0
   set_max_transition $::slew_target [current_design]
@@ -165,7 +204,7 @@ proc repair_slew_extracted {} {
         continue
       }
     }
-    if {$inst ne "" && ![[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
+    if {$inst ne "" && ![[[sta::sta_to_db_inst $inst] getMaster] isBlock] && [net_reach $driver $net] <= $reach} {
       if {[size_driver $inst $violators]} {
         incr sized
         continue
