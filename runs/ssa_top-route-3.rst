@@ -1,0 +1,158 @@
+ssa_top-route-3
+===============
+
+The top built again from synthesis (flow of commit 132f2d1, twelve threads) on
+partition views that state the kit's transition limit on their pins, with the
+change stage keeping the project's cell list and repairing slew on extracted
+wires. The partitions are those of ``ssa_tile-route-3`` and
+``ssa_merge-route-4``, rebuilt byte for byte. Sign-off drc of the top was run
+once, on the changed top of ``ssa_top-route-2``.
+
+Why the top was built again
+---------------------------
+
+``write_timing_model`` writes no ``max_transition`` on a partition's pins, so
+neither the top's repair nor sign-off's electrical check saw the slew at a
+partition's pins. Read with views that carry the kit's 320 ps
+(``flow/scripts/top_abstract.tcl`` now adds it to every input and as the
+library default), the routed top of ``ssa_top-route-2`` had 139 pins over the
+limit: up to 875 ps at the south tiles' ``act_sample`` inputs, whose pins face
+the narrow corridor at the die's south edge, and up to 442 ps at the merge's
+``in_psum`` inputs. New views change the top's synthesis inputs, so the top
+was built from synthesis.
+
+The change stage of ``ssa_top-route-2`` had also never applied
+``DONT_USE_CELLS``: its repair put 189 HB4xp67 and 3 HB1xp67 cells in the top,
+two of them as wire buffers (chosen with no wire modelled, EST-0027) on strip
+feed nets that then reached 491 ps. The stage now applies the cell list and
+replaces ``repair_design`` with ``flow/scripts/eco_slew.tcl``, which sizes a
+driver on its net's extracted parasitics, or splits the net with a buffer
+halfway to its far loads.
+
+The top's stages run on twelve threads (the partitions stay on four), so that
+``make signoff`` fits a working session.
+
+Layout
+------
+
+Placement repaired 42 slew violations with 190 buffers (west band 44.2%).
+After the tree, the flow's hold repair inserted 2,996 buffers (2,083 endpoints,
+worst -56.9 ps, mostly scan inputs, the load unpacker and the banks' write
+data); global routing had no overflow, and its repair inserted 146 buffers on
+130 nets for slew and 1,189 hold buffers. Detailed routing ended with no marker
+(4,379, 488, 271, 4, 2, 2, 0 by iteration) in 55 minutes.
+
+Change stage (``make eco-ssa_top``, 12 threads)::
+
+   [INFO FLW-0936] 15 clock gates swapped to SLVT.
+   [INFO FLW-0931] Clock sinks before the change: 454.9 to 574.5 ps.
+   [INFO FLW-0932] Clock change: 2 balancing buffers removed, 6 added (20.1 ps each).
+   [INFO FLW-0952] Slew over 288 ps at 82 pins: 65 drivers sized up, 13 nets split with 14 buffers.
+   [INFO RSZ-0032] Inserted 943 hold buffers.
+   [INFO FLW-0934] 2007 nets routed again.
+
+Detailed routing after the change ended with no marker (5,932, 358, 275, 6, 0)
+in about 50 minutes.
+
+.. image:: ssa_top-route-3.png
+
+Results
+-------
+
+``signoff run signoff/ssa_top.toml --only`` with every check but drc and the
+function checks (bench, coverage, mutants, rtl), on the changed top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, size, equiv, structure, crossings, gatesim, placement, grid, routing, power, macros, constrained, clocks, exceptions, sdc, corners, parasitics
+     - passed
+   * - ir
+     - passed: 1.42% on VDD and 1.62% on VSS against 2.0%, worst at ``g_bank[3]``
+   * - lvs
+     - passed (20,440 nets)
+   * - slack
+     - failed: hold at FF -4.4 ps at 9 endpoints (tns -26.0 ps), in both
+       modes, from ``u_block_sequencer/g_table[2]`` entries to the
+       ``g_tile[2]`` counters of the block sequencer; setup +13.1 ps at SS
+   * - electrical
+     - open: slew over 320 ps at 17 merge input pins at SS, up to 472 ps at
+       ``u_merge/in_lane[43]`` (10 at TT and FF)
+
+Figures of that run: 14,760 timed endpoints, 255.2 mW, SLVT 0.5% (88 of
+19,457 cells).
+
+The 17 merge pins are driven from buffers in the channel between the south
+tiles, about 120 um away around ``u_tile3``. The stage sized those drivers on
+their old routes; a resized driver routes its net again, and the new route
+decided the slew. Commit c9dba26 splits any net that reaches past 60 um, at a
+point moved out of the partitions; a dry run of the stage to its placement on
+this top split 77 nets with 78 buffers, all placed legally. It has not been
+routed yet.
+
+The hold misses sit on paths between registers of the top: the launch flops
+are clocked through a clock gate that the stage made SLVT, the capture flops
+from the tree's latest leaves (371.4 ps at FF, against 277.5 ps at launch).
+The stage repaired hold with an 8 ps margin on the extracted parasitics of the
+routes before its change; after the changed nets were routed again, these 9
+endpoints missed by up to 4.4 ps. Which wires moved has not been traced, and
+the misses are not yet mended.
+
+The project's own checks on the changed top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Flat timing, func slow and shift slow
+     - pass: setup +3.9 ps, hold +18.8 ps (func); hold +0.4 ps (shift)
+   * - Flat timing, func fast
+     - FAIL: hold -8.6 ps (tns -123.2 ps), from ``ld_data[34]`` to ``u_load_unpack/entry[174]``
+   * - Flat timing, shift fast
+     - FAIL: hold -9.1 ps (tns -79.0 ps), from ``scan_in[8]`` into ``u_tile2``
+   * - Clock across the hierarchy
+     - pass: slow 480.5 to 553.5 ps, skew 73.0 ps; fast 313.5 to 379.4 ps, skew 65.9 ps
+   * - Floorplan
+     - FAIL: west band 53.2% after routing (44.2% placed), against 45% and at most 49%
+   * - SLVT share
+     - 0.5%
+
+Flat timing's worst hold paths start at input ports (``ld_data``,
+``scan_in``); sign-off's worst are between the top's registers. Why sign-off
+passes the port paths that flat timing fails has not been traced.
+
+Sign-off drc of the top
+-----------------------
+
+``signoff run signoff/ssa_top.toml --only drc`` on the changed top of
+``ssa_top-route-2`` (141 of 703 windows, 65 minutes on 6 cores) failed one rule,
+``M4.W.3``, with 853 markers. ``scripts/nested_macro_markers.py`` places every
+one of them on one of the 20 memories inside the partitions (217 on the column
+map memory of ``u_tile2``, 636 on the merge's accumulator banks): there the
+partitions' grid drops vias onto the memories' M4 supply pins. Each partition's
+own drc draws its memories as their LEF pins; the top's drc draws only the
+top's own black boxes, so at the top each via's 96 nm M4 pad stands alone. The
+row in ``signoff/pending`` is a 'tool:' row, and the script stands in for it
+in ``make signoff``. It was seen to fail on one added marker at (10, 10) um.
+Every other marker lies in rules that stock blocks break too.
+
+Release run
+-----------
+
+``make signoff`` was started at 20:02 from a clean clone of commit 132f2d1
+(build folder under ``/var/cache``), beside the builds above. Its partitions
+came out identical byte for byte to the builds above (databases, netlists,
+SPEF but for its date line, all six Liberty views), and ``signoff run`` gave
+SIGNOFF PASS for ``ssa_tile`` (1,840 s on 3 cores) and ``ssa_merge`` (1,935 s);
+their scan shift, floorplan and SLVT checks passed. The partitions' layouts
+took 72 and 119 minutes side by side. Its top was routed by 23:23 (detailed
+routing 46 minutes on 12 threads), identical to the top above in its placed
+and final databases, netlist and DEF (the synthesized netlist differs only in
+the source paths it names). Its change stage was stopped at 23:40, during
+detailed routing, to free the cores for the change stage of commit c9dba26:
+with the top's sign-off still to come, the run could not have ended before
+this session landed, and its change stage was that of the run above. The run
+has no end-to-end result.

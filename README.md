@@ -9,7 +9,7 @@ activation banks, the block sequencer, the register port and the drain. It is
 implemented on ASAP7 for 1.06 GHz at the slow corner with
 OpenROAD-flow-scripts, as three hardened levels.
 
-![ssa_top after detailed routing and its change stage, run ssa_top-route-2; the partitions are blank](runs/ssa_top-route-2.png)
+![ssa_top after detailed routing and its change stage, run ssa_top-route-3 (flow of commit 132f2d1); the partitions are blank](runs/ssa_top-route-3.png)
 
 The documents are in [doc/](doc/index.rst): the interface (ports, registers,
 load and drain formats), the partition contracts, the specification with its
@@ -25,20 +25,30 @@ synthesis with the frozen outlines of commit d954069, both came out identical
 byte for byte to those runs, and `signoff run` gave SIGNOFF PASS again for both
 at commit d54a4eb.
 
-The top (run ssa_top-route-2, flow of commit 38d404f) was placed again on the
-frozen outlines with a thicker grid and signals capped at M7, routed with no
-router marker, and changed once more on its extracted parasitics
-(`flow/scripts/top_eco.tcl`). Before that change, `signoff run --only` passed
-placement, grid, routing, macros, power, ir (1.42% on VDD, 1.62% on VSS,
-against 2.0%) and lvs on it. On the changed top every timing item of
-`signoff run` passed in both modes at SS, TT and FF, as did clocks, sdc,
-gatesim, equiv, crossings, macros, routing, ir and lvs, and the project's flat timing,
-clock check (skew 64.0 ps at SS) and scan shift passed. Still open at the top:
-12 strip feed pins over the slew limit (up to 491 ps against 320 ps), the west
-band's utilization after routing (52.6% against 45% planned), and drc, which
-has not reported on the top. The final RTL drop has not arrived
-and is not built. `make signoff` has not yet been run end to end from a clean
-checkout. The open items stand in [signoff/pending](signoff/pending).
+The top is not signed off. Its latest layout is run ssa_top-route-3 (flow of
+commit 132f2d1, built from synthesis on twelve threads): the partitions' views
+now state the kit's 320 ps transition limit on their pins, which showed 139
+partition pins over it on the previous top (up to 875 ps), and the change stage
+on the routed top (`flow/scripts/top_eco.tcl`) keeps the project's cell list
+and repairs slew on extracted wires (`flow/scripts/eco_slew.tcl`). Routed with
+no router marker and changed once, it passed every check of `signoff run
+--only` that was run (all but drc and the function checks) except two: hold
+at FF misses by 4.4 ps at 9 endpoints of the block sequencer, and 17 merge
+input pins are over the slew limit (up to 472 ps). Setup is met by 13.1 ps,
+ir drop is 1.42% (VDD) and 1.62% (VSS) against 2.0%, and lvs passed. Of the
+project's checks, the clock check passed (skew 73.0 ps at SS) and flat timing
+passed at the slow corner but fails hold at the fast corner on input port
+paths (-8.6 ps func, -9.1 ps shift); the west band is at 53.2% after routing
+against 45% planned. Commit c9dba26 changes how the stage mends the slew
+misses; it has been tried to placement, not routed. Sign-off drc of the top
+(run on ssa_top-route-2) fails only rule M4.W.3, all of whose 853 markers lie
+on the memories inside the partitions, which the top's drc leaves empty: a
+'tool:' row, with `scripts/nested_macro_markers.py` standing in. `make signoff`
+was started from a clean clone of commit 132f2d1: its partitions came out
+identical and passed sign-off, and its top routed identical to run
+ssa_top-route-3; it was stopped in the top's change stage, since it could not
+end before the session landed, so it has no end-to-end result yet. The final RTL drop has not arrived and is not built. The open items
+stand in [signoff/pending](signoff/pending).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -48,16 +58,16 @@ checkout. The open items stand in [signoff/pending](signoff/pending).
 | Line and branch coverage | 90% each | 100% at every level | `signoff --only coverage`, commit bde05d4 |
 | Tile setup and hold, 0.943 ns, SS and FF, 5% OCV, extracted | met | setup +38.1 ps, hold +5.3 ps (FF), both modes | ssa_tile-route-3 |
 | Merge setup and hold | met | setup +3.8 ps, hold +6.3 ps (FF), both modes | ssa_merge-route-4 |
-| Top setup and hold | met | signoff: setup +8.2 ps, hold +3.8 ps, every item passed (SS, TT, FF, both modes); flat: setup +3.9 ps (SS), hold +3.8 ps (FF), shift hold +3.6 ps | ssa_top-route-2 after its change, signoff and `scripts/flat_timing.tcl` |
-| Insertion delay, skew | at most 595 ps, within 100 ps across the hierarchy | slow corner 503.7 to 567.7 ps, skew 64.0 ps; fast 326.0 to 405.6 ps, skew 79.6 ps (before the change stage: 629.3 ps and 134.8 ps) | ssa_top-route-2, `scripts/clock_hierarchy.tcl` |
-| Flat timing across the hierarchy | met in both modes at both corners | all four sessions pass | ssa_top-route-2, `scripts/flat_timing.tcl` |
-| Static IR drop | 1.0% per partition, 2.0% top | tile 0.62%, merge 0.74%, top 1.42% (VDD) and 1.62% (VSS), worst at the activation banks | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-2 |
-| Router DRC, sign-off DRC and LVS | clean | tile and merge 0 markers, sign-off drc and lvs passed; top 0 router markers and lvs passed, drc not reported | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-2 |
+| Top setup and hold | met | signoff: setup +13.1 ps (SS); hold -4.4 ps at FF at 9 endpoints (both modes); flat: setup +3.9 ps (SS), hold -8.6 ps (func FF) and -9.1 ps (shift FF) on port paths | ssa_top-route-3 after its change, signoff and `scripts/flat_timing.tcl` |
+| Insertion delay, skew | at most 595 ps, within 100 ps across the hierarchy | slow corner 480.5 to 553.5 ps, skew 73.0 ps; fast 313.5 to 379.4 ps, skew 65.9 ps | ssa_top-route-3, `scripts/clock_hierarchy.tcl` |
+| Flat timing across the hierarchy | met in both modes at both corners | slow corner passes in both modes; fast corner fails hold in both | ssa_top-route-3, `scripts/flat_timing.tcl` |
+| Static IR drop | 1.0% per partition, 2.0% top | tile 0.62%, merge 0.74%, top 1.42% (VDD) and 1.62% (VSS), worst at the activation banks | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-3 |
+| Router DRC, sign-off DRC and LVS | clean | tile and merge 0 markers, sign-off drc and lvs passed; top 0 router markers and lvs passed; top sign-off drc fails only M4.W.3, all 853 markers on the partitions' memories (a 'tool:' row) | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-3 (drc on ssa_top-route-2) |
 | Tile utilization (cells, taps, macros over the core) | about 50% base, 54% with the drop | 52.6% routed | ssa_tile-route-3 |
 | Merge utilization | 46% | 46.2% placed, 48.2% routed | ssa_merge-route-4 |
-| Channels between partitions | at most 12 um | 11.962 and 11.976 um between partitions, 10.0 to 10.3 um to the core edges | ssa_top-route-2, `scripts/check_floorplan.tcl` |
-| Top outline | about 2:1 | 366.8 x 188.9 um (1.94:1); west band 44.0% placed, 52.6% routed (over 49%) | ssa_top-route-2 |
-| SLVT share per level | at most 35% | tile 0.3%, merge 0.2%, top 0.5% | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-2 |
+| Channels between partitions | at most 12 um | 11.962 and 11.976 um between partitions, 10.0 to 10.3 um to the core edges | ssa_top-route-3, `scripts/check_floorplan.tcl` |
+| Top outline | about 2:1 | 366.8 x 188.9 um (1.94:1); west band 44.2% placed, 53.2% routed (over 49%) | ssa_top-route-3 |
+| SLVT share per level | at most 35% | tile 0.3%, merge 0.2%, top 0.5% | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-3 |
 | Tile cells | about 23,000 | 21,704 routed (ROWS = 8) | ssa_tile-route-3 |
 | Merge cells | about 19,000 | 31,620 routed | ssa_merge-route-4 |
 | Scan shift through every chain | passes | tile 4 x 638-639 flops, merge 4 x 920, top 24 chains (1,101 cycles) pass | `scripts/scan_shift.sh` on the routed levels, ssa_top-route-2 |
@@ -99,7 +109,7 @@ database, and the top's synthesis on the partitions' placed views with
 
 | Target | What it builds |
 |---|---|
-| `make signoff` | every level from its RTL to GDS, `signoff run` at each level and the own checks below (`scripts/signoff.sh`); hours |
+| `make signoff` | every level from its RTL to GDS, `signoff run` at each level and the own checks below (`scripts/signoff.sh`); the partitions' sign-off runs beside the top's layout; several hours, not yet timed end to end |
 | `make place-LEVEL` | a level through detailed placement, under `build/LEVEL/`; the top on the routed partitions' views |
 | `make timing-LEVEL` | a placed level through its clock tree, routing, GDS and timing on extracted parasitics |
 | `make eco-ssa_top` | the routed top changed on its extracted parasitics: clock balance, hold, setup and slew repair, changed nets routed again (`flow/scripts/top_eco.tcl`, results under the flow variant `eco`); `make timing-ssa_top` times this database |
