@@ -119,6 +119,8 @@ The project's own checks on the changed top:
      - FAIL: west band 53.2% after routing (44.2% placed), against 45% and at most 49%
    * - SLVT share
      - 0.5%
+   * - Scan shift (``scripts/scan_shift.sh ssa_top``)
+     - pass: 1,101 cycles through each of the 24 chains
 
 Flat timing's worst hold paths start at input ports (``ld_data``,
 ``scan_in``); sign-off's worst are between the top's registers. Why sign-off

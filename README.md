@@ -70,8 +70,8 @@ stand in [signoff/pending](signoff/pending).
 | SLVT share per level | at most 35% | tile 0.3%, merge 0.2%, top 0.5% | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-3 |
 | Tile cells | about 23,000 | 21,704 routed (ROWS = 8) | ssa_tile-route-3 |
 | Merge cells | about 19,000 | 31,620 routed | ssa_merge-route-4 |
-| Scan shift through every chain | passes | tile 4 x 638-639 flops, merge 4 x 920, top 24 chains (1,101 cycles) pass | `scripts/scan_shift.sh` on the routed levels, ssa_top-route-2 |
-| Power at the workload | none set | tile 28.2 mW (memories 20.9 mW), merge 93.5 mW (memories 79.1 mW) | ssa_tile-route-3, ssa_merge-route-4 |
+| Scan shift through every chain | passes | tile 4 x 638-639 flops, merge 4 x 920, top 24 chains (1,101 cycles) pass | `scripts/scan_shift.sh` on the routed levels, ssa_top-route-3 |
+| Power at the workload | none set | tile 28.2 mW (memories 20.9 mW), merge 93.5 mW (memories 79.1 mW), top 255.2 mW with the partitions (memories and partitions 245.9 mW) | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-3 |
 
 The run records are in [runs/](runs/), with their table in
 [runs/runs.csv](runs/runs.csv).
