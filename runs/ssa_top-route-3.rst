@@ -141,6 +141,43 @@ row in ``signoff/pending`` is a 'tool:' row, and the script stands in for it
 in ``make signoff``. It was seen to fail on one added marker at (10, 10) um.
 Every other marker lies in rules that stock blocks break too.
 
+Change stage of commit c9dba26
+------------------------------
+
+The same routed top was changed again with the stage of commit c9dba26
+(``make eco-ssa_top``, 12 threads), which splits a net reaching past 60 um
+instead of sizing its driver::
+
+   [INFO FLW-0932] Clock change: 2 balancing buffers removed, 6 added (20.1 ps each).
+   [INFO FLW-0952] Slew over 288 ps at 82 pins: 1 drivers sized up, 77 nets split with 78 buffers.
+   [INFO RSZ-0032] Inserted 943 hold buffers.
+   [INFO FLW-0934] 2007 nets routed again.
+
+Detailed routing after the change ended with no marker (5,490, 344, 287, 3,
+0) in about 45 minutes. The figures above this section are those of the first
+change; this database replaces it as the top's latest.
+
+.. image:: ssa_top-route-3-change2.png
+
+``signoff run --only`` on it (every check but drc and the function checks, in
+two runs): every item passed but the two stale pending rows of electrical
+and slack, under which nothing failed any more. Slew at most 318.7 ps
+(``u_merge/in_lane[7]``, SS) against 320 ps; setup +11.4 ps (SS); hold +2.2 ps
+(func FF, ``ld_data[2]`` to ``u_load_unpack/entry[142]``) and +0.4 ps (shift
+FF, ``scan_in[21]`` into the block sequencer). Both rows are removed. Both
+margins are thin: the slew is 1.3 ps under the limit and hold 0.4 ps over.
+
+The project's checks on it: the clock check passed (slow 480.6 to 553.3 ps,
+skew 72.8 ps; fast 313.5 to 375.4 ps, skew 61.9 ps); flat timing passed at
+func slow (setup +3.9 ps, hold +18.8 ps) and failed hold on input port paths
+in the other three sessions: func fast -4.7 ps (``ld_data[2]`` to
+``u_load_unpack/entry[142]``, where sign-off reads +2.2 ps), shift slow -0.2
+ps, shift fast -10.1 ps (``scan_in[8]`` into ``u_tile2``). The top's SDC sets
+the ports' delays against the mean clock arrival (``at_mean_arrival``), which
+flat timing takes over every register of the hierarchy and sign-off over the
+top with its partitions' views; that is one difference between the two
+readings, not yet shown to be the whole of it. The west band is at 53.2%.
+
 Release run
 -----------
 

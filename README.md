@@ -9,7 +9,7 @@ activation banks, the block sequencer, the register port and the drain. It is
 implemented on ASAP7 for 1.06 GHz at the slow corner with
 OpenROAD-flow-scripts, as three hardened levels.
 
-![ssa_top after detailed routing and its change stage, run ssa_top-route-3 (flow of commit 132f2d1); the partitions are blank](runs/ssa_top-route-3.png)
+![ssa_top after detailed routing and the change stage of commit c9dba26, run ssa_top-route-3; the partitions are blank](runs/ssa_top-route-3-change2.png)
 
 The documents are in [doc/](doc/index.rst): the interface (ports, registers,
 load and drain formats), the partition contracts, the specification with its
@@ -25,29 +25,30 @@ synthesis with the frozen outlines of commit d954069, both came out identical
 byte for byte to those runs, and `signoff run` gave SIGNOFF PASS again for both
 at commit d54a4eb.
 
-The top is not signed off. Its latest layout is run ssa_top-route-3 (flow of
-commit 132f2d1, built from synthesis on twelve threads): the partitions' views
-now state the kit's 320 ps transition limit on their pins, which showed 139
-partition pins over it on the previous top (up to 875 ps), and the change stage
-on the routed top (`flow/scripts/top_eco.tcl`) keeps the project's cell list
-and repairs slew on extracted wires (`flow/scripts/eco_slew.tcl`). Routed with
-no router marker and changed once, it passed every check of `signoff run
---only` that was run (all but drc and the function checks) except two: hold
-at FF misses by 4.4 ps at 9 endpoints of the block sequencer, and 17 merge
-input pins are over the slew limit (up to 472 ps). Setup is met by 13.1 ps,
-ir drop is 1.42% (VDD) and 1.62% (VSS) against 2.0%, and lvs passed. Of the
-project's checks, the clock check passed (skew 73.0 ps at SS) and flat timing
-passed at the slow corner but fails hold at the fast corner on input port
-paths (-8.6 ps func, -9.1 ps shift); the west band is at 53.2% after routing
-against 45% planned. Commit c9dba26 changes how the stage mends the slew
-misses; it has been tried to placement, not routed. Sign-off drc of the top
-(run on ssa_top-route-2) fails only rule M4.W.3, all of whose 853 markers lie
-on the memories inside the partitions, which the top's drc leaves empty: a
-'tool:' row, with `scripts/nested_macro_markers.py` standing in. `make signoff`
-was started from a clean clone of commit 132f2d1: its partitions came out
-identical and passed sign-off, and its top routed identical to run
-ssa_top-route-3; it was stopped in the top's change stage, since it could not
-end before the session landed, so it has no end-to-end result yet. The final RTL drop has not arrived and is not built. The open items
+The top is not signed off. Its latest layout is run ssa_top-route-3: built
+from synthesis with the flow of commit 132f2d1 (twelve threads) on partition
+views that now state the kit's 320 ps transition limit on their pins (which
+showed 139 partition pins over it on the previous top, up to 875 ps), routed
+with no router marker, then changed on its extracted parasitics by the stage of
+commit c9dba26 (`flow/scripts/top_eco.tcl`, with slew repaired on extracted
+wires by `flow/scripts/eco_slew.tcl`) and routed again with no marker. On that
+database every check of `signoff run --only` that was run (all but drc and the
+function checks) passed: setup +11.4 ps, hold +2.2 ps (func) and +0.4 ps
+(shift) at FF, slew at most 318.7 ps against 320 ps, ir drop 1.42% (VDD) and
+1.62% (VSS) against 2.0% (these two on the first change of the same run), and
+the checks listed in the run record. The margins of hold and slew are thin.
+Of the project's checks, the clock check passed (skew 72.8 ps at SS) and flat
+timing passes at func slow but fails hold on input port paths in the other
+three sessions (down to -10.1 ps, where sign-off reads the same ports as
+met); the west band is at 53.2% after routing against 45% planned. Sign-off
+drc of the top (run on ssa_top-route-2) fails only rule M4.W.3, all of whose
+853 markers lie on the memories inside the partitions, which the top's drc
+leaves empty: a 'tool:' row, with `scripts/nested_macro_markers.py` standing
+in. `make signoff` was started from a clean clone of commit 132f2d1: its
+partitions came out identical and passed sign-off, and its top routed
+identical to run ssa_top-route-3; it was stopped in the top's change stage,
+since it could not end before the session landed, so it has no end-to-end
+result yet. The final RTL drop has not arrived and is not built. The open items
 stand in [signoff/pending](signoff/pending).
 
 | Target | Specification | Measured | Run |
@@ -58,9 +59,9 @@ stand in [signoff/pending](signoff/pending).
 | Line and branch coverage | 90% each | 100% at every level | `signoff --only coverage`, commit bde05d4 |
 | Tile setup and hold, 0.943 ns, SS and FF, 5% OCV, extracted | met | setup +38.1 ps, hold +5.3 ps (FF), both modes | ssa_tile-route-3 |
 | Merge setup and hold | met | setup +3.8 ps, hold +6.3 ps (FF), both modes | ssa_merge-route-4 |
-| Top setup and hold | met | signoff: setup +13.1 ps (SS); hold -4.4 ps at FF at 9 endpoints (both modes); flat: setup +3.9 ps (SS), hold -8.6 ps (func FF) and -9.1 ps (shift FF) on port paths | ssa_top-route-3 after its change, signoff and `scripts/flat_timing.tcl` |
-| Insertion delay, skew | at most 595 ps, within 100 ps across the hierarchy | slow corner 480.5 to 553.5 ps, skew 73.0 ps; fast 313.5 to 379.4 ps, skew 65.9 ps | ssa_top-route-3, `scripts/clock_hierarchy.tcl` |
-| Flat timing across the hierarchy | met in both modes at both corners | slow corner passes in both modes; fast corner fails hold in both | ssa_top-route-3, `scripts/flat_timing.tcl` |
+| Top setup and hold | met | signoff: setup +11.4 ps (SS), hold +2.2 ps (func FF) and +0.4 ps (shift FF), every item passed; flat: setup +3.9 ps (SS), hold fails on input port paths (-4.7 ps func FF, -0.2 ps shift SS, -10.1 ps shift FF) | ssa_top-route-3 after the change of commit c9dba26, signoff and `scripts/flat_timing.tcl` |
+| Insertion delay, skew | at most 595 ps, within 100 ps across the hierarchy | slow corner 480.6 to 553.3 ps, skew 72.8 ps; fast 313.5 to 375.4 ps, skew 61.9 ps | ssa_top-route-3 (change of c9dba26), `scripts/clock_hierarchy.tcl` |
+| Flat timing across the hierarchy | met in both modes at both corners | func slow passes; the other three sessions fail hold on input port paths | ssa_top-route-3 (change of c9dba26), `scripts/flat_timing.tcl` |
 | Static IR drop | 1.0% per partition, 2.0% top | tile 0.62%, merge 0.74%, top 1.42% (VDD) and 1.62% (VSS), worst at the activation banks | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-3 |
 | Router DRC, sign-off DRC and LVS | clean | tile and merge 0 markers, sign-off drc and lvs passed; top 0 router markers and lvs passed; top sign-off drc fails only M4.W.3, all 853 markers on the partitions' memories (a 'tool:' row) | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-3 (drc on ssa_top-route-2) |
 | Tile utilization (cells, taps, macros over the core) | about 50% base, 54% with the drop | 52.6% routed | ssa_tile-route-3 |
