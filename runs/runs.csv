@@ -21,3 +21,4 @@ ssa_merge-route-4,ssa_merge,final (GDS); SIGNOFF PASS,3.8,0.0,6.3 (func fast),0,
 ssa_top-route-1,ssa_top,final (GDS); signoff fails,-0.5,-0.5,-14.6 (func fast),0,0 (router),not measured
 ssa_top-route-2,ssa_top,final (GDS) and change stage; signoff open (slew),3.9,0.0,3.8 (func fast),0,0 (router),not measured
 ssa_top-route-3,ssa_top,final (GDS) and change stage; signoff fails (FF hold),3.9,0.0,-8.6 (func fast; signoff -4.4),0,0 (router),not measured
+ssa_top-route-3 (change of c9dba26),ssa_top,change stage again; signoff --only passed every check run (drc and function checks not run),3.9,0.0,-4.7 (func fast flat; signoff +2.2),0,0 (router),not measured

@@ -35,8 +35,8 @@ wires by `flow/scripts/eco_slew.tcl`) and routed again with no marker. On that
 database every check of `signoff run --only` that was run (all but drc and the
 function checks) passed: setup +11.4 ps, hold +2.2 ps (func) and +0.4 ps
 (shift) at FF, slew at most 318.7 ps against 320 ps, ir drop 1.42% (VDD) and
-1.62% (VSS) against 2.0% (these two on the first change of the same run), and
-the checks listed in the run record. The margins of hold and slew are thin.
+1.62% (VSS) against 2.0%, lvs, and the other checks listed in the run record;
+scan shift through its 24 chains passed. The margins of hold and slew are thin.
 Of the project's checks, the clock check passed (skew 72.8 ps at SS) and flat
 timing passes at func slow but fails hold on input port paths in the other
 three sessions (down to -10.1 ps, where sign-off reads the same ports as
@@ -62,8 +62,8 @@ stand in [signoff/pending](signoff/pending).
 | Top setup and hold | met | signoff: setup +11.4 ps (SS), hold +2.2 ps (func FF) and +0.4 ps (shift FF), every item passed; flat: setup +3.9 ps (SS), hold fails on input port paths (-4.7 ps func FF, -0.2 ps shift SS, -10.1 ps shift FF) | ssa_top-route-3 after the change of commit c9dba26, signoff and `scripts/flat_timing.tcl` |
 | Insertion delay, skew | at most 595 ps, within 100 ps across the hierarchy | slow corner 480.6 to 553.3 ps, skew 72.8 ps; fast 313.5 to 375.4 ps, skew 61.9 ps | ssa_top-route-3 (change of c9dba26), `scripts/clock_hierarchy.tcl` |
 | Flat timing across the hierarchy | met in both modes at both corners | func slow passes; the other three sessions fail hold on input port paths | ssa_top-route-3 (change of c9dba26), `scripts/flat_timing.tcl` |
-| Static IR drop | 1.0% per partition, 2.0% top | tile 0.62%, merge 0.74%, top 1.42% (VDD) and 1.62% (VSS), worst at the activation banks | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-3 |
-| Router DRC, sign-off DRC and LVS | clean | tile and merge 0 markers, sign-off drc and lvs passed; top 0 router markers and lvs passed; top sign-off drc fails only M4.W.3, all 853 markers on the partitions' memories (a 'tool:' row) | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-3 (drc on ssa_top-route-2) |
+| Static IR drop | 1.0% per partition, 2.0% top | tile 0.62%, merge 0.74%, top 1.42% (VDD) and 1.62% (VSS), worst at the activation banks | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-3 (change of c9dba26) |
+| Router DRC, sign-off DRC and LVS | clean | tile and merge 0 markers, sign-off drc and lvs passed; top 0 router markers and lvs passed (change of c9dba26); top sign-off drc fails only M4.W.3, all 853 markers on the partitions' memories (a 'tool:' row) | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-3 (drc on ssa_top-route-2) |
 | Tile utilization (cells, taps, macros over the core) | about 50% base, 54% with the drop | 52.6% routed | ssa_tile-route-3 |
 | Merge utilization | 46% | 46.2% placed, 48.2% routed | ssa_merge-route-4 |
 | Channels between partitions | at most 12 um | 11.962 and 11.976 um between partitions, 10.0 to 10.3 um to the core edges | ssa_top-route-3, `scripts/check_floorplan.tcl` |
@@ -71,7 +71,7 @@ stand in [signoff/pending](signoff/pending).
 | SLVT share per level | at most 35% | tile 0.3%, merge 0.2%, top 0.5% | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-3 |
 | Tile cells | about 23,000 | 21,704 routed (ROWS = 8) | ssa_tile-route-3 |
 | Merge cells | about 19,000 | 31,620 routed | ssa_merge-route-4 |
-| Scan shift through every chain | passes | tile 4 x 638-639 flops, merge 4 x 920, top 24 chains (1,101 cycles) pass | `scripts/scan_shift.sh` on the routed levels, ssa_top-route-3 |
+| Scan shift through every chain | passes | tile 4 x 638-639 flops, merge 4 x 920, top 24 chains (1,101 cycles) pass | `scripts/scan_shift.sh` on the routed levels, ssa_top-route-3 (both changes) |
 | Power at the workload | none set | tile 28.2 mW (memories 20.9 mW), merge 93.5 mW (memories 79.1 mW), top 255.2 mW with the partitions (memories and partitions 245.9 mW) | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-3 |
 
 The run records are in [runs/](runs/), with their table in
