@@ -93,7 +93,7 @@ proc pin_location {pin} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# a point inside a partition or a memory moves to the nearest of its edges, plus a row, since the
+# a point inside a partition or a memory moves to the nearest of its edges, two rows out, since the
 # top's wires run in the channels around them
 proc outside_blocks {x y} {
   set row [lindex [[ord::get_db_block] getRows] 0]
