@@ -46,6 +46,8 @@ own_checks() {
 partitions=$!
 step layout-ssa_top make place-ssa_top timing-ssa_top
 wait $partitions
+# the netlists and parasitics of every level, which the top's faults of flat timing and the clock check need
+step hierarchy-views make hierarchy-views
 step signoff-ssa_top signoff_step run signoff/ssa_top.toml -j 14
 own_checks ssa_top
 # stands in for the top's drc item rule/M4.W.3 (signoff/pending): its markers must all lie on the
@@ -59,4 +61,4 @@ step reset-structure "$python" scripts/reset_structure.py
 step flat-timing make flat-timing
 step clock-skew make clock-skew
 
-summary signoff 20
+summary signoff 21

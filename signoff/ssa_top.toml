@@ -578,13 +578,29 @@ build = "sed -i '/dr_last <= 1.b0;/d' rtl/top/ssa_drain_port.sv"
 command = "scripts/four_state.sh"
 says = "dr_last x at core edge 1 after the release"
 
-# the floorplan check fails on a 20 um channel between the quad and the merge
+# the floorplan check fails on a channel of about 20 um between the quad and the merge
 [[fault]]
 name = "wide_merge_channel"
 build = "openroad -exit -no_init tests/faults/widen_merge_channel.tcl"
 command = "env LEVEL=ssa_top ODB=build/ssa_top/results/asap7/ssa_top/base/3_place.odb openroad -exit -no_init scripts/check_floorplan.tcl"
-says = "to u_merge 20.0"
+says = "FAIL  channel east of u_tile1 to u_merge"
 needs = ["build/ssa_top/results/asap7/ssa_top/base/3_place.odb"]
+
+# flat timing across the hierarchy stops when a partition's parasitics are left out: the merge's keep one net
+[[fault]]
+name = "merge_parasitics_lost"
+build = "tclsh tests/faults/drop_merge_parasitics.tcl"
+command = "env MODE=func CORNER=slow VIEWS=build/hier_checks/6_final/views OUT=build/hier_fault sta -no_init -exit scripts/flat_timing.tcl"
+says = "loaded drivers not annotated as read"
+needs = ["build/hier_checks/6_final/views/ssa_top.v", "build/hier_checks/6_final/views/ssa_top.spef", "build/hier_checks/6_final/views/ssa_tile.v", "build/hier_checks/6_final/views/ssa_tile.spef", "build/hier_checks/6_final/views/ssa_merge.v", "build/hier_checks/6_final/views/ssa_merge.spef"]
+
+# the insertion and skew check fails on a tile clocked late: the top's clock wire into u_tile3 given 25 kohm
+[[fault]]
+name = "tile3_clock_late"
+build = "tclsh tests/faults/resistive_tile3_clock.tcl"
+command = "scripts/flat_clock.sh build/hier_checks/6_final/views build/hier_fault"
+says = "over the limit of 100.0"
+needs = ["build/hier_checks/6_final/views/ssa_top.v", "build/hier_checks/6_final/views/ssa_top.spef", "build/hier_checks/6_final/views/ssa_tile.v", "build/hier_checks/6_final/views/ssa_tile.spef", "build/hier_checks/6_final/views/ssa_merge.v", "build/hier_checks/6_final/views/ssa_merge.spef"]
 
 # registers are 32-bit words, and the interface ignores bits 1 and 0 of cfg_addr
 [[allow]]
