@@ -2,12 +2,18 @@
 # repaired, and the changed nets routed again. the result is finished as the flow variant eco
 ECO_RESULTS = $(BUILD)/ssa_top/results/asap7/ssa_top/eco
 ECO_REPORTS = $(BUILD)/ssa_top/reports/asap7/ssa_top/eco
-ECO_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/scripts/top_eco.tcl flow/scripts/eco_slew.tcl flow/eco.mk
+ECO_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/scripts/top_eco.tcl flow/scripts/eco_slew.tcl \
+	flow/scripts/eco_port_hold.tcl flow/eco.mk
 # slew is repaired to 10% under the kit's 320 ps, since the routed wires of the changed nets differ;
 # a net reaching past 60 um is split rather than driven harder: on the 120 um strip feed nets of
 # ssa_top-route-2 the wire alone gave about 290 ps (a BUFx24 driver still 298 ps), a quarter at half
+# input ports keep 28 ps of hold here: flat timing read port paths into u_tile2 20.3 ps shorter than
+# this stage (7.7 ps of it the mean arrival taken over the whole engine, the rest the view's hold
+# figure), and the stage's extraction reads about 2 ps above sign-off's (run ssa_top-route-3)
 ECO_SETTINGS = CLOCK_ECO_LATEST_PS=560 CLOCK_ECO_WINDOW_PS=80 ECO_SETUP_MARGIN_PS=5 ECO_HOLD_MARGIN_PS=8 \
-	ECO_SLEW_TARGET_PS=288 ECO_SLEW_GROUP_UM=20 ECO_SLEW_SIZE_UM=60 ECO_SLEW_BUFFER=BUFx4_ASAP7_75t_R
+	ECO_SLEW_TARGET_PS=288 ECO_SLEW_GROUP_UM=20 ECO_SLEW_SIZE_UM=60 ECO_SLEW_BUFFER=BUFx4_ASAP7_75t_R \
+	ECO_PORT_HOLD_MARGIN_PS=28 ECO_PORT_HOLD_MAX=4 ECO_PORT_HOLD_BUFFER=BUFx2_ASAP7_75t_R \
+	ECO_PORT_HOLD_PORTS="ld_valid ld_tag* ld_data* dr_ready scan_in*"
 # the router passes over the whole top again, however few nets changed, so the change runs on
 # twelve threads, with the partitions' runs long done
 ECO_CORES = 12

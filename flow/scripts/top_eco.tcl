@@ -200,6 +200,9 @@ source $::env(FLOW_SCRIPTS)/eco_slew.tcl
 repair_slew_extracted
 repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN_PS) -hold_margin $::env(ECO_HOLD_MARGIN_PS) \
   -skip_pin_swap -skip_gate_cloning -verbose
+# the input ports keep a larger hold margin, which flat timing across the hierarchy needs
+source $::env(FLOW_SCRIPTS)/eco_port_hold.tcl
+repair_port_hold
 
 # only new and resized cells move
 set moved {}
