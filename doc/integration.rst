@@ -90,6 +90,13 @@ pin, so the chip must clock the registers that face the load and drain ports
 with the engine's insertion delay (the ``max_clock_tree_path`` arc of
 ``core_clk`` in the top's Liberty view) added to its own.
 
+The mean is that of every register of the engine, as flat timing across the
+hierarchy takes it. Sign-off of the top takes it over the top's own registers
+only, the partitions being blocks there, and so reads the ports against a
+reference register 7.7 ps later at the fast corner (run ssa_top-route-3); the
+top's change stage keeps 28 ps of hold on the input ports, so that the ports
+meet both readings.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 26 26 26

@@ -196,3 +196,78 @@ detailed routing, to free the cores for the change stage of commit c9dba26:
 with the top's sign-off still to come, the run could not have ended before
 this session landed, and its change stage was that of the run above. The run
 has no end-to-end result.
+
+Change stage of commit 845cfcb
+------------------------------
+
+Flat timing of the change of commit c9dba26 failed hold on input port paths
+that sign-off passed. A port-by-port comparison at FF (each input port's worst
+hold slack, flat against the change stage's own timing on the top's views)
+gave two causes:
+
+* Wherever a port path ends at the top's own registers, flat timing read it
+  7.7 ps shorter. The SDC counts the ports from the register nearest the mean
+  clock arrival (``at_mean_arrival``); flat timing takes that mean over every
+  register of the engine (reference ``u_merge/u_drain/entry_data[1][65]``,
+  301.0 ps early), the top over its own registers, the partitions being
+  blocks there (306.8 ps at sign-off). The ports' contract is the engine's,
+  so flat timing's reading stands.
+* Into ``u_tile2`` the gap was 18.4 to 20.3 ps (``scan_in[8]`` to ``[11]``),
+  into the other partitions 0 to 9 ps. The tile's fast view gives
+  ``scan_in[0]`` a fall hold figure of 93.1 ps; the tile's own netlist and
+  parasitics, timed alone with the view's SDC, need 104.6 ps at that pin
+  (clock 126.5 ps to the first flop of the chain, hold 5.9 ps, data 27.8 ps),
+  so the view reads this pin about 11.5 ps short. Why
+  ``write_timing_model`` gives the lower figure has not been traced; the other
+  partition pins are not compared one by one, and flat timing is the check
+  that covers them.
+
+``flow/scripts/eco_port_hold.tcl`` now buffers each input port's own net,
+next to its first load, until the port's hold slack in the stage reaches
+28 ps (``ECO_PORT_HOLD_MARGIN_PS``), unless the port's setup slack would drop
+under the stage's 5 ps. The same routed top was changed with the stage of
+commit 845cfcb (12 threads)::
+
+   [INFO FLW-0932] Clock change: 2 balancing buffers removed, 6 added (20.1 ps each).
+   [INFO FLW-0952] Slew over 288 ps at 82 pins: 1 drivers sized up, 77 nets split with 78 buffers.
+   [INFO FLW-0960] Port hold: 74 buffers on 66 ports; 0 ports under 28 ps:
+   [INFO FLW-0934] 2147 nets routed again.
+
+Detailed routing after the change ended with no marker. This database
+replaces the one of commit c9dba26 as the top's latest.
+
+.. image:: ssa_top-route-3-change3.png
+
+``signoff run --only`` on it (every check but drc, the function checks,
+faults and the checks that compare records and levels; build/signoff/top6):
+15 of 15 checks passed. Setup +6.4 ps at SS (``u_load_unpack/g_tile[1].word[0]``
+to the write data of ``g_bank[1]``, +12.0 ps on the previous database); hold
++5.7 ps at FF in both modes (was +2.2 and +0.4 ps); slew at most 318.7 ps
+(``u_merge/in_lane[7]``, SS); ir drop 1.42% (VDD) and 1.62% (VSS); lvs passed;
+255.2 mW; 14,760 timed endpoints.
+
+The project's checks on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Flat timing (``make flat-timing``), four sessions
+     - pass: func slow setup +3.9 ps, hold +18.8 ps; func fast hold +4.5 ps
+       (``ld_data[34]``, which got no buffer of its own); shift slow hold
+       +12.1 ps; shift fast hold +2.0 ps (``scan_in[8]`` into ``u_tile2``)
+   * - Clock across the hierarchy
+     - pass: slow 480.6 to 553.6 ps, skew 73.1 ps; fast 313.5 to 375.4 ps, skew 61.9 ps
+   * - Floorplan
+     - FAIL: west band 53.2% after routing, against 45% and at most 49%
+   * - SLVT share
+     - 0.4% (88 of 19,595 cells)
+   * - Scan shift (``make scan-shift-ssa_top``)
+     - pass: 1,101 cycles through each of the 24 chains
+
+``ld_data[34]`` had 28 ps or more in the stage and 4.5 ps in flat timing,
+more than the 7.7 ps of the reference accounts for; the stage takes the
+reference register before its clock change moves the tree's balancing
+buffers, which may account for the rest, but that has not been traced. The
+hold margins in flat timing (2.0 ps) and at sign-off (5.7 ps) stay thin.

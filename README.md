@@ -9,7 +9,7 @@ activation banks, the block sequencer, the register port and the drain. It is
 implemented on ASAP7 for 1.06 GHz at the slow corner with
 OpenROAD-flow-scripts, as three hardened levels.
 
-![ssa_top after detailed routing and the change stage of commit c9dba26, run ssa_top-route-3; the partitions are blank](runs/ssa_top-route-3-change2.png)
+![ssa_top after detailed routing and the change stage of commit 845cfcb, run ssa_top-route-3; the partitions are blank](runs/ssa_top-route-3-change3.png)
 
 The documents are in [doc/](doc/index.rst): the interface (ports, registers,
 load and drain formats), the partition contracts, the specification with its
@@ -27,28 +27,28 @@ at commit d54a4eb.
 
 The top is not signed off. Its latest layout is run ssa_top-route-3: built
 from synthesis with the flow of commit 132f2d1 (twelve threads) on partition
-views that now state the kit's 320 ps transition limit on their pins (which
-showed 139 partition pins over it on the previous top, up to 875 ps), routed
-with no router marker, then changed on its extracted parasitics by the stage of
-commit c9dba26 (`flow/scripts/top_eco.tcl`, with slew repaired on extracted
-wires by `flow/scripts/eco_slew.tcl`) and routed again with no marker. On that
-database every check of `signoff run --only` that was run (all but drc and the
-function checks) passed: setup +11.4 ps, hold +2.2 ps (func) and +0.4 ps
-(shift) at FF, slew at most 318.7 ps against 320 ps, ir drop 1.42% (VDD) and
-1.62% (VSS) against 2.0%, lvs, and the other checks listed in the run record;
-scan shift through its 24 chains passed. The margins of hold and slew are thin.
-Of the project's checks, the clock check passed (skew 72.8 ps at SS) and flat
-timing passes at func slow but fails hold on input port paths in the other
-three sessions (down to -10.1 ps, where sign-off reads the same ports as
-met); the west band is at 53.2% after routing against 45% planned. Sign-off
+views that state the kit's 320 ps transition limit on their pins, routed with
+no router marker, then changed on its extracted parasitics by the stage of
+commit 845cfcb (`flow/scripts/top_eco.tcl`: clock balance, slew repair on
+extracted wires by `flow/scripts/eco_slew.tcl`, hold and setup repair, and 28
+ps of hold kept on the input ports by `flow/scripts/eco_port_hold.tcl`) and
+routed again with no marker. On that database the 15 checks of `signoff run
+--only` that were run (all but drc, the function checks, faults and the
+checks that compare records and levels) passed: setup +6.4 ps at SS, hold +5.7
+ps at FF in both modes, slew at most 318.7 ps against 320 ps, ir drop 1.42%
+(VDD) and 1.62% (VSS) against 2.0%, lvs. Of the project's checks, flat timing
+across the hierarchy passes in all four sessions (hold down to +2.0 ps at
+shift FF), and the clock check passes (skew 73.1 ps at SS); the west band is
+at 53.2% after routing against 45% planned. The margins of hold and slew are
+thin. The tile's fast timing view reads the hold of its pin `scan_in[0]` about
+11.5 ps short of the tile's own timing (cause not traced; other pins not
+compared one by one); flat timing covers every pin, and the change stage's
+port margin allows for it. Sign-off
 drc of the top (run on ssa_top-route-2) fails only rule M4.W.3, all of whose
 853 markers lie on the memories inside the partitions, which the top's drc
 leaves empty: a 'tool:' row, with `scripts/nested_macro_markers.py` standing
-in. `make signoff` was started from a clean clone of commit 132f2d1: its
-partitions came out identical and passed sign-off, and its top routed
-identical to run ssa_top-route-3; it was stopped in the top's change stage,
-since it could not end before the session landed, so it has no end-to-end
-result yet. The final RTL drop has not arrived and is not built. The open items
+in. `make signoff` has no end-to-end result yet (see the run record and
+[signoff/pending](signoff/pending)). The final RTL drop has not arrived and is not built. The open items
 stand in [signoff/pending](signoff/pending).
 
 | Target | Specification | Measured | Run |
@@ -59,19 +59,19 @@ stand in [signoff/pending](signoff/pending).
 | Line and branch coverage | 90% each | 100% at every level | `signoff --only coverage`, commit bde05d4 |
 | Tile setup and hold, 0.943 ns, SS and FF, 5% OCV, extracted | met | setup +38.1 ps, hold +5.3 ps (FF), both modes | ssa_tile-route-3 |
 | Merge setup and hold | met | setup +3.8 ps, hold +6.3 ps (FF), both modes | ssa_merge-route-4 |
-| Top setup and hold | met | signoff: setup +11.4 ps (SS), hold +2.2 ps (func FF) and +0.4 ps (shift FF), every item passed; flat: setup +3.9 ps (SS), hold fails on input port paths (-4.7 ps func FF, -0.2 ps shift SS, -10.1 ps shift FF) | ssa_top-route-3 after the change of commit c9dba26, signoff and `scripts/flat_timing.tcl` |
-| Insertion delay, skew | at most 595 ps, within 100 ps across the hierarchy | slow corner 480.6 to 553.3 ps, skew 72.8 ps; fast 313.5 to 375.4 ps, skew 61.9 ps | ssa_top-route-3 (change of c9dba26), `scripts/clock_hierarchy.tcl` |
-| Flat timing across the hierarchy | met in both modes at both corners | func slow passes; the other three sessions fail hold on input port paths | ssa_top-route-3 (change of c9dba26), `scripts/flat_timing.tcl` |
-| Static IR drop | 1.0% per partition, 2.0% top | tile 0.62%, merge 0.74%, top 1.42% (VDD) and 1.62% (VSS), worst at the activation banks | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-3 (change of c9dba26) |
-| Router DRC, sign-off DRC and LVS | clean | tile and merge 0 markers, sign-off drc and lvs passed; top 0 router markers and lvs passed (change of c9dba26); top sign-off drc fails only M4.W.3, all 853 markers on the partitions' memories (a 'tool:' row) | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-3 (drc on ssa_top-route-2) |
+| Top setup and hold | met | signoff: setup +6.4 ps (SS), hold +5.7 ps (FF, both modes), every item run passed; flat: setup +3.9 ps (SS), hold +4.5 ps (func FF), +12.1 ps (shift SS), +2.0 ps (shift FF) | ssa_top-route-3 after the change of commit 845cfcb, signoff and `scripts/flat_timing.tcl` |
+| Insertion delay, skew | at most 595 ps, within 100 ps across the hierarchy | slow corner 480.6 to 553.6 ps, skew 73.1 ps; fast 313.5 to 375.4 ps, skew 61.9 ps | ssa_top-route-3 (change of 845cfcb), `scripts/clock_hierarchy.tcl` |
+| Flat timing across the hierarchy | met in both modes at both corners | all four sessions pass | ssa_top-route-3 (change of 845cfcb), `scripts/flat_timing.tcl` |
+| Static IR drop | 1.0% per partition, 2.0% top | tile 0.62%, merge 0.74%, top 1.42% (VDD) and 1.62% (VSS), worst at the activation banks | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-3 (change of 845cfcb) |
+| Router DRC, sign-off DRC and LVS | clean | tile and merge 0 markers, sign-off drc and lvs passed; top 0 router markers and lvs passed (change of 845cfcb); top sign-off drc fails only M4.W.3, all 853 markers on the partitions' memories (a 'tool:' row) | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-3 (drc on ssa_top-route-2) |
 | Tile utilization (cells, taps, macros over the core) | about 50% base, 54% with the drop | 52.6% routed | ssa_tile-route-3 |
 | Merge utilization | 46% | 46.2% placed, 48.2% routed | ssa_merge-route-4 |
 | Channels between partitions | at most 12 um | 11.962 and 11.976 um between partitions, 10.0 to 10.3 um to the core edges | ssa_top-route-3, `scripts/check_floorplan.tcl` |
 | Top outline | about 2:1 | 366.8 x 188.9 um (1.94:1); west band 44.2% placed, 53.2% routed (over 49%) | ssa_top-route-3 |
-| SLVT share per level | at most 35% | tile 0.3%, merge 0.2%, top 0.5% | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-3 |
+| SLVT share per level | at most 35% | tile 0.3%, merge 0.2%, top 0.4% | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-3 (change of 845cfcb) |
 | Tile cells | about 23,000 | 21,704 routed (ROWS = 8) | ssa_tile-route-3 |
 | Merge cells | about 19,000 | 31,620 routed | ssa_merge-route-4 |
-| Scan shift through every chain | passes | tile 4 x 638-639 flops, merge 4 x 920, top 24 chains (1,101 cycles) pass | `scripts/scan_shift.sh` on the routed levels, ssa_top-route-3 (both changes) |
+| Scan shift through every chain | passes | tile 4 x 638-639 flops, merge 4 x 920, top 24 chains (1,101 cycles) pass | `scripts/scan_shift.sh` on the routed levels, ssa_top-route-3 (every change, the last of commit 845cfcb) |
 | Power at the workload | none set | tile 28.2 mW (memories 20.9 mW), merge 93.5 mW (memories 79.1 mW), top 255.2 mW with the partitions (memories and partitions 245.9 mW) | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-3 |
 
 The run records are in [runs/](runs/), with their table in
