@@ -8,13 +8,19 @@ if {$::env(ABSTRACT_STAGE) eq "final"} {
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# write_timing_model counts the clock port's driving cell into every arc,
-# so the view is written from a copy of the level's SDC without it
+# write_timing_model counts a port's driving cell into the port's arcs: the clock port's into
+# every arc, a data port's into its own setup and hold figures (5.3 ps of BUFx4 at scan_in[0] of
+# ssa_tile, fast corner), where the top's own driver and wire are timed again. So the view is
+# written from a copy of the level's SDC without set_driving_cell. It also leaves out the SDC's
+# derates, so the top's sign-off reads the pins' figures without them; flat timing covers that
 set file [open $::env(SDC_FILE)]
 set text [read $file]
 close $file
-if {![regsub -all {(set_driving_cell[^\n]*)\[all_inputs\]} $text {\1[all_inputs -no_clocks]} text]} {
-  error "no set_driving_cell on all_inputs in $::env(SDC_FILE)"
+if {![regsub -all -line {^\s*set_driving_cell\s[^\n]*$} $text {} text]} {
+  error "no set_driving_cell in $::env(SDC_FILE)"
+}
+if {[string first set_driving_cell $text] >= 0} {
+  error "a set_driving_cell is left in the copy of $::env(SDC_FILE)"
 }
 set sdc $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME).sdc
 set file [open $sdc w]
