@@ -271,3 +271,39 @@ more than the 7.7 ps of the reference accounts for; the stage takes the
 reference register before its clock change moves the tree's balancing
 buffers, which may account for the rest, but that has not been traced. The
 hold margins in flat timing (2.0 ps) and at sign-off (5.7 ps) stay thin.
+
+Partition views of commit 911f40d
+---------------------------------
+
+The 11.5 ps at ``scan_in[0]`` of ``ssa_tile`` was traced in the tile's own
+timing at FF. Written from the view's SDC, the hold figure is 93.1 ps with
+the data inputs' ``set_driving_cell`` (BUFx4) and 98.4 ps without it; the
+tile's own netlist and parasitics with the SDC's derates need 104.6 ps. The
+figure does not move with ``set_timing_derate`` or clock uncertainty, so
+``write_timing_model`` leaves the derates out. ``flow/scripts/top_abstract.tcl``
+had removed the driving cell from the clock port only; since commit 911f40d
+it removes every ``set_driving_cell``, as the plan asks for the views. Views
+written by that script from the routed partitions, in a scratch folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, corner
+     - Hold figures of the input pins
+     - Setup figures
+   * - ``ssa_tile`` (129 pins), FF
+     - up 2.5 to 7.3 ps (mean 3.6)
+     - down 2.7 to 7.5 ps
+   * - ``ssa_tile``, SS
+     - up 5.9 to 18.5 ps (mean 8.4)
+     - down 6.4 to 18.9 ps
+   * - ``ssa_merge`` (450 pins), FF
+     - up 2.0 to 8.2 ps (mean 3.0)
+     - down 2.1 to 8.2 ps
+   * - ``ssa_merge``, SS
+     - up 5.0 to 21.3 ps (mean 6.8)
+     - down 5.4 to 21.5 ps
+
+The clock tree paths and the output arcs are the same. The top of this run
+was built, changed and signed off on the earlier views; it has not been
+rebuilt on these.

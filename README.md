@@ -40,10 +40,14 @@ ps at FF in both modes, slew at most 318.7 ps against 320 ps, ir drop 1.42%
 across the hierarchy passes in all four sessions (hold down to +2.0 ps at
 shift FF), and the clock check passes (skew 73.1 ps at SS); the west band is
 at 53.2% after routing against 45% planned. The margins of hold and slew are
-thin. The tile's fast timing view reads the hold of its pin `scan_in[0]` about
-11.5 ps short of the tile's own timing (cause not traced; other pins not
-compared one by one); flat timing covers every pin, and the change stage's
-port margin allows for it. Sign-off
+thin. The partitions' timing views read the hold of their input pins short: at
+`scan_in[0]` of `ssa_tile` by 11.5 ps at FF, since `write_timing_model`
+counted the pin's driving cell into the figure and leaves out the SDC's
+derates. Since commit 911f40d the views are written without
+`set_driving_cell`, as the plan asks (hold figures up 2.0 to 8.2 ps at FF and
+5.0 to 21.3 ps at SS, setup down as much); the top above was built on the
+earlier views and has not been rebuilt on these. The derates stay out of the
+views; flat timing covers every pin with them. Sign-off
 drc of the top (run on ssa_top-route-2) fails only rule M4.W.3, all of whose
 853 markers lie on the memories inside the partitions, which the top's drc
 leaves empty: a 'tool:' row, with `scripts/nested_macro_markers.py` standing
