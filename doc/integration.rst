@@ -172,7 +172,11 @@ RTL drop).
        corner and the fast corner (FF, 0.77 V, 0 C), each written in an
        OpenROAD session of its own. Every input pin, and by default every
        output, carries the kit's max_transition of 320 ps, so that the level
-       above repairs and checks the slew at the partition's pins
+       above repairs and checks the slew at the partition's pins. Written
+       from the level's SDC without ``set_driving_cell``; the figures carry
+       no derate, so a level that times a partition on its view reads the
+       pins' setup and hold without the 5% OCV, which flat timing across the
+       hierarchy adds back
    * - Netlist
      - Verilog after scan stitching and routing
    * - SPEF
