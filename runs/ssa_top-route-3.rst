@@ -307,3 +307,32 @@ written by that script from the routed partitions, in a scratch folder:
 The clock tree paths and the output arcs are the same. The top of this run
 was built, changed and signed off on the earlier views; it has not been
 rebuilt on these.
+
+Full sign-off of the change of commit 845cfcb
+---------------------------------------------
+
+``signoff run signoff/ssa_top.toml`` whole (4 jobs) on the database of the
+change of commit 845cfcb. Every check that ended passed, but drc: lock,
+placement, size, structure, design, grid, equiv, routing, power, parasitics,
+electrical, corners, slack, crossings, coverage, bench, macros, exceptions,
+constrained, gatesim, clocks, sdc, rtl, ir, lvs, mutants (5,394 s), levels
+and goals. drc failed rule ``M4.W.3`` alone, with 1,102 markers (141 of 703
+windows); ``scripts/nested_macro_markers.py`` placed all of them on the 20
+memories inside the partitions, as on ``ssa_top-route-2`` (853 markers
+there): the 'tool:' row of ``signoff/pending``. The run was stopped by a
+restart of the machine before its faults and record checks had ended, so it
+gave no verdict; its log was lost with the machine.
+
+Release run of commit 2daa9e2
+-----------------------------
+
+``make signoff`` from a clean clone of commit 2daa9e2, started at 01:15 on
+2026-12-21, with other work beside it at lower priority. The partitions'
+layouts took 4,301 s (tile) and 7,384 s (merge) side by side; ``signoff
+run`` gave SIGNOFF PASS for both (2,184 s and 2,319 s on 3 cores), and their
+scan shift, floorplan and SLVT checks passed. Whether they came out identical
+to the earlier builds was not compared. The top's layout, change stage
+included, took 9,131 s (03:22 to 05:54 on 12 threads). The top's
+``signoff run`` (14 jobs) had been running for about ten minutes when a
+restart of the machine stopped it; the run has no end-to-end result, and its
+build folder was lost with the machine.

@@ -47,11 +47,13 @@ derates. Since commit 911f40d the views are written without
 `set_driving_cell`, as the plan asks (hold figures up 2.0 to 8.2 ps at FF and
 5.0 to 21.3 ps at SS, setup down as much); the top above was built on the
 earlier views and has not been rebuilt on these. The derates stay out of the
-views; flat timing covers every pin with them. Sign-off
-drc of the top (run on ssa_top-route-2) fails only rule M4.W.3, all of whose
-853 markers lie on the memories inside the partitions, which the top's drc
-leaves empty: a 'tool:' row, with `scripts/nested_macro_markers.py` standing
-in. `make signoff` has no end-to-end result yet (see the run record and
+views; flat timing covers every pin with them. The whole `signoff run` of
+that database passed every check that ended but drc, which fails only rule
+M4.W.3: all of its 1,102 markers lie on the memories inside the partitions,
+which the top's drc leaves empty (a 'tool:' row, with
+`scripts/nested_macro_markers.py` standing in). A restart of the machine
+stopped that run before its faults and record checks ended, so it gave no
+verdict. `make signoff` has no end-to-end result yet (see the run record and
 [signoff/pending](signoff/pending)). The final RTL drop has not arrived and is not built. The open items
 stand in [signoff/pending](signoff/pending).
 
@@ -67,7 +69,7 @@ stand in [signoff/pending](signoff/pending).
 | Insertion delay, skew | at most 595 ps, within 100 ps across the hierarchy | slow corner 480.6 to 553.6 ps, skew 73.1 ps; fast 313.5 to 375.4 ps, skew 61.9 ps | ssa_top-route-3 (change of 845cfcb), `scripts/clock_hierarchy.tcl` |
 | Flat timing across the hierarchy | met in both modes at both corners | all four sessions pass | ssa_top-route-3 (change of 845cfcb), `scripts/flat_timing.tcl` |
 | Static IR drop | 1.0% per partition, 2.0% top | tile 0.62%, merge 0.74%, top 1.42% (VDD) and 1.62% (VSS), worst at the activation banks | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-3 (change of 845cfcb) |
-| Router DRC, sign-off DRC and LVS | clean | tile and merge 0 markers, sign-off drc and lvs passed; top 0 router markers and lvs passed (change of 845cfcb); top sign-off drc fails only M4.W.3, all 853 markers on the partitions' memories (a 'tool:' row) | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-3 (drc on ssa_top-route-2) |
+| Router DRC, sign-off DRC and LVS | clean | tile and merge 0 markers, sign-off drc and lvs passed; top 0 router markers and lvs passed (change of 845cfcb); top sign-off drc fails only M4.W.3, all 1,102 markers on the partitions' memories (a 'tool:' row) | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-3 (change of 845cfcb) |
 | Tile utilization (cells, taps, macros over the core) | about 50% base, 54% with the drop | 52.6% routed | ssa_tile-route-3 |
 | Merge utilization | 46% | 46.2% placed, 48.2% routed | ssa_merge-route-4 |
 | Channels between partitions | at most 12 um | 11.962 and 11.976 um between partitions, 10.0 to 10.3 um to the core edges | ssa_top-route-3, `scripts/check_floorplan.tcl` |
