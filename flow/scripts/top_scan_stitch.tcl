@@ -30,9 +30,26 @@ proc clock_port {iterm} {
   return ""
 }
 
-# scan flops of each clock in snake order, in bands of a few rows
+# the drain band lies east of the merge, which the top can cross only on M7 and north to south:
+# a link between the band and the rest goes round the merge, over 170 um at mid-height, and a
+# snake across the whole core made one such link in each band of rows (26 of them after
+# placement, one of which global routing could not take round)
+set drain_band ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ssa_merge"} {
+    set drain_band [[$inst getBBox] xMax]
+  }
+}
+if {$drain_band eq ""} {
+  error "no ssa_merge instance to bound the drain band"
+}
+
+# scan flops of each clock in snake order, in bands of a few rows, west of the drain band; the
+# band's flops follow from north to south, so that a chain enters the band once, round the
+# merge's north end, and leaves it at the south end, the side of the scan ports
 set band [expr {int(5.0 * $dbu)}]
 set flops [dict create core_clk {} cfg_clk {}]
+set east [dict create core_clk {} cfg_clk {}]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set clock [clock_port [$inst findITerm CLK]]
@@ -40,13 +57,19 @@ foreach inst [$block getInsts] {
     error "scan flop [$inst getName] is clocked from '$clock'"
   }
   lassign [$inst getLocation] x y
+  if {$x >= $drain_band} {
+    dict lappend east $clock [list 0 [expr {-$y}] [$inst getName] $inst]
+    continue
+  }
   set row [expr {$y / $band}]
   set key [expr {$row % 2 ? -$x : $x}]
   dict lappend flops $clock [list $row $key [$inst getName] $inst]
 }
 dict for {clock list} $flops {
   set list [lsort -integer -index 1 [lsort -dictionary -index 2 $list]]
-  dict set flops $clock [lsort -integer -index 0 $list]
+  set column [lsort -integer -index 1 [lsort -dictionary -index 2 [dict get $east $clock]]]
+  dict set flops $clock [concat [lsort -integer -index 0 $list] $column]
+  utl::info FLW 904 "Scan flops on $clock: [llength $list] west of the drain band, [llength $column] in it."
 }
 
 proc port_net {name} {
