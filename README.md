@@ -9,7 +9,7 @@ activation banks, the block sequencer, the register port and the drain. It is
 implemented on ASAP7 for 1.06 GHz at the slow corner with
 OpenROAD-flow-scripts, as three hardened levels.
 
-![ssa_top after detailed routing and the change stage of commit 845cfcb, run ssa_top-route-3; the partitions are blank](runs/ssa_top-route-3-change3.png)
+![ssa_top after detailed routing and the change stage, run ssa_top-route-4 (commit 3b30c3d); the partitions are blank](runs/ssa_top-route-4.png)
 
 The documents are in [doc/](doc/index.rst): the interface (ports, registers,
 load and drain formats), the partition contracts, the specification with its
@@ -25,37 +25,43 @@ synthesis with the frozen outlines of commit d954069, both came out identical
 byte for byte to those runs, and `signoff run` gave SIGNOFF PASS again for both
 at commit d54a4eb.
 
-The top is not signed off. Its latest layout is run ssa_top-route-3: built
-from synthesis with the flow of commit 132f2d1 (twelve threads) on partition
-views that state the kit's 320 ps transition limit on their pins, routed with
-no router marker, then changed on its extracted parasitics by the stage of
-commit 845cfcb (`flow/scripts/top_eco.tcl`: clock balance, slew repair on
-extracted wires by `flow/scripts/eco_slew.tcl`, hold and setup repair, and 28
-ps of hold kept on the input ports by `flow/scripts/eco_port_hold.tcl`) and
-routed again with no marker. On that database the 15 checks of `signoff run
---only` that were run (all but drc, the function checks, faults and the
-checks that compare records and levels) passed: setup +6.4 ps at SS, hold +5.7
-ps at FF in both modes, slew at most 318.7 ps against 320 ps, ir drop 1.42%
-(VDD) and 1.62% (VSS) against 2.0%, lvs. Of the project's checks, flat timing
-across the hierarchy passes in all four sessions (hold down to +2.0 ps at
-shift FF), and the clock check passes (skew 73.1 ps at SS); the west band is
-at 53.2% after routing against 45% planned. The margins of hold and slew are
-thin. The partitions' timing views read the hold of their input pins short: at
-`scan_in[0]` of `ssa_tile` by 11.5 ps at FF, since `write_timing_model`
-counted the pin's driving cell into the figure and leaves out the SDC's
-derates. Since commit 911f40d the views are written without
-`set_driving_cell`, as the plan asks (hold figures up 2.0 to 8.2 ps at FF and
-5.0 to 21.3 ps at SS, setup down as much); the top above was built on the
-earlier views and has not been rebuilt on these. The derates stay out of the
-views; flat timing covers every pin with them. The whole `signoff run` of
-that database passed every check that ended but drc, which fails only rule
-M4.W.3: all of its 1,102 markers lie on the memories inside the partitions,
-which the top's drc leaves empty (a 'tool:' row, with
-`scripts/nested_macro_markers.py` standing in). A restart of the machine
-stopped that run before its faults and record checks ended, so it gave no
-verdict. `make signoff` has no end-to-end result yet (see the run record and
-[signoff/pending](signoff/pending)). The final RTL drop has not arrived and is not built. The open items
-stand in [signoff/pending](signoff/pending).
+The top is not signed off. Its latest layout is run ssa_top-route-4, built
+at commit 3b30c3d from placement on (twelve threads) on the partition views
+of commit 911f40d, which are written without `set_driving_cell`, and with the
+partitions of the release run below. It routed with no marker, and was
+changed on its extracted parasitics by the stage of `flow/scripts/top_eco.tcl`
+(clock balance, slew repair by `flow/scripts/eco_slew.tcl`, hold and setup
+repair, 28 ps of hold kept on the input ports by
+`flow/scripts/eco_port_hold.tcl`; `dr_ready` kept 27.3 ps, since one buffer
+more would have missed setup) and routed again with no marker. On that
+database `signoff run --only` with every check but drc and the function
+checks that CI runs (bench, coverage, mutants, design), faults and record
+left out passed 23 checks, among them slack, electrical (slew at most 317.4
+ps against 320 ps), ir (1.42% on VDD, 1.62% on VSS against 2.0%), lvs,
+gatesim and levels; goals failed there only because bench was left out, and
+passed in a run of bench and goals. Setup +13.8 ps at SS, hold +4.3 ps at FF
+in both modes, 255.3 mW. Of the project's checks, flat timing across the hierarchy passes in
+all four sessions (setup +3.9 ps, hold +6.8 ps at SS and +4.3 ps at FF), the
+clock check passes (at most 559.9 ps, skew 59.7 ps at SS), scan shift
+through the 24 chains passes, and the west band is at 53.3% against 45%
+planned, the one failing item of the floorplan check. The margins of hold
+are thin. The views carry no derate; flat timing covers every pin with them.
+
+`make signoff` from a clean clone of commit 9da4690 gave SIGNOFF PASS for
+both partitions, whose layouts came out with the figures of runs
+ssa_tile-route-3 and ssa_merge-route-4, and their own checks passed; the
+top's global routing then failed with 249 overflow, on a scan link that the
+stitch had drawn across the merge, where the top has no east-west track.
+Commit 3b30c3d stitches the drain band's flops as a column of their own, and
+run ssa_top-route-4 above is that fix, built outside `make signoff`. So
+`make signoff` still has no end-to-end result (see the run record of
+ssa_top-route-4 and [signoff/pending](signoff/pending)). Sign-off drc of the
+top was last run on ssa_top-route-3 (change of commit 845cfcb), where it
+failed only rule M4.W.3: all of its 1,102 markers lie on the memories inside
+the partitions, which the top's drc leaves empty (a 'tool:' row, with
+`scripts/nested_macro_markers.py` standing in). It has not been run on
+ssa_top-route-4. The final RTL drop has not arrived and is not built. The
+open items stand in [signoff/pending](signoff/pending).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -65,20 +71,20 @@ stand in [signoff/pending](signoff/pending).
 | Line and branch coverage | 90% each | 100% at every level | `signoff --only coverage`, commit bde05d4 |
 | Tile setup and hold, 0.943 ns, SS and FF, 5% OCV, extracted | met | setup +38.1 ps, hold +5.3 ps (FF), both modes | ssa_tile-route-3 |
 | Merge setup and hold | met | setup +3.8 ps, hold +6.3 ps (FF), both modes | ssa_merge-route-4 |
-| Top setup and hold | met | signoff: setup +6.4 ps (SS), hold +5.7 ps (FF, both modes), every item run passed; flat: setup +3.9 ps (SS), hold +4.5 ps (func FF), +12.1 ps (shift SS), +2.0 ps (shift FF) | ssa_top-route-3 after the change of commit 845cfcb, signoff and `scripts/flat_timing.tcl` |
-| Insertion delay, skew | at most 595 ps, within 100 ps across the hierarchy | slow corner 480.6 to 553.6 ps, skew 73.1 ps; fast 313.5 to 375.4 ps, skew 61.9 ps | ssa_top-route-3 (change of 845cfcb), `scripts/clock_hierarchy.tcl` |
-| Flat timing across the hierarchy | met in both modes at both corners | all four sessions pass | ssa_top-route-3 (change of 845cfcb), `scripts/flat_timing.tcl` |
-| Static IR drop | 1.0% per partition, 2.0% top | tile 0.62%, merge 0.74%, top 1.42% (VDD) and 1.62% (VSS), worst at the activation banks | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-3 (change of 845cfcb) |
-| Router DRC, sign-off DRC and LVS | clean | tile and merge 0 markers, sign-off drc and lvs passed; top 0 router markers and lvs passed (change of 845cfcb); top sign-off drc fails only M4.W.3, all 1,102 markers on the partitions' memories (a 'tool:' row) | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-3 (change of 845cfcb) |
+| Top setup and hold | met | signoff: setup +13.8 ps (SS), hold +4.3 ps (FF, both modes), slew at most 317.4 ps against 320 ps; flat: setup +3.9 ps (SS), hold +6.8 ps (SS) and +4.3 ps (FF) in both modes | ssa_top-route-4 (commit 3b30c3d), signoff and `scripts/flat_timing.tcl` |
+| Insertion delay, skew | at most 595 ps, within 100 ps across the hierarchy | slow corner 500.2 to 559.9 ps, skew 59.7 ps; fast 325.0 to 385.2 ps, skew 60.2 ps | ssa_top-route-4, `scripts/clock_hierarchy.tcl` |
+| Flat timing across the hierarchy | met in both modes at both corners | all four sessions pass | ssa_top-route-4, `scripts/flat_timing.tcl` |
+| Static IR drop | 1.0% per partition, 2.0% top | tile 0.62%, merge 0.74%, top 1.42% (VDD) and 1.62% (VSS), worst at the activation banks | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-4 |
+| Router DRC, sign-off DRC and LVS | clean | tile and merge 0 markers, sign-off drc and lvs passed; top 0 router markers and lvs passed; top sign-off drc fails only M4.W.3, all 1,102 markers on the partitions' memories (a 'tool:' row) | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-4 (drc on ssa_top-route-3, change of 845cfcb) |
 | Tile utilization (cells, taps, macros over the core) | about 50% base, 54% with the drop | 52.6% routed | ssa_tile-route-3 |
 | Merge utilization | 46% | 46.2% placed, 48.2% routed | ssa_merge-route-4 |
-| Channels between partitions | at most 12 um | 11.962 and 11.976 um between partitions, 10.0 to 10.3 um to the core edges | ssa_top-route-3, `scripts/check_floorplan.tcl` |
-| Top outline | about 2:1 | 366.8 x 188.9 um (1.94:1); west band 44.2% placed, 53.2% routed (over 49%) | ssa_top-route-3 |
-| SLVT share per level | at most 35% | tile 0.3%, merge 0.2%, top 0.4% | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-3 (change of 845cfcb) |
+| Channels between partitions | at most 12 um | 11.962 and 11.976 um between partitions, 10.0 to 10.3 um to the core edges | ssa_top-route-4, `scripts/check_floorplan.tcl` |
+| Top outline | about 2:1 | 366.8 x 188.9 um (1.94:1); west band 53.0% routed, 53.3% after the change (over 49%) | ssa_top-route-4 |
+| SLVT share per level | at most 35% | tile 0.3%, merge 0.2%, top 0.4% (91 of 20,694 cells) | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-4 |
 | Tile cells | about 23,000 | 21,704 routed (ROWS = 8) | ssa_tile-route-3 |
 | Merge cells | about 19,000 | 31,620 routed | ssa_merge-route-4 |
-| Scan shift through every chain | passes | tile 4 x 638-639 flops, merge 4 x 920, top 24 chains (1,101 cycles) pass | `scripts/scan_shift.sh` on the routed levels, ssa_top-route-3 (every change, the last of commit 845cfcb) |
-| Power at the workload | none set | tile 28.2 mW (memories 20.9 mW), merge 93.5 mW (memories 79.1 mW), top 255.2 mW with the partitions (memories and partitions 245.9 mW) | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-3 |
+| Scan shift through every chain | passes | tile 4 x 638-639 flops, merge 4 x 920, top 24 chains (1,101 cycles) pass | `scripts/scan_shift.sh` on the routed levels, ssa_top-route-4 |
+| Power at the workload | none set | tile 28.2 mW (memories 20.9 mW), merge 93.5 mW (memories 79.1 mW), top 255.3 mW with the partitions | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-4 |
 
 The run records are in [runs/](runs/), with their table in
 [runs/runs.csv](runs/runs.csv).
