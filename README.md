@@ -23,7 +23,8 @@ gave SIGNOFF PASS for `ssa_tile` (run ssa_tile-route-3) and for `ssa_merge`
 (run ssa_merge-route-4), both with the RTL of commit 578fb4c. Rebuilt from
 synthesis with the frozen outlines of commit d954069, both came out identical
 byte for byte to those runs, and `signoff run` gave SIGNOFF PASS again for both
-at commit d54a4eb.
+at commit d54a4eb, and again in the release run of commit 9da4690 (run record
+of ssa_top-route-4), where their layouts gave the same timing figures.
 
 The top is not signed off. Its latest layout is run ssa_top-route-4, built
 at commit 3b30c3d from placement on (twelve threads) on the partition views
@@ -34,9 +35,9 @@ changed on its extracted parasitics by the stage of `flow/scripts/top_eco.tcl`
 repair, 28 ps of hold kept on the input ports by
 `flow/scripts/eco_port_hold.tcl`; `dr_ready` kept 27.3 ps, since one buffer
 more would have missed setup) and routed again with no marker. On that
-database `signoff run --only` with every check but drc and the function
-checks that CI runs (bench, coverage, mutants, design), faults and record
-left out passed 23 checks, among them slack, electrical (slew at most 317.4
+database `signoff run --only`, with drc, faults, record and the function
+checks that CI runs (design, bench, coverage, mutants) left out, passed 23
+checks, among them slack, electrical (slew at most 317.4
 ps against 320 ps), ir (1.42% on VDD, 1.62% on VSS against 2.0%), lvs,
 gatesim and levels; goals failed there only because bench was left out, and
 passed in a run of bench and goals. Setup +13.8 ps at SS, hold +4.3 ps at FF
