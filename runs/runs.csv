@@ -23,4 +23,4 @@ ssa_top-route-2,ssa_top,final (GDS) and change stage; signoff open (slew),3.9,0.
 ssa_top-route-3,ssa_top,final (GDS) and change stage; signoff fails (FF hold),3.9,0.0,-8.6 (func fast; signoff -4.4),0,0 (router),not measured
 ssa_top-route-3 (change of c9dba26),ssa_top,change stage again; signoff --only passed every check run (drc and function checks not run),3.9,0.0,-4.7 (func fast flat; signoff +2.2),0,0 (router),not measured
 ssa_top-route-3 (change of 845cfcb),ssa_top,change stage again (port hold); signoff --only passed the 15 checks run (drc and function checks not run),3.9,0.0,4.5 (func fast flat; signoff +5.7),0,0 (router),not measured
-ssa_top-route-4,ssa_top,final (GDS) and change stage; signoff --only passed every check run (drc and function checks not run),3.9,0.0,4.3 (FF flat; signoff +4.3),0,0 (router),not measured
+ssa_top-route-4,ssa_top,final (GDS) and change stage; signoff --only passed 23 checks and goals with bench in a second run (drc and function checks not run),3.9,0.0,4.3 (FF flat; signoff +4.3),0,0 (router),not measured

@@ -142,5 +142,5 @@ The project's checks on the changed top:
      - pass: 1,101 cycles through each of the 24 chains
 
 Sign-off drc, faults and record were not run on this database. The hold
-margins stay thin: +4.3 ps at FF at sign-off and in flat timing, on scan
-inputs of the load unpacker.
+margins stay thin: +4.3 ps at FF at sign-off (a scan input of the load
+unpacker) and in flat timing (whose worst path was not read).
