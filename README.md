@@ -48,6 +48,16 @@ through the 24 chains passes, and the west band is at 53.3% against 45%
 planned, the one failing item of the floorplan check. The margins of hold
 are thin. The views carry no derate; flat timing covers every pin with them.
 
+The top's flow has changed since ssa_top-route-4, and the changed top has only
+been placed and globally routed (run ssa_top-grt-5, four threads): its clock
+tree gives the west band's and the drain band's registers roots of their own,
+so that their clock paths share the region's delay, and moves each clock gate
+to its registers; the west band is 31.5 um wide and the drain band 8.6 um, in
+the same outline. At global route the hold buffers fell from 7,797 to 3,785
+and the west band stands at 47.3%, with every item of the floorplan check
+passing; hold repair left -18.3 ps on scan enable pins, which sign-off holds
+by case analysis. It has not been routed in detail or signed off.
+
 `make signoff` from a clean clone of commit 9da4690 gave SIGNOFF PASS for
 both partitions, whose layouts came out with the figures of runs
 ssa_tile-route-3 and ssa_merge-route-4, and their own checks passed; the
@@ -80,7 +90,7 @@ open items stand in [signoff/pending](signoff/pending).
 | Tile utilization (cells, taps, macros over the core) | about 50% base, 54% with the drop | 52.6% routed | ssa_tile-route-3 |
 | Merge utilization | 46% | 46.2% placed, 48.2% routed | ssa_merge-route-4 |
 | Channels between partitions | at most 12 um | 11.962 and 11.976 um between partitions, 10.0 to 10.3 um to the core edges | ssa_top-route-4, `scripts/check_floorplan.tcl` |
-| Top outline | about 2:1 | 366.8 x 188.9 um (1.94:1); west band 53.0% routed, 53.3% after the change (over 49%) | ssa_top-route-4 |
+| Top outline | about 2:1 | 366.8 x 188.9 um (1.94:1); west band 53.0% routed, 53.3% after the change (over 49%); with regional clock roots and a 31.5 um band, 47.3% at global route | ssa_top-route-4; ssa_top-grt-5 (not routed in detail) |
 | SLVT share per level | at most 35% | tile 0.3%, merge 0.2%, top 0.4% (91 of 20,694 cells) | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-4 |
 | Tile cells | about 23,000 | 21,704 routed (ROWS = 8) | ssa_tile-route-3 |
 | Merge cells | about 19,000 | 31,620 routed | ssa_merge-route-4 |
