@@ -31,6 +31,29 @@ proc tree_nets {{limit ""} {root ""}} {
   return $nets
 }
 
+# the arrivals at the register clock pins below a net, through buffers and, if asked, clock gates
+proc register_arrivals {net {through_gates 0}} {
+  set times {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      } elseif {$through_gates && [string match ICG* $master]} {
+        lappend nets [[[$iterm getInst] findITerm GCLK] getNet]
+      } elseif {[regexp {^(SDF|DFF)} $master]} {
+        lappend times [arrival $iterm]
+      }
+    }
+  }
+  return $times
+}
+
 # regional roots
 # each region's tree was built under a clock of its own; the root now joins the core clock's root net,
 # and its registers' mean arrival behind it is the latency for which it is fed below
@@ -43,25 +66,7 @@ foreach clock [get_clocks -quiet clock_region_*] {
 estimate_parasitics -placement
 foreach inst [$block getInsts] {
   if {![string match clkbuf_region_* [$inst getName]]} continue
-  set times {}
-  set nets [list [[$inst findITerm Y] getNet]]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set load [$iterm getInst]
-      set master [[$load getMaster] getName]
-      if {[string match BUF* $master]} {
-        lappend nets [[$load findITerm Y] getNet]
-      } elseif {[string match ICG* $master]} {
-        lappend nets [[$load findITerm GCLK] getNet]
-      } elseif {[regexp {^(SDF|DFF)} $master]} {
-        lappend times [arrival $iterm]
-      }
-    }
-  }
+  set times [register_arrivals [[$inst findITerm Y] getNet] 1]
   set internal [expr {[tcl::mathop::+ {*}$times] / [llength $times] - [arrival [$inst findITerm A]]}]
   dict set region_latency [$inst getName] $internal
   utl::info FLW 928 [format "%s: %d registers, %.0f ps behind its root." [$inst getName] [llength $times] $internal]
@@ -71,22 +76,7 @@ foreach inst [$block getInsts] {
 # a gate whose registers arrive late takes its clock one level up the tree, ahead of its leaf buffer
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set times {}
-  set nets [list [[$inst findITerm GCLK] getNet]]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set load [$iterm getInst]
-      if {[string match BUF* [[$load getMaster] getName]]} {
-        lappend nets [[$load findITerm Y] getNet]
-      } elseif {[regexp {^(SDF|DFF)} [[$load getMaster] getName]]} {
-        lappend times [arrival $iterm]
-      }
-    }
-  }
+  set times [register_arrivals [[$inst findITerm GCLK] getNet]]
   if {![llength $times] || [tcl::mathfunc::max {*}$times] <= $target} continue
   set clock [$inst findITerm CLK]
   set leaf [[$clock getNet] getFirstDriverInst]
