@@ -6,6 +6,43 @@ are written without ``set_driving_cell``, with the scan stitch of commit
 3b30c3d. The partitions are those of the release run below (twelve threads
 for the top, four for each partition).
 
+Release run of commit 76101a8
+-----------------------------
+
+``make signoff`` from a clean clone of commit 76101a8 (build folder under
+``/var/cache``), started at 12:13 on 2026-12-21. Experiments on the top's
+clock tree (run ``ssa_top-grt-5``) and CI ran beside it on four to twelve
+more threads, which slowed its merge layout by about 15 minutes against the
+run below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Tile layout, four threads
+     - pass, 4,414 s: setup +38.1 ps (SS), hold +5.3 ps (FF), both modes
+   * - Merge layout, four threads
+     - pass, 7,538 s: setup +3.8 ps (SS), hold +6.3 ps (FF), both modes
+   * - ``signoff run`` of ``ssa_tile`` (3 jobs)
+     - SIGNOFF PASS, 2,080 s: 28 passed; lock, frozen, antenna, rebuilt,
+       levels and goals not applicable
+   * - ``signoff run`` of ``ssa_merge`` (3 jobs)
+     - SIGNOFF PASS, 1,955 s: 27 passed; the same not applicable, and faults
+   * - Scan shift, floorplan and SLVT checks of both partitions
+     - pass
+   * - Top layout, twelve threads
+     - stopped in detailed routing after 3,401 s; its placed and clock-tree
+       databases were identical byte for byte to those of this run, its
+       global route database was not
+
+At 15:15 the top was still in its first detailed routing. Its change stage,
+its sign-off (1 to 1.5 hours on fourteen jobs) and the checks across the
+hierarchy could not have ended before the session had to land, so the top's
+layout was stopped there, and the run after the partitions' checks. The
+machine went to the routed build of the top of commit ae85a79 (run
+``ssa_top-grt-5``). ``make signoff`` has again no end-to-end result.
+
 Release run of commit 9da4690
 -----------------------------
 

@@ -23,8 +23,9 @@ gave SIGNOFF PASS for `ssa_tile` (run ssa_tile-route-3) and for `ssa_merge`
 (run ssa_merge-route-4), both with the RTL of commit 578fb4c. Rebuilt from
 synthesis with the frozen outlines of commit d954069, both came out identical
 byte for byte to those runs, and `signoff run` gave SIGNOFF PASS again for both
-at commit d54a4eb, and again in the release run of commit 9da4690 (run record
-of ssa_top-route-4), where their layouts gave the same timing figures.
+at commit d54a4eb, and again in the release runs of commits 9da4690 and
+76101a8 (run record of ssa_top-route-4), where their layouts gave the same
+timing figures.
 
 The top is not signed off. Its latest layout is run ssa_top-route-4, built
 at commit 3b30c3d from placement on (twelve threads) on the partition views
@@ -58,19 +59,19 @@ and the west band stands at 47.3%, with every item of the floorplan check
 passing; hold repair left -18.3 ps on scan enable pins, which sign-off holds
 by case analysis. It has not been routed in detail or signed off.
 
-`make signoff` from a clean clone of commit 9da4690 gave SIGNOFF PASS for
-both partitions, whose layouts came out with the figures of runs
-ssa_tile-route-3 and ssa_merge-route-4, and their own checks passed; the
-top's global routing then failed with 249 overflow, on a scan link that the
-stitch had drawn across the merge, where the top has no east-west track.
-Commit 3b30c3d stitches the drain band's flops as a column of their own, and
-run ssa_top-route-4 above is that fix, built outside `make signoff`. So
-`make signoff` still has no end-to-end result (see the run record of
-ssa_top-route-4 and [signoff/pending](signoff/pending)). Sign-off drc of the
-top was last run on ssa_top-route-3 (change of commit 845cfcb), where it
-failed only rule M4.W.3: all of its 1,102 markers lie on the memories inside
-the partitions, which the top's drc leaves empty (a 'tool:' row, with
-`scripts/nested_macro_markers.py` standing in). It has not been run on
+`make signoff` has no end-to-end result. From a clean clone of commit 9da4690
+it gave SIGNOFF PASS for both partitions, and their own checks passed; the
+top's global routing then failed on a scan link drawn across the merge, which
+commit 3b30c3d mends (run ssa_top-route-4 above). From a clean clone of commit
+76101a8 it gave SIGNOFF PASS for both partitions again, with the same layout
+figures and own checks passing; the top's layout, whose placement and clock
+tree came out identical to ssa_top-route-4, was stopped in detailed routing,
+since its sign-off could not have ended before this session had to land (see
+the run record of ssa_top-route-4 and [signoff/pending](signoff/pending)).
+Sign-off drc of the top was last run on ssa_top-route-3 (change of commit
+845cfcb), where it failed only rule M4.W.3: all of its 1,102 markers lie on
+the memories inside the partitions, which the top's drc leaves empty (a
+'tool:' row, with `scripts/nested_macro_markers.py` standing in). It has not been run on
 ssa_top-route-4. The final RTL drop has not arrived and is not built. The
 open items stand in [signoff/pending](signoff/pending).
 
