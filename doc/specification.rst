@@ -534,11 +534,7 @@ The first implementation redid these sizes from the synthesized netlists. The
 tile has fewer cells than planned but more area a cell, and the merge has
 about 50% more cells than planned, so both cores grew at the planned
 utilization. The outline follows from them, with bands, strips and channels
-as planned, except that the top's west band is 31.5 um wide and its drain band
-8.6 um, in the same outline: with the hold repair of the first routed tops the
-band's cells took 53% of a 30 um band, and still 49.7% once the clock tree had
-regional roots (run ssa_top-grt-5), against 45% planned. These outlines are
-frozen at RTL freeze. Every later build of a
+as planned. These outlines are frozen at RTL freeze. Every later build of a
 level, the final RTL drop included, uses the same die and core, stated here
 and in each level's flow configuration, and no longer sizes its core from its
 cell area.
@@ -565,8 +561,8 @@ cell area.
    * - ``ssa_top``
      - 366.8 x 188.9 um (1.94:1)
      - 362.8 x 184.9 um at (2.0, 2.0)
-     - west band 31.5 um wide, 47.3% at global route
-     - ssa_top-grt-5
+     - west band about 45%
+     - ssa_top-place-2
 
 The height of 158 um is two strips of 10 um, two tile cores of 63 um and the
 centre channel of 12 um. The width of 324 um is the west band, two tile cores
@@ -645,24 +641,6 @@ whose arrival leaves room for its own latency (the partition's view plus
 early by more than a buffer, a buffer is placed ahead of that net's loads, the
 highest such net first, and leaf nets are then brought into a window of 40 ps
 below the target. The tree's nets are routed on M6 and M7 as estimated.
-
-Hold between the top's own registers is set less by their skew than by the
-5% derates on the parts of their clock paths that they do not share. With one
-tree over every register of the top, its root stood in the middle of the quad,
-two registers of the west band shared only its first levels, and about 350 ps
-of each path at the slow corner was derated apart. The registers of the west
-band and of the drain band therefore hang from a root buffer of their own
-(``CLOCK_REGIONS``). Each region's tree is built under a clock of its own,
-which is removed after the tree, so that the tree builder does not hold the
-regions' roots back to one another. Each root is then fed like a partition,
-for the mean latency of its registers, and the delay that brings the region
-to the target goes in ahead of its root, where all its registers share it. The
-strips' registers stay on the tree of the clock pin, from which the partitions
-and the roots are fed. Before the tree is built, each clock gate moves to the
-middle of the registers that it clocks: the placer, which sees no clock net,
-had drawn the drain port's gates about 75 um south of their registers. On the
-placement of run ssa_top-route-4 this halved the hold buffers at global route,
-from 7,797 to 3,869 (run ssa_top-grt-5).
 
 The estimate is not close enough for the limit. On the first routed top the
 registers arrived about 25 ps earlier than estimated, except in the drain

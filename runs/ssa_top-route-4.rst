@@ -11,7 +11,7 @@ Release run of commit 76101a8
 
 ``make signoff`` from a clean clone of commit 76101a8 (build folder under
 ``/var/cache``), started at 12:13 on 2026-12-21. Experiments on the top's
-clock tree (run ``ssa_top-grt-5``) and CI ran beside it on four to twelve
+clock tree (run ``ssa_top-route-5``) and CI ran beside it on four to twelve
 more threads, which slowed its merge layout by about 15 minutes against the
 run below.
 
@@ -41,7 +41,7 @@ its sign-off (1 to 1.5 hours on fourteen jobs) and the checks across the
 hierarchy could not have ended before the session had to land, so the top's
 layout was stopped there, and the run after the partitions' checks. The
 machine went to the routed build of the top of commit ae85a79 (run
-``ssa_top-grt-5``). ``make signoff`` has again no end-to-end result.
+``ssa_top-route-5``). ``make signoff`` has again no end-to-end result.
 
 Release run of commit 9da4690
 -----------------------------

@@ -32,10 +32,6 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_scan_stitch.tcl
 export CLOCK_WIRE_LAYER = M6
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_setup.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_repair.tcl
-# the stock arguments, with no delay buffers from the tree builder between the clock gates, which it
-# takes for macros, and the registers of a tree: the balance after the tree pads the early branches
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -delay_buffer_derate 0
 
 # the partitions' registers and the top's meet at 565 ps, within a 40 ps window, by buffers of
 # about 30 ps; 565 leaves 30 ps to the 595 ps limit for the latest leaves of the east band
@@ -43,10 +39,6 @@ export CLOCK_TARGET_PS = 565
 export CLOCK_WINDOW_PS = 40
 export CLOCK_STEP_PS = 35
 export CLOCK_BALANCE_BUFFER = BUFx12f_ASAP7_75t_L
-# the west band's and the drain band's registers each hang from a root of their own; the strips'
-# registers stay on the tree of the clock pin, from which the partitions and the roots are fed
-export CLOCK_REGION_BUFFER = BUFx24_ASAP7_75t_L
-export CLOCK_REGIONS = west east
 # the activation banks are clocked ahead of the registers, which eases the 50 ps of hold on their inputs
 export CLOCK_MEMORY_LEAD_PS = 30
 # a routed tile's view gives 200 ps of latency where flat timing reads its registers at 211 to 237 ps

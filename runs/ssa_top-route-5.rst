@@ -1,12 +1,15 @@
-ssa_top-grt-5
-=============
+ssa_top-route-5
+===============
 
-The top's clock tree with regional roots, and a west band of 31.5 um, judged
-on the placed and globally routed top. Nothing of this run went past global
-routing: the top with these changes has not been routed in detail, extracted
-or signed off, so none of its figures is a sign-off figure. Flow settings,
-RTL and partition views are those of run ``ssa_top-route-4`` (views of commit
-911f40d, stitch of commit 3b30c3d); four threads for every step.
+The top's clock tree with regional roots, and a west band of 31.5 um (commits
+7ac594d and ae85a79), built from its floorplan through detailed routing and
+the change stage, outside ``make signoff``, on the partition views of commit
+911f40d and the partitions of ``ssa_top-route-4``. Four threads up to global
+routing, twelve for both detailed routings. The floorplan check passed on
+the changed top, but hold at the fast corner and the clock check across the
+hierarchy failed, so the flow went back to that of ``ssa_top-route-4``
+(commit 76101a8) in the commit that adds this record. Sign-off was not run
+on this top.
 
 Why the west band was full
 --------------------------
@@ -153,26 +156,102 @@ top's register leaves at 440 to 549 ps at the slow corner without derates,
 against 500 to 529 ps in ``ssa_top-route-4``; the 595 ps limit of the clock
 check is judged only on a routed top.
 
-Open points of this change
---------------------------
+Scan enable pins at global route
+--------------------------------
 
-- On the new placement, hold repair at the tree stage and at global route
-  stopped short on the scan enable pins of a few strip feed registers
-  (``read_data[223]``, -18.3 ps, -80 ps in all; RSZ-0064). On the placement
-  of ``ssa_top-route-4`` the same tree met the margin of 10 ps everywhere. The flow leaves ``scan_en`` free so
-  that shift paths get hold repair. On placement estimates, the path runs from ``scan_en``, whose
-  input delay is referred to a register clocked at 302 ps at the fast
-  corner, to a register of the west band's region clocked at 353 ps. The
-  sign-off modes hold ``scan_en`` by case analysis, so these pins are not
-  timed at sign-off, but the difference between the regions' clocks at the
-  fast corner (the regions are balanced at the slow corner only) is a
-  weakness of the change. It has not been measured on a routed top.
-- The figures above are from global routing. Detailed routing, the change
-  stage, flat timing, the clock check and sign-off of the top with these
-  changes are for the next release run.
+On the new placement, hold repair at the tree stage and at global route
+stopped short on the scan enable pins of a few strip feed registers
+(``read_data[223]``, -18.3 ps, -80 ps in all; RSZ-0064); on the placement of
+``ssa_top-route-4`` the same tree met the margin of 10 ps everywhere. The
+flow leaves ``scan_en`` free so that shift paths get hold repair. On
+placement estimates the path ran from ``scan_en``, whose input delay is
+referred to a register clocked at 302 ps at the fast corner, to a register of
+the west band's region clocked at 353 ps. The sign-off modes hold
+``scan_en`` by case analysis, so these pins are not timed at sign-off; the
+difference between the regions' clocks at the fast corner was the first sign
+of the failure below.
 
-.. image:: ssa_top-grt-5.png
+Routed and changed
+------------------
+
+Detailed routing ended with no marker (3,913 after the first pass, against
+4,443 in ``ssa_top-route-4``; 2,922 s). The change stage
+(``flow/scripts/top_eco.tcl``) then read the clock sinks at 437.1 to 577.6 ps
+and added 198 balancing buffers (5 in ``ssa_top-route-4``) for 473.3 to
+551.2 ps planned, added 92 slew buffers, 77 hold buffers and 94 port hold
+buffers on 89 ports (none left under 28 ps; ``dr_ready`` had kept 27.3 ps in
+``ssa_top-route-4``), and routed 874 nets again with no marker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``ssa_top-route-5``
+     - ``ssa_top-route-4``
+   * - Floorplan check
+     - pass, all items; west band 48.2% (31.5 um), drain band 8.612 um
+     - FAIL, west band 53.3% (30 um)
+   * - Hold buffers (all, in the band)
+     - 3,956 (288.4 um2), 2,620 (191.0 um2)
+     - 8,060 (587.6 um2), 5,292 (385.8 um2)
+   * - Cells, SLVT share
+     - 16,807, 0.6%
+     - 20,694, 0.4%
+   * - Flow's drop analysis
+     - 1.43% and 1.26%
+     - not compared
+   * - Flat timing, func slow
+     - pass: setup +3.9 ps, hold +6.2 ps
+     - pass: setup +3.9 ps, hold +6.8 ps
+   * - Flat timing, func fast
+     - FAIL: hold -24.4 ps, TNS -682.5 ps
+     - pass: hold +4.3 ps
+   * - Clock check, slow corner
+     - FAIL: insertion up to 601.7 ps (595 allowed), skew 146.0 ps (455.7
+       to 601.7; 100 allowed)
+     - pass: 500.2 to 559.9 ps, skew 59.7 ps
+   * - Clock check, fast corner
+     - pass: 301.8 to 394.4 ps, skew 92.6 ps
+     - pass: skew 60.2 ps
+   * - Scan shift through the 24 chains
+     - pass
+     - pass
+
+The shift sessions of flat timing had not ended when the run was judged, and
+were not read.
+
+Why timing failed
+~~~~~~~~~~~~~~~~~
+
+- The worst hold path is a scan link that enters the drain band, from
+  ``u_block_sequencer/drain_start`` in the west band's region (clocked at
+  279.4 ps at the fast corner) to ``u_reset_control/u_drain_sync/stage1_n``
+  in the drain band's region (394.4 ps): -24.4 ps with three hold buffers on
+  it. The merge's drain outputs into the drain port registers miss by up to
+  -8.4 ps. The two regions were balanced at the slow corner only, where the
+  drain band came out latest (570 to 578 ps with derates before the change
+  stage), and their trees are of different depth and wire, so at the fast
+  corner the drain band trails the west band by over 100 ps.
+- At the slow corner the top's registers reach 601.7 ps, while the merge's
+  begin at 455.7 ps. The drain band's root was fed late: the balance warned
+  (FLW-0938) that no tree net reached it early enough, at 0.6 ps a micron.
+  The change stage can only remove balancing buffers above a late group, and
+  there were none above the drain band's root.
+
+Next steps, not tried: give the drain band's root its own trunk from the
+clock pin, or keep the drain band on the pin's tree and split off the west
+band alone; balance the regions at both corners; and keep scan links from
+crossing between regions, as the stitch already keeps them from crossing the
+merge.
+
+.. image:: ssa_top-route-5.png
+   :alt: routed top with the 31.5 um west band
+
+The routed and changed top (signal wires by layer; partitions blank), drawn by
+``flow/scripts/final_image.py``.
+
+.. image:: ssa_top-route-5-place.png
    :alt: placed top with the 31.5 um west band
 
-The placed top of the last build (cells grey, partitions and banks
-outlined), drawn by ``flow/scripts/top_image.py`` from its placed database.
+The placed top (cells grey, partitions and banks outlined), drawn by
+``flow/scripts/top_image.py`` from its placed database.

@@ -49,15 +49,16 @@ through the 24 chains passes, and the west band is at 53.3% against 45%
 planned, the one failing item of the floorplan check. The margins of hold
 are thin. The views carry no derate; flat timing covers every pin with them.
 
-The top's flow has changed since ssa_top-route-4, and the changed top has only
-been placed and globally routed (run ssa_top-grt-5, four threads): its clock
-tree gives the west band's and the drain band's registers roots of their own,
-so that their clock paths share the region's delay, and moves each clock gate
-to its registers; the west band is 31.5 um wide and the drain band 8.6 um, in
-the same outline. At global route the hold buffers fell from 7,797 to 3,785
-and the west band stands at 47.3%, with every item of the floorplan check
-passing; hold repair left -18.3 ps on scan enable pins, which sign-off holds
-by case analysis. It has not been routed in detail or signed off.
+A clock tree with regional roots for the west band's and the drain band's
+registers, clock gates moved to their registers and a west band of 31.5 um
+(commits 7ac594d and ae85a79) were built through detailed routing and the
+change stage as run ssa_top-route-5. The floorplan check passed there (west
+band 48.2%) and the hold buffers fell from 8,060 to 3,956, but flat timing
+failed hold at the fast corner (-24.4 ps, on a scan link between the two
+regions, and up to -8.4 ps from the merge into the drain port) and the clock
+check failed at the slow corner (601.7 ps, skew 146.0 ps). The flow is back
+to that of ssa_top-route-4 (commit 76101a8) since the commit that records
+that run; the diagnosis and the next steps are in its record.
 
 `make signoff` has no end-to-end result. From a clean clone of commit 9da4690
 it gave SIGNOFF PASS for both partitions, and their own checks passed; the
@@ -91,7 +92,7 @@ open items stand in [signoff/pending](signoff/pending).
 | Tile utilization (cells, taps, macros over the core) | about 50% base, 54% with the drop | 52.6% routed | ssa_tile-route-3 |
 | Merge utilization | 46% | 46.2% placed, 48.2% routed | ssa_merge-route-4 |
 | Channels between partitions | at most 12 um | 11.962 and 11.976 um between partitions, 10.0 to 10.3 um to the core edges | ssa_top-route-4, `scripts/check_floorplan.tcl` |
-| Top outline | about 2:1 | 366.8 x 188.9 um (1.94:1); west band 53.0% routed, 53.3% after the change (over 49%); with regional clock roots and a 31.5 um band, 47.3% at global route | ssa_top-route-4; ssa_top-grt-5 (not routed in detail) |
+| Top outline | about 2:1 | 366.8 x 188.9 um (1.94:1); west band 53.0% routed, 53.3% after the change (over 49%); 48.2% with regional clock roots and a 31.5 um band, whose top failed hold and the clock check | ssa_top-route-4; ssa_top-route-5 (commit ae85a79) |
 | SLVT share per level | at most 35% | tile 0.3%, merge 0.2%, top 0.4% (91 of 20,694 cells) | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-4 |
 | Tile cells | about 23,000 | 21,704 routed (ROWS = 8) | ssa_tile-route-3 |
 | Merge cells | about 19,000 | 31,620 routed | ssa_merge-route-4 |
