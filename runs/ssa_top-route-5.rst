@@ -106,8 +106,10 @@ merge, for which the offset had been chosen.
 Figures
 -------
 
-Hold buffers are every instance named ``hold*`` or ``eco_port_hold*``; the
-band's utilization is the floorplan check's.
+Hold buffers are every instance named ``hold*`` or ``eco_port_hold*``. "In
+the band" counts those whose centre lies within 30 um of the core's west
+edge, for the builds with the 31.5 um band too; the band's utilization is the
+floorplan check's, over the band's own width.
 
 .. list-table::
    :header-rows: 1
@@ -191,7 +193,7 @@ buffers on 89 ports (none left under 28 ps; ``dr_ready`` had kept 27.3 ps in
    * - Floorplan check
      - pass, all items; west band 48.2% (31.5 um), drain band 8.612 um
      - FAIL, west band 53.3% (30 um)
-   * - Hold buffers (all, in the band)
+   * - Hold buffers (all, within 30 um of the west edge)
      - 3,956 (288.4 um2), 2,620 (191.0 um2)
      - 8,060 (587.6 um2), 5,292 (385.8 um2)
    * - Cells, SLVT share
