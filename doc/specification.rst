@@ -534,10 +534,14 @@ The first implementation redid these sizes from the synthesized netlists. The
 tile has fewer cells than planned but more area a cell, and the merge has
 about 50% more cells than planned, so both cores grew at the planned
 utilization. The outline follows from them, with bands, strips and channels
-as planned. These outlines are frozen at RTL freeze. Every later build of a
-level, the final RTL drop included, uses the same die and core, stated here
-and in each level's flow configuration, and no longer sizes its core from its
-cell area.
+as planned, except that the top's west band is 31.5 um wide and its drain band
+8.6 um, in the same outline: with the hold repair of the first routed tops the
+band's cells took 53% of a 30 um band, and still 49.3% after the tree once the
+band's registers had a clock root of their own (run ssa_top-route-6), against
+45% planned and 49% at most. These outlines are frozen at RTL freeze. Every
+later build of a level, the final RTL drop included, uses the same die and
+core, stated here and in each level's flow configuration, and no longer sizes
+its core from its cell area.
 
 .. list-table::
    :header-rows: 1
@@ -561,8 +565,8 @@ cell area.
    * - ``ssa_top``
      - 366.8 x 188.9 um (1.94:1)
      - 362.8 x 184.9 um at (2.0, 2.0)
-     - west band about 45%
-     - ssa_top-place-2
+     - west band 31.5 um wide, 47.4% after the change stage
+     - ssa_top-route-6
 
 The height of 158 um is two strips of 10 um, two tile cores of 63 um and the
 centre channel of 12 um. The width of 324 um is the west band, two tile cores
@@ -642,6 +646,28 @@ early by more than a buffer, a buffer is placed ahead of that net's loads, the
 highest such net first, and leaf nets are then brought into a window of 40 ps
 below the target. The tree's nets are routed on M6 and M7 as estimated.
 
+Hold between the top's own registers is set less by their skew than by the
+5% derates on the parts of their clock paths that they do not share. With one
+tree over every register of the top, its root stood in the middle of the quad,
+two registers of the west band shared only its first levels, and about 350 ps
+of each path at the slow corner was derated apart. The registers of the west
+band therefore hang from a root buffer of their own (``CLOCK_REGIONS``). The
+band's tree is built under a clock of its own, which is removed after the
+tree, so that the tree builder does not hold the band's root back to the rest
+of the tree. The root is then fed like a partition, for the mean latency of
+its registers, and the delay that brings the band to the target goes in ahead
+of its root, where all its registers share it. The strips' and the drain
+band's registers stay on the tree of the clock pin, from which the partitions
+and the band's root are fed. A root of its own for the drain band as well,
+balanced at the slow corner, trailed the west band's by over 100 ps at the
+fast corner and missed hold between the two (run ssa_top-route-5). Before the
+tree is built, each clock gate moves to the middle of the registers that it
+clocks: the placer, which sees no clock net, had drawn the drain port's gates
+about 75 um south of their registers. The tree's root nets take no rule of
+wider wires: in the banks' logic room a gated tree's root with such a rule
+drew more demand than the tracks could take, and global routing stopped
+(run ssa_top-route-6).
+
 The estimate is not close enough for the limit. On the first routed top the
 registers arrived about 25 ps earlier than estimated, except in the drain
 band, whose long leaf nets arrived up to 45 ps later, so the skew across the
@@ -654,6 +680,10 @@ view's earliest and latest paths. Groups later than 560 ps lose the balancing
 buffers above them, from the leaf up, and groups earlier than 480 ps gain
 buffers on their own net while they stay under 560 ps. Hold, setup and slew
 are repaired on the same parasitics, and the changed nets are routed again.
+The change then runs a second time on the extraction of its own result: the
+new wires add coupling to nets that the first pass left alone, and raised the
+slew at one merge input from 217 to 345 ps on an unchanged route (run
+ssa_top-route-6).
 
 Power
 -----

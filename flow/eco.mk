@@ -1,6 +1,11 @@
 # change on the routed top: the clock balanced on its extracted tree, hold, setup and slew
-# repaired, and the changed nets routed again. the result is finished as the flow variant eco
+# repaired, and the changed nets routed again. The change runs twice, the second time on the
+# extraction of the first one's result (flow variant eco_first): the wires of the changed nets
+# add coupling to nets that the change does not see, and in run ssa_top-route-6 they took
+# u_merge/in_psum[186] from 217 to 345 ps of slew (320 allowed) on the same route, its
+# capacitance from 23.2 to 31.9 fF. The second result is finished as the flow variant eco
 ECO_RESULTS = $(BUILD)/ssa_top/results/asap7/ssa_top/eco
+ECO_FIRST = $(BUILD)/ssa_top/results/asap7/ssa_top/eco_first
 ECO_REPORTS = $(BUILD)/ssa_top/reports/asap7/ssa_top/eco
 ECO_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/scripts/top_eco.tcl flow/scripts/eco_slew.tcl \
 	flow/scripts/eco_port_hold.tcl flow/eco.mk
@@ -24,7 +29,12 @@ eco-ssa_top: eco-%: final-%
 	@sum=$$( ($(call content,$(ECO_INPUTS))) | sha1sum | cut -c1-40); \
 	if [ ! -f $(ECO_RESULTS)/6_final.gds ] || [ "$$sum" != "$$(cat $(ECO_RESULTS)/6_1_fill.odb.inputs 2>/dev/null)" ]; then \
 		rm -f $(ECO_RESULTS)/*; \
-		$(ORFS_AFTER_PLACE) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco ECO_SOURCE=$(RESULTS) $(ECO_SETTINGS) \
+		mkdir -p $(ECO_FIRST); rm -f $(ECO_FIRST)/*; \
+		$(ORFS_AFTER_PLACE) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco_first ECO_SOURCE=$(RESULTS) $(ECO_SETTINGS) \
+			RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=6_eco run || exit 1; \
+		cp $(RESULTS)/6_final.sdc $(ECO_FIRST)/6_1_fill.sdc; \
+		$(ORFS_AFTER_PLACE) FLOW_VARIANT=eco_first do-6_report || exit 1; \
+		$(ORFS_AFTER_PLACE) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco ECO_SOURCE=$(ECO_FIRST) $(ECO_SETTINGS) \
 			RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=6_eco run || exit 1; \
 		cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc; \
 		$(ORFS_AFTER_PLACE) FLOW_VARIANT=eco do-6_report do-gds || exit 1; \

@@ -6,6 +6,40 @@ are written without ``set_driving_cell``, with the scan stitch of commit
 3b30c3d. The partitions are those of the release run below (twelve threads
 for the top, four for each partition).
 
+Release run of commit f466caf
+-----------------------------
+
+``make signoff`` from a clean clone of commit f466caf (build folder under
+``/var/cache``), started at 17:51 on 2026-12-21. Its code and flow are those
+of commit 76101a8. The builds of run ``ssa_top-route-6`` ran beside it on four
+to six threads at the lowest priority.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Tile layout, four threads
+     - pass, 4,106 s: setup +38.1 ps (SS), hold +5.3 ps (FF), both modes
+   * - Merge layout, four threads
+     - pass, 7,109 s: setup +3.8 ps (SS), hold +6.3 ps (FF), both modes
+   * - ``signoff run`` of ``ssa_tile`` (3 jobs)
+     - SIGNOFF PASS, 2,060 s
+   * - ``signoff run`` of ``ssa_merge`` (3 jobs)
+     - SIGNOFF PASS, 2,163 s
+   * - Scan shift, floorplan and SLVT checks of both partitions
+     - pass
+   * - Top layout, twelve threads
+     - stopped in the change stage's detailed routing; the placed, clock-tree,
+       globally routed, routed and final databases were identical byte for
+       byte to those of this run
+
+At 22:08 (4 h 17 min) the top's change stage was still routing. The top's
+sign-off (1 to 1.5 hours on fourteen jobs), its own checks and the checks
+across the hierarchy could not have ended before the session had to land, and
+the flow had moved on to that of run ``ssa_top-route-6``, so the run was
+stopped there. ``make signoff`` has again no end-to-end result.
+
 Release run of commit 76101a8
 -----------------------------
 

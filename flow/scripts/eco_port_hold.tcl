@@ -8,8 +8,53 @@
 #   read up to 12.6 ps short of the partition's own netlist and parasitics (scan_in[8] to [11]).
 # So flat timing failed hold on port paths (ld_data[2] -4.7 ps, scan_in[8] -10.1 ps) that the top
 # passed. The port's own net gets buffers next to its first load until the port's hold slack here
-# reaches the margin, as long as its setup slack keeps the stage's setup margin.
+# reaches the margin, as long as its setup slack keeps the stage's setup margin. Where a buffer more
+# on the port's net would miss setup, each endpoint that the port reaches with less than the margin
+# of hold gets buffers of its own, next to the endpoint's pin, as long as that pin keeps the stage's
+# setup margin: dr_ready kept 14.6 ps at its own net in run ssa_top-route-6, and flat timing read
+# -4.6 ps from it to the drain port's last_taken register at the fast corner.
 # Needs eco_slew.tcl (pin_location) sourced first.
+
+# hold slack of the port's worst path to one pin, or INF
+proc port_hold_to {port pin} {
+  set paths [find_timing_paths -from $port -to $pin -path_delay min]
+  if {![llength $paths]} {
+    return INF
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# buffers next to the endpoints that the port reaches with less than the margin; returns their count
+proc repair_port_hold_endpoints {port} {
+  set margin $::env(ECO_PORT_HOLD_MARGIN_PS)
+  set buffers 0
+  set paths [find_timing_paths -from $port -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $margin]
+  foreach pin [lsort -unique [lmap path $paths {get_full_name [get_property $path endpoint]}]] {
+    set pin [get_pins $pin]
+    for {set added 0} {$added < $::env(ECO_PORT_HOLD_MAX)} {incr added} {
+      set hold [port_hold_to $port $pin]
+      if {$hold eq "INF" || $hold >= $margin} break
+      set net [get_nets -of_objects $pin]
+      lassign [pin_location $pin] x y
+      insert_buffer -buffer_cell $::env(ECO_PORT_HOLD_BUFFER) -net [get_full_name $net] -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_port_hold
+      set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+      if {[llength $buffer] != 1 || [get_property $buffer ref_name] ne $::env(ECO_PORT_HOLD_BUFFER)} {
+        utl::error FLW 965 "The buffer for [get_full_name $pin] does not drive it."
+      }
+      set setup [get_property $pin slack_max]
+      if {$setup ne "INF" && $setup < $::env(ECO_SETUP_MARGIN_PS)} {
+        remove_buffers [get_full_name $buffer]
+        utl::warn FLW 966 "[get_full_name $pin] keeps hold [format %.1f $hold] ps from [get_full_name $port]:\
+          a buffer more leaves setup at [format %.1f $setup] ps."
+        break
+      }
+      incr buffers
+    }
+  }
+  return $buffers
+}
 
 proc repair_port_hold {} {
   set margin $::env(ECO_PORT_HOLD_MARGIN_PS)
@@ -48,6 +93,15 @@ proc repair_port_hold {} {
         }
         incr buffers
         incr added
+      }
+      set hold [get_property $port slack_min]
+      if {$hold ne "INF" && $hold < $margin} {
+        set count [repair_port_hold_endpoints $port]
+        if {$count} {
+          utl::info FLW 964 "Port $name: $count buffers at its endpoints."
+          incr buffers $count
+          incr added $count
+        }
       }
       if {$added} {
         incr ports

@@ -6,9 +6,12 @@ set clock_buffer [[ord::get_db] findMaster $::env(CLOCK_BALANCE_BUFFER)]
 estimate_parasitics -placement
 source $::env(FLOW_SCRIPTS)/top_clock_procs.tcl
 
-# the nets of the core clock's tree ahead of every clock gate, with the arrival at their driver's output
-proc tree_nets {} {
-  set root [[[ord::get_db_block] findBTerm core_clk] getNet]
+# the nets of the core clock's tree ahead of every clock gate, with the arrival at their driver's output;
+# with a region's root as a limit, only the nets ahead of the regions' roots
+proc tree_nets {{limit ""} {root ""}} {
+  if {$root eq ""} {
+    set root [[[ord::get_db_block] findBTerm core_clk] getNet]
+  }
   set nets {}
   set queue [list $root]
   while {[llength $queue]} {
@@ -17,6 +20,7 @@ proc tree_nets {} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      if {$limit ne "" && [string match $limit [$inst getName]]} continue
       set output [$inst findITerm Y]
       set next [$output getNet]
       if {$next eq "NULL"} continue
@@ -27,30 +31,58 @@ proc tree_nets {} {
   return $nets
 }
 
-# clock gates
-# a gate whose registers arrive late takes its clock one level up the tree, ahead of its leaf buffer
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
+# the arrivals at the register clock pins below a net, through buffers and, if asked, clock gates
+proc register_arrivals {net {through_gates 0}} {
   set times {}
-  set nets [list [[$inst findITerm GCLK] getNet]]
+  set nets [list $net]
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
     if {$net eq "NULL"} continue
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
-      set load [$iterm getInst]
-      if {[string match BUF* [[$load getMaster] getName]]} {
-        lappend nets [[$load findITerm Y] getNet]
-      } elseif {[regexp {^(SDF|DFF)} [[$load getMaster] getName]]} {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      } elseif {$through_gates && [string match ICG* $master]} {
+        lappend nets [[[$iterm getInst] findITerm GCLK] getNet]
+      } elseif {[regexp {^(SDF|DFF)} $master]} {
         lappend times [arrival $iterm]
       }
     }
   }
+  return $times
+}
+
+# regional roots
+# each region's tree was built under a clock of its own; the root now joins the core clock's root net,
+# and its registers' mean arrival behind it is the latency for which it is fed below
+set region_latency {}
+foreach clock [get_clocks -quiet clock_region_*] {
+  set region [string range [get_name $clock] [string length clock_region_] end]
+  delete_clock $clock
+  [[$block findInst clkbuf_region_$region] findITerm A] connect [[$block findBTerm core_clk] getNet]
+}
+estimate_parasitics -placement
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_region_* [$inst getName]]} continue
+  set times [register_arrivals [[$inst findITerm Y] getNet] 1]
+  set internal [expr {[tcl::mathop::+ {*}$times] / [llength $times] - [arrival [$inst findITerm A]]}]
+  dict set region_latency [$inst getName] $internal
+  utl::info FLW 928 [format "%s: %d registers, %.0f ps behind its root." [$inst getName] [llength $times] $internal]
+}
+
+# clock gates
+# a gate whose registers arrive late takes its clock one level up the tree, ahead of its leaf buffer
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set times [register_arrivals [[$inst findITerm GCLK] getNet]]
   if {![llength $times] || [tcl::mathfunc::max {*}$times] <= $target} continue
   set clock [$inst findITerm CLK]
   set leaf [[$clock getNet] getFirstDriverInst]
   if {$leaf eq "NULL" || ![string match BUF* [[$leaf getMaster] getName]]} continue
+  # a region's gates stay behind its root
+  if {[string match clkbuf_region_* [$leaf getName]]} continue
   set upper [[$leaf findITerm A] getNet]
   $clock disconnect
   $clock connect $upper
@@ -75,33 +107,47 @@ foreach pin $::memory_clock_pins {
   dict lappend terminals $name $terminal
 }
 set ::memory_clock_pins {}
+dict for {name internal} $region_latency {
+  dict set latency $name $internal
+  dict set terminals $name A
+}
 set ::terminals $terminals
-set nets [tree_nets]
-set count 0
-dict for {name internal} $latency {
+proc feed {name internal nets} {
+  set block [ord::get_db_block]
+  set target $::target
   set inst [$block findInst $name]
-  set pins [lmap terminal [dict get $terminals $name] {$inst findITerm $terminal}]
+  set pins [lmap terminal [dict get $::terminals $name] {$inst findITerm $terminal}]
   set pin [lindex $pins 0]
   set box [$pin getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set wanted [expr {$target - $internal - 40.0}]
   set best ""
+  set nearest ""
   foreach entry $nets {
     lassign $entry net driver time
-    if {$time > $wanted} continue
     lassign [location $driver] x y
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / [$block getDbUnitsPerMicron]}]
     # about 0.6 ps a micron on the wire to the pin
     set score [expr {$wanted - $time - 0.6 * $distance}]
-    if {$score < 0} continue
+    if {$nearest eq "" || $score > $nearest_score} {
+      set nearest $net
+      set nearest_score $score
+    }
+    if {$time > $wanted || $score < 0} continue
     if {$best eq "" || $score < $best_score} {
       set best $net
       set best_score $score
     }
   }
   if {$best eq ""} {
-    utl::error FLW 921 "No tree net reaches $name early enough for $internal ps inside it."
+    if {$nearest eq "" || ![string match clkbuf_region_* $name]} {
+      utl::error FLW 921 "No tree net reaches $name early enough for [format %.0f $internal] ps inside it."
+    }
+    # a region may come late; the clock check across the hierarchy holds its latest registers to the limit
+    set best $nearest
+    utl::warn FLW 938 [format "No tree net reaches %s early enough for %.0f ps inside it: about %.0f ps late at 0.6 ps a micron." \
+      $name $internal [expr {-$nearest_score}]]
   }
   # the buffer stands just outside the edge that holds the pin
   set outline [$inst getBBox]
@@ -115,17 +161,31 @@ dict for {name internal} $latency {
   } else {
     set pin_x [expr {[$outline xMax] + $gap}]
   }
-  set buffer [odb::dbInst_create $block $clock_buffer clkbuf_partition_[incr count]]
+  set count [incr ::feed_count]
+  set buffer [odb::dbInst_create $block $::clock_buffer clkbuf_partition_$count]
   set net [odb::dbNet_create $block clknet_partition_$count]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $best
   [$buffer findITerm Y] connect $net
   foreach pin $pins {
+    $pin disconnect
     $pin connect $net
   }
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
   utl::info FLW 922 "$name fed from [$best getName] ([format %.0f [lindex [lsearch -inline -index 0 $nets $best] 2]] ps)."
+}
+
+# partitions and regions are fed ahead of the regions' roots, so that the delay of each region goes in
+# above its root
+set ::target $target
+set ::clock_buffer $clock_buffer
+set ::feed_count 0
+set nets [tree_nets clkbuf_region_*]
+dict for {name internal} $latency {
+  if {![string match fake* [[[$block findInst $name] getMaster] getName]]} {
+    feed $name $internal $nets
+  }
 }
 global_connect
 estimate_parasitics -placement
@@ -168,6 +228,19 @@ for {set round 1} {$round <= 10} {incr round} {
   utl::info FLW 923 "Clock delay round $round: $inserted buffers."
   if {!$inserted} break
 }
+
+# memories
+# a memory is fed inside the west band's region, whose registers write it, once the region's delay is in
+set region_root [[$block findInst clkbuf_region_west] findITerm Y]
+set nets [concat [list [list [$region_root getNet] [$region_root getInst] [arrival $region_root]]] \
+  [tree_nets "" [$region_root getNet]]]
+dict for {name internal} $latency {
+  if {[string match fake* [[[$block findInst $name] getMaster] getName]]} {
+    feed $name $internal $nets
+  }
+}
+global_connect
+estimate_parasitics -placement
 
 # leaf nets into the window
 for {set round 1} {$round <= 4} {incr round} {

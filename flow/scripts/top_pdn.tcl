@@ -15,8 +15,9 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 # the merge draws about 6 W/mm2 from bumps 50 um apart. M8 and M9 carry straps at M8's widest
 # (2 um) and closest for that width (1 um), a third of each layer a rail, and M7 a pair every
 # 5.4 um, which leaves four fifths of its tracks to signals. In a trial drop analysis of the
-# placed top, M7's offset moved the merge's drop on VSS from 15.4 mV (0.5 um) to 10.0 mV (2.7 um)
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.7
+# placed top, M7's offset moved the merge's drop on VSS from 15.4 mV (0.5 um) to 10.0 mV (2.7 um);
+# the offset follows the partitions, which a west band of 31.5 um in place of 30 moved 1.5 um east
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 4.2
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}

@@ -30,10 +30,10 @@ proc clock_port {iterm} {
   return ""
 }
 
-# the drain band lies east of the merge, which the top can cross only on M7 and north to south:
-# a link between the band and the rest goes round the merge, over 170 um at mid-height, and a
-# snake across the whole core made one such link in each band of rows (26 of them after
-# placement, one of which global routing could not take round)
+# the drain band lies east of the merge. Over the merge the top has M7 only, which runs north to
+# south, so a link between the drain band and the rest of the core goes round the merge's end,
+# over 170 um from mid-height; a snake across the whole core made one such link in each band of
+# rows (26 of them after placement, one of which global routing could not take round)
 set drain_band ""
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "ssa_merge"} {

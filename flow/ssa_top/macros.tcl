@@ -8,8 +8,11 @@ set north [microns [$core yMax]]
 
 # west band, north and south strips, channels between partitions
 # place_macro moves a macro up onto its grid by up to about 0.03 um, so the channels are
-# asked for a little under their limit of 12 um
-set band 30.0
+# asked for a little under their limit of 12 um. the band is 1.5 um over the plan's 30 um, and the
+# drain band as much under its 10 um, in the same outline: with a clock root of its own, the band's
+# cells still took 49.3% of a 30 um band after the tree (run ssa_top-route-6), against 45% planned and
+# 49% at most, while the drain band holds only the drain port's registers
+set band 31.5
 set strip 10.0
 set channel 11.95
 

@@ -1,0 +1,193 @@
+ssa_top-route-6
+===============
+
+The top's clock tree with a regional root for the west band alone, no wide-wire
+rule on the tree's root nets, and buffers at the endpoints of an input port
+whose own net cannot take more (the flow of the commit that adds this record).
+Built outside ``make signoff`` from the placed database of ``ssa_top-route-5``
+(the 31.5 um west band of commit ae85a79, whose flow places exactly as this
+one), on the partition views of commit 911f40d and the partitions of
+``ssa_top-route-4``: the tree stage and global routing on four threads,
+detailed routing and the first change on six, the second change on four, all
+at the lowest priority beside the release run of commit f466caf.
+
+What changed against ``ssa_top-route-5``
+----------------------------------------
+
+- ``CLOCK_REGIONS = west``: the drain band's registers stay on the clock
+  pin's tree. In ``ssa_top-route-5`` the drain band had a root of its own,
+  balanced at the slow corner only, which trailed the west band's by over
+  100 ps at the fast corner and missed hold between the two.
+- ``CTS_ARGS`` gains ``-apply_ndr none`` (below, global routing).
+- ``flow/scripts/eco_port_hold.tcl``: where a buffer more on a port's own net
+  would miss setup, each endpoint that the port reaches with less than the
+  port margin (28 ps) gets buffers of its own next to its pin, as long as the
+  pin keeps the change stage's setup margin (below, change stage).
+- ``flow/eco.mk``: the change stage runs a second time on the extraction of
+  its first result (below, change stage).
+
+Tree stage
+----------
+
+With the west root alone, on the placement of ``ssa_top-route-5``, the tree
+stage's hold repair inserted 1,082 buffers. Counted as in the record of
+``ssa_top-route-5`` (every ``hold*`` instance), the database held 3,097 hold
+buffers (225.8 um2), 2,223 of them within 30 um of the west edge, and the
+floorplan check read the band at 46.9% (31.5 um).
+
+Clock arrivals on placement estimates with the constraints' derates (own
+OpenSTA script, latest and earliest arrival at each register's clock pin;
+``core_clk`` registers only):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Slow corner
+     - Fast corner
+   * - West band, 2,050
+     - 530.3 to 570.3 ps
+     - 336.6 to 367.5 ps
+   * - Drain band, 528
+     - 529.6 to 552.6 ps
+     - 346.1 to 360.4 ps
+   * - Strips, 346
+     - 461.5 to 554.2 ps
+     - 297.0 to 363.5 ps
+
+The two bands' ranges overlap at both corners, where the regional roots of
+``ssa_top-route-5`` had left the drain band over 100 ps behind the west band
+at the fast corner.
+
+The same tree on the placement of ``ssa_top-route-4`` (the planned 30 um
+band) inserted 2,135 hold buffers at the tree stage, and the floorplan check
+read the band at 49.3%, over its 49% before global routing and the change
+stage add their buffers. That build was not continued; the band stays at
+31.5 um.
+
+Global routing
+--------------
+
+With the tree builder's default rule of wider wires on each tree's root net,
+global routing of the tree above failed. The root of the load unpacker's
+second gated tree (``clknet_0_u_load_unpack/g_tile[1].held_clk``) fans out to
+16 buffers within about 11 x 16 um of the banks' logic room; the router read a
+demand of 200 tracks on a capacity of 17 in one tile at (11.4, 121.4) um,
+dropped that net's rule (GRT-0273), and in its next extra iterations stopped
+with an error of its own (GRT-0183, heap underflow during 3D maze routing, on
+``clknet_delay_1_53598``). ``ssa_top-route-5`` had met the same warning on the
+same net and ended without overflow. With ``-apply_ndr none`` global routing
+ended with no overflow after 21 extra iterations (762 s on four threads). Its
+repair left hold at the 10 ps margin (255 buffers) and setup at -16.8 ps on
+one scan enable pin (``u_cfg_bridge/request_cfg``), which the sign-off modes
+hold by case analysis. Band 47.2% at global route; 4,032 hold buffers
+(293.9 um2), 2,341 within 30 um of the west edge.
+
+Detailed routing ended with no marker in 25.5 minutes on six threads
+(``ssa_top-route-4``: 48 minutes on twelve).
+
+Change stage
+------------
+
+The change stage ran twice, the second time on the extraction of the first
+one's result (``flow/eco.mk``, flow variants ``eco_first`` and ``eco``).
+
+First pass: ``flow/scripts/top_eco.tcl`` read the clock sinks at 466.1 to
+631.7 ps on the extracted tree, removed 42 balancing buffers and added one
+(planned 486.1 to 566.1 ps), swapped the 15 clock gates to SLVT, split 114
+nets for slew with 120 buffers, and inserted 1,459 hold buffers
+(``ssa_top-route-5``: sinks at 437.1 to 577.6 ps, 198 balancing buffers added,
+77 hold buffers).
+
+- In its first build the port step left ``dr_ready`` at 14.6 ps: a buffer
+  more on its net would have left setup at -18.2 ps, since the same net starts
+  the drain port's slowest setup path. Flat timing of that database failed
+  hold at the fast corner, -4.6 ps (func) and -3.1 ps (shift) from
+  ``dr_ready`` to ``u_drain_port/last_taken``, and under 0 ps to three
+  pointer registers. With the endpoint step the pass put 12 buffers at the
+  endpoints of ``dr_ready`` and left no port under 28 ps (118 port buffers on
+  81 ports), and routed 3,251 nets again with no marker. Flat timing then
+  passed in all four sessions (hold +0.6 ps at the fast corner) and the clock
+  check passed.
+- ``signoff run --only`` on that database failed electrical: slew 345.0 ps
+  at ``u_merge/in_psum[186]`` and 320.4 ps at ``u_merge/in_psum[29]``, against
+  320 ps. The pass had not touched either net, and the route of
+  ``in_psum[186]`` was the same before and after it (4,827 ohm in both
+  extractions), but its capacitance had risen from 23.2 to 31.9 fF and its
+  slew from 217.5 to 345.0 ps, with the new wires of the changed nets beside
+  it. The pass repairs slew on the extraction from before its own wires.
+  That run was stopped before its ir and lvs checks.
+
+Second pass, on the extraction of the first: clock sinks at 481.8 to 565.4 ps,
+2 balancing buffers removed; 12 pins over the 288 ps target, 2 drivers sized
+up and 9 nets split with 10 buffers; 91 hold buffers; 21 port hold buffers on
+21 ports, none under 28 ps; 260 nets routed again with no marker.
+
+Results
+-------
+
+On the result of the second pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``ssa_top-route-6``
+     - ``ssa_top-route-4``
+   * - ``signoff run --only`` (below)
+     - 21 checks passed (drc, levels, faults, record and the function
+       checks not run; lock and antenna not applicable there)
+     - 23 checks passed (drc and function checks not run)
+   * - Sign-off timing, func and shift
+     - setup +14.4 ps (SS), hold +7.8 ps (FF) and +27.1 ps (SS); slew at
+       most 318.5 ps (``place2819/A``) against 320 ps
+     - setup +13.8 ps (SS), hold +4.3 ps (FF); slew at most 317.4 ps
+   * - Floorplan check (``scripts/check_floorplan.tcl``)
+     - pass, all 91 items; west band 47.4% (31.5 um)
+     - FAIL, west band 53.3% (30 um)
+   * - Hold buffers (all; within 30 um of the west edge)
+     - 5,721 (417.1 um2); 2,631 (191.8 um2)
+     - 8,060 (587.6 um2); 5,292 (385.8 um2)
+   * - Cells, SLVT share (``flow/scripts/slvt_share.tcl``)
+     - 18,319, 0.5%
+     - 20,694, 0.4%
+   * - Flat timing, func slow
+     - pass: setup +3.9 ps, hold +18.9 ps
+     - pass: setup +3.9 ps, hold +6.8 ps
+   * - Flat timing, func fast
+     - pass: hold +5.6 ps
+     - pass: hold +4.3 ps
+   * - Flat timing, shift slow and fast
+     - pass: hold +18.9 ps (SS) and +5.6 ps (FF)
+     - pass
+   * - Clock check, slow corner
+     - pass: 481.8 to 558.4 ps, skew 76.6 ps
+     - pass: 500.2 to 559.9 ps, skew 59.7 ps
+   * - Clock check, fast corner
+     - pass: 321.9 to 395.8 ps, skew 73.8 ps
+     - pass: 325.0 to 385.2 ps, skew 60.2 ps
+   * - Scan shift through the 24 chains
+     - pass (1,101 cycles)
+     - pass
+   * - Flow's drop analysis, VDD and VSS
+     - 1.65% and 1.22%
+     - not compared
+
+``signoff run signoff/ssa_top.toml --only`` with every check but drc, levels,
+faults, record and the function checks that CI runs on the same RTL (design,
+bench, coverage, mutants), on four jobs (1,908 s): 21 checks passed, namely
+placement, size, structure, grid, equiv, electrical, parasitics, corners,
+slack, crossings, routing, exceptions, clocks, constrained, sdc, gatesim,
+macros, rtl, power, ir (1.61% on VDD and 1.83% on VSS against 2.0%, both at
+activation bank 3) and lvs. Lock was not applicable in the clone the run
+started from, and antenna is not applicable on the kit. Its power figure
+(48.0 mW) leaves out the partitions, since levels was not run. The same run on
+the first pass's database passed the same checks but electrical, and was
+stopped before ir and lvs had ended.
+
+.. image:: ssa_top-route-6.png
+   :alt: routed top with the west band's own clock root
+
+The routed and changed top (signal wires by layer; partitions blank), drawn by
+``flow/scripts/final_image.py``. Its placement is that of
+``ssa_top-route-5`` (picture in that record).
