@@ -185,6 +185,14 @@ started from, and antenna is not applicable on the kit. Its power figure
 the first pass's database passed the same checks but electrical, and was
 stopped before ir and lvs had ended.
 
+``signoff run signoff/ssa_top.toml --only drc`` (signoff 1.6d, eleven jobs,
+2,642 s) on the same database: OPEN. Three of its four items passed; rule
+M4.W.3 failed with 976 markers in the deck's 141 windows of the die's 703,
+which stands as the 'tool:' row of ``signoff/pending``. The stand-in check
+``scripts/nested_macro_markers.py`` found all 976 on the 20 memories inside
+the partitions and passed. The run also reported 210,459 markers in 19 rules
+that the kit's stock blocks break too, which it does not judge.
+
 .. image:: ssa_top-route-6.png
    :alt: routed top with the west band's own clock root
 

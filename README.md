@@ -42,10 +42,12 @@ and changed with no router marker. On it:
   21 checks passed, among them slack (setup +14.4 ps at SS, hold +7.8 ps at
   FF in both modes), electrical (slew at most 318.5 ps against 320 ps), ir
   (1.61% on VDD and 1.83% on VSS against 2.0%) and lvs.
-- Sign-off drc: not yet run on this top at this commit. On ssa_top-route-3
-  it failed only rule M4.W.3, all of its 1,102 markers on the memories inside
-  the partitions, which the top's drc leaves empty (a 'tool:' row, with
-  `scripts/nested_macro_markers.py` standing in).
+- `signoff run --only drc` (signoff 1.6d, 2,642 s): OPEN, on rule M4.W.3
+  alone, its 'tool:' row in [signoff/pending](signoff/pending); the other
+  three items passed. All 976 markers lie on the memories inside the
+  partitions, which the top's drc leaves empty
+  (`scripts/nested_macro_markers.py`, which stands in, passes), as on
+  ssa_top-route-3 with 1,102.
 - The project's checks: the floorplan check passes all its items (west band
   47.4%), flat timing across the hierarchy passes in all four sessions (setup
   +3.9 ps, hold +18.9 ps at SS and +5.6 ps at FF), the clock check passes (at
@@ -84,7 +86,7 @@ drop has not arrived and is not built. The open items stand in
 | Insertion delay, skew | at most 595 ps, within 100 ps across the hierarchy | slow corner 481.8 to 558.4 ps, skew 76.6 ps; fast 321.9 to 395.8 ps, skew 73.8 ps | ssa_top-route-6, `scripts/clock_hierarchy.tcl` |
 | Flat timing across the hierarchy | met in both modes at both corners | all four sessions pass | ssa_top-route-6, `scripts/flat_timing.tcl` |
 | Static IR drop | 1.0% per partition, 2.0% top | tile 0.62%, merge 0.74%, top 1.61% (VDD) and 1.83% (VSS), worst at activation bank 3 | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-6 |
-| Router DRC, sign-off DRC and LVS | clean | tile and merge 0 markers, sign-off drc and lvs passed; top 0 router markers and lvs passed; top sign-off drc not yet run with this flow, and on ssa_top-route-3 it failed only M4.W.3, all 1,102 markers on the partitions' memories (a 'tool:' row) | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-6 |
+| Router DRC, sign-off DRC and LVS | clean | tile and merge 0 markers, sign-off drc and lvs passed; top 0 router markers and lvs passed; top sign-off drc open only on M4.W.3, all 976 markers on the partitions' memories (a 'tool:' row) | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-6 |
 | Tile utilization (cells, taps, macros over the core) | about 50% base, 54% with the drop | 52.6% routed | ssa_tile-route-3 |
 | Merge utilization | 46% | 46.2% placed, 48.2% routed | ssa_merge-route-4 |
 | Channels between partitions | at most 12 um | 11.962 and 11.976 um between partitions, 8.6 to 10.3 um to the core edges | ssa_top-route-6, `scripts/check_floorplan.tcl` |
