@@ -22,6 +22,10 @@ ECO_SETTINGS = CLOCK_ECO_LATEST_PS=560 CLOCK_ECO_WINDOW_PS=80 ECO_SETUP_MARGIN_P
 # the router passes over the whole top again, however few nets changed, so the change runs on
 # twelve threads, with the partitions' runs long done
 ECO_CORES = 12
+# one pass of the change as flow variant $(1), on the final database and extraction in folder $(2)
+eco_pass = $(ORFS_AFTER_PLACE) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=$(1) ECO_SOURCE=$(2) $(ECO_SETTINGS) \
+	RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=6_eco run || exit 1; \
+	cp $(RESULTS)/6_final.sdc $(BUILD)/ssa_top/results/asap7/ssa_top/$(1)/6_1_fill.sdc
 
 .PHONY: eco-ssa_top
 eco-ssa_top: eco-%: final-%
@@ -30,13 +34,9 @@ eco-ssa_top: eco-%: final-%
 	if [ ! -f $(ECO_RESULTS)/6_final.gds ] || [ "$$sum" != "$$(cat $(ECO_RESULTS)/6_1_fill.odb.inputs 2>/dev/null)" ]; then \
 		rm -f $(ECO_RESULTS)/*; \
 		mkdir -p $(ECO_FIRST); rm -f $(ECO_FIRST)/*; \
-		$(ORFS_AFTER_PLACE) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco_first ECO_SOURCE=$(RESULTS) $(ECO_SETTINGS) \
-			RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=6_eco run || exit 1; \
-		cp $(RESULTS)/6_final.sdc $(ECO_FIRST)/6_1_fill.sdc; \
+		$(call eco_pass,eco_first,$(RESULTS)); \
 		$(ORFS_AFTER_PLACE) FLOW_VARIANT=eco_first do-6_report || exit 1; \
-		$(ORFS_AFTER_PLACE) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco ECO_SOURCE=$(ECO_FIRST) $(ECO_SETTINGS) \
-			RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=6_eco run || exit 1; \
-		cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc; \
+		$(call eco_pass,eco,$(ECO_FIRST)); \
 		$(ORFS_AFTER_PLACE) FLOW_VARIANT=eco do-6_report do-gds || exit 1; \
 		echo $$sum > $(ECO_RESULTS)/6_1_fill.odb.inputs; \
 	fi
