@@ -33,3 +33,21 @@ ssa_tile,setup_slack_ns,0.038052
 ssa_tile,synth_cells,19773
 ssa_tile,timed_endpoints,10722
 ssa_tile,wire_length_um,71019.3
+ssa_top,bench_activation_reload_cycles,250
+ssa_top,bench_cycles_per_block,32
+ssa_top,bench_drain_cycles,512
+ssa_top,bench_pass_start_cycles,57
+ssa_top,bench_sustained_cycles_per_block,53.56
+ssa_top,cell_area_um2,2457.36
+ssa_top,core_area_um2,66986.8
+ssa_top,die_area_um2,69288.5
+ssa_top,excepted_endpoints,368
+ssa_top,exceptions,15
+ssa_top,hold_slack_ns,0.007843
+ssa_top,max_delays_ns,18.943
+ssa_top,period_ns,0.943
+ssa_top,power_mw,254.45
+ssa_top,setup_slack_ns,0.014405
+ssa_top,synth_cells,10494
+ssa_top,timed_endpoints,14760
+ssa_top,wire_length_um,229518

@@ -11,6 +11,75 @@ one), on the partition views of commit 911f40d and the partitions of
 detailed routing and the first change on six, the second change on four, all
 at the lowest priority beside the release run of commit f466caf.
 
+Release run of commit 8a9ef15
+-----------------------------
+
+``make signoff`` from a clean clone of commit 8a9ef15 (build folder under
+``/var/cache``), started at 23:33 on 2026-12-21 with nothing beside it, ended
+after 4 h 15 min: the first end-to-end result of ``make signoff``. The clone
+lay where ``../shared/lock`` does not exist, so ``signoff``'s lock check was
+not applicable in it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Tile layout, four threads
+     - pass, 3,809 s: setup +38.1 ps (SS), hold +5.3 ps (FF), both modes
+   * - Merge layout, four threads
+     - pass, 6,538 s: setup +3.8 ps (SS), hold +6.3 ps (FF), both modes
+   * - ``signoff run`` of ``ssa_tile`` (3 jobs)
+     - SIGNOFF PASS, 1,585 s
+   * - ``signoff run`` of ``ssa_merge`` (3 jobs)
+     - SIGNOFF PASS, 1,723 s
+   * - Scan shift, floorplan and SLVT checks of both partitions
+     - pass
+   * - Top layout, twelve threads
+     - pass, 4,567 s (tree stage 151 s, global routing 562 s, detailed
+       routing 811 s with no marker left, then the two change passes);
+       setup +14.4 ps (SS), hold +7.8 ps (FF), both modes
+   * - Partition views for the flat checks
+     - pass, 47 s
+   * - ``signoff run`` of ``ssa_top`` (14 jobs)
+     - SIGNOFF FAIL, 2,850 s: 28 checks passed; record ended in error, since
+       ``runs/signoff.csv`` had no row for ``ssa_top``; drc open on the
+       'tool:' row of rule M4.W.3 (976 markers); lock, frozen, antenna and
+       rebuilt not applicable
+   * - ``scripts/nested_macro_markers.py`` on those markers
+     - pass: all 976 on the memories inside the partitions
+   * - Scan shift (24 chains, 410 s), floorplan (west band 47.4%) and SLVT
+       (0.5%) checks of the top
+     - pass
+   * - Four-state run, reset structure
+     - pass
+   * - Flat timing across the hierarchy, four sessions
+     - pass, 638 s: setup +3.9 ps (SS), hold +5.6 ps (FF)
+   * - Clock check across the hierarchy
+     - pass: at most 558.4 ps (SS), skew 76.6 ps (SS) and 73.8 ps (FF)
+
+Its closing count was 20 steps passed and one failed, the top's sign-off. The
+partitions' routed databases were identical byte for byte to those of the
+earlier release runs, and the top's placed, clock-tree, routed, final and
+changed databases to those of this run, although this run had built them on
+four to six threads: thread counts did not change the top's result here.
+
+Beside ``levels`` (both partitions' reports say PASS), the whole run adds
+what the ``--only`` run below left out: design, bench, coverage and mutants
+passed on the top's RTL, the faults check found all four planted faults, and
+goals passed (32 cycles a block). Its power figure includes the partitions:
+254.5 mW on the workload at TT. ir read 1.62% on VDD and 1.83% on VSS, both at
+activation bank 3; slew at most 318.5 ps at ``place2819/A`` against 320 ps.
+
+The figures' row was then written by ``signoff run signoff/ssa_top.toml
+--record`` on the same build (14 jobs, its own output folder): SIGNOFF OPEN,
+28 checks passed, drc open on the 'tool:' row alone (976 markers again),
+record not applicable while it writes, and 18 figures written to
+``runs/signoff.csv`` (setup slack 14.405 ps, hold slack 7.843 ps, power
+254.45 mW, 229,518 um of wire). With that row committed, a run of the top
+compares its figures with it; ``make signoff`` accepts only SIGNOFF PASS, so
+its top step still fails on the drc 'tool:' row.
+
 What changed against ``ssa_top-route-5``
 ----------------------------------------
 

@@ -24,8 +24,9 @@ gave SIGNOFF PASS for `ssa_tile` (run ssa_tile-route-3) and for `ssa_merge`
 synthesis with the frozen outlines of commit d954069, both came out identical
 byte for byte to those runs, and `signoff run` gave SIGNOFF PASS again for both
 at commit d54a4eb, and again in the release runs of commits 9da4690, 76101a8
-and f466caf (run record of ssa_top-route-4), where their layouts gave the same
-timing figures and their own checks passed.
+and f466caf (run record of ssa_top-route-4) and 8a9ef15 (run record of
+ssa_top-route-6), where their layouts gave the same timing figures and their
+own checks passed.
 
 The top is not signed off. Its flow changed in commit 7b8daa9 (run
 ssa_top-route-6): the west band's registers hang from a clock root of their
@@ -62,17 +63,23 @@ but failed the floorplan check with the west band at 53.3%; run
 ssa_top-route-5 (regional roots for both bands) failed hold and the clock
 check. The records of those runs give the diagnosis.
 
-`make signoff` has no end-to-end result. From a clean clone of commit f466caf
-(the flow of ssa_top-route-4) it gave SIGNOFF PASS for both partitions with
-their own checks passing, and the top's placed, clock-tree, globally routed,
-routed and final databases came out identical byte for byte to those of
-ssa_top-route-4. It was stopped in the top's change stage at 4 h 17 min,
-since the top's sign-off could not have ended before this session had to land
-and the flow had moved on (run record of ssa_top-route-4 and
-[signoff/pending](signoff/pending)). Earlier release runs of commits 9da4690
-and 76101a8 ended in the top's global and detailed routing. The final RTL
-drop has not arrived and is not built. The open items stand in
-[signoff/pending](signoff/pending).
+`make signoff` from a clean clone of commit 8a9ef15 ran end to end in 4 h 15
+min (its section in the record of ssa_top-route-6). It rebuilt every level, and
+the top came out identical byte for byte to ssa_top-route-6. 20 of its 21 steps
+passed: both partitions' SIGNOFF PASS and own checks, the top's layout, scan
+shift, floorplan and SLVT checks, the stand-in check of the drc markers, the
+four-state run, the reset structure check, flat timing and the clock check. The
+top's `signoff run` gave SIGNOFF FAIL: 28 checks passed (among them levels,
+faults, mutants, coverage and power at 254.5 mW with the partitions), drc was
+open on the 'tool:' row of M4.W.3, and record ended in error, since
+`runs/signoff.csv` had no row for `ssa_top`; no whole run of the top had been
+made before. A whole `signoff run --record` of the top on the same build then
+wrote its 18 figures into `runs/signoff.csv`, now committed, and gave SIGNOFF
+OPEN: 28 checks passed and drc open on that 'tool:' row alone. So `make
+signoff` fails on the top's sign-off, and the design is not signed off. Earlier
+release runs of commits 9da4690, 76101a8 and f466caf were stopped before the
+top's sign-off. The final RTL drop has not arrived and is not built. The open
+items stand in [signoff/pending](signoff/pending).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -85,7 +92,7 @@ drop has not arrived and is not built. The open items stand in
 | Top setup and hold | met | signoff: setup +14.4 ps (SS), hold +7.8 ps (FF, both modes), slew at most 318.5 ps against 320 ps; flat: setup +3.9 ps (SS), hold +18.9 ps (SS) and +5.6 ps (FF) in both modes | ssa_top-route-6 (flow of 7b8daa9), `signoff run --only` and `scripts/flat_timing.tcl` |
 | Insertion delay, skew | at most 595 ps, within 100 ps across the hierarchy | slow corner 481.8 to 558.4 ps, skew 76.6 ps; fast 321.9 to 395.8 ps, skew 73.8 ps | ssa_top-route-6, `scripts/clock_hierarchy.tcl` |
 | Flat timing across the hierarchy | met in both modes at both corners | all four sessions pass | ssa_top-route-6, `scripts/flat_timing.tcl` |
-| Static IR drop | 1.0% per partition, 2.0% top | tile 0.62%, merge 0.74%, top 1.61% (VDD) and 1.83% (VSS), worst at activation bank 3 | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-6 |
+| Static IR drop | 1.0% per partition, 2.0% top | tile 0.62%, merge 0.74%, top 1.62% (VDD) and 1.83% (VSS), worst at activation bank 3 | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-6 in the release run of 8a9ef15 (1.61% on VDD in the `--only` run of the same database) |
 | Router DRC, sign-off DRC and LVS | clean | tile and merge 0 markers, sign-off drc and lvs passed; top 0 router markers and lvs passed; top sign-off drc open only on M4.W.3, all 976 markers on the partitions' memories (a 'tool:' row) | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-6 |
 | Tile utilization (cells, taps, macros over the core) | about 50% base, 54% with the drop | 52.6% routed | ssa_tile-route-3 |
 | Merge utilization | 46% | 46.2% placed, 48.2% routed | ssa_merge-route-4 |
@@ -95,7 +102,7 @@ drop has not arrived and is not built. The open items stand in
 | Tile cells | about 23,000 | 21,704 routed (ROWS = 8) | ssa_tile-route-3 |
 | Merge cells | about 19,000 | 31,620 routed | ssa_merge-route-4 |
 | Scan shift through every chain | passes | tile 4 x 638-639 flops, merge 4 x 920, top 24 chains (1,101 cycles) pass | `scripts/scan_shift.sh` on the routed levels, ssa_top-route-6 |
-| Power at the workload | none set | tile 28.2 mW (memories 20.9 mW), merge 93.5 mW (memories 79.1 mW), top 255.3 mW with the partitions | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-4 |
+| Power at the workload | none set | tile 28.2 mW (memories 20.9 mW), merge 93.5 mW (memories 79.1 mW), top 254.5 mW with the partitions | ssa_tile-route-3, ssa_merge-route-4, ssa_top-route-6 in the release run of 8a9ef15 |
 
 The run records are in [runs/](runs/), with their table in
 [runs/runs.csv](runs/runs.csv).
@@ -133,7 +140,7 @@ database, and the top's synthesis on the partitions' placed views with
 
 | Target | What it builds |
 |---|---|
-| `make signoff` | every level from its RTL to GDS, `signoff run` at each level and the own checks below (`scripts/signoff.sh`); the partitions' sign-off runs beside the top's layout; several hours, not yet timed end to end |
+| `make signoff` | every level from its RTL to GDS, `signoff run` at each level and the own checks below (`scripts/signoff.sh`); the partitions' sign-off runs beside the top's layout; 4 h 15 min on the machine's 15 cores (release run of commit 8a9ef15) |
 | `make place-LEVEL` | a level through detailed placement, under `build/LEVEL/`; the top on the routed partitions' views |
 | `make timing-LEVEL` | a placed level through its clock tree, routing, GDS and timing on extracted parasitics |
 | `make eco-ssa_top` | the routed top changed on its extracted parasitics: clock balance, hold, setup and slew repair, changed nets routed again (`flow/scripts/top_eco.tcl`), twice, the second time on the extraction of the first result (flow variants `eco_first` and `eco`); `make timing-ssa_top` times the second |
