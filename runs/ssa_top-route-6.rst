@@ -77,8 +77,9 @@ The figures' row was then written by ``signoff run signoff/ssa_top.toml
 record not applicable while it writes, and 18 figures written to
 ``runs/signoff.csv`` (setup slack 14.405 ps, hold slack 7.843 ps, power
 254.45 mW, 229,518 um of wire). With that row committed, a run of the top
-compares its figures with it; ``make signoff`` accepts only SIGNOFF PASS, so
-its top step still fails on the drc 'tool:' row.
+compares its figures with it. ``make signoff`` accepts only SIGNOFF PASS, so
+its top step is expected to fail on the drc 'tool:' row alone; no run of
+``make signoff`` has been made with the row yet.
 
 What changed against ``ssa_top-route-5``
 ----------------------------------------
