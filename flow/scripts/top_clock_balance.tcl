@@ -230,12 +230,21 @@ for {set round 1} {$round <= 10} {incr round} {
 }
 
 # memories
-# a memory is fed inside the west band's region, whose registers write it, once the region's delay is in
-set region_root [[$block findInst clkbuf_region_west] findITerm Y]
-set nets [concat [list [list [$region_root getNet] [$region_root getInst] [arrival $region_root]]] \
-  [tree_nets "" [$region_root getNet]]]
+# a memory that stands in a region is fed inside it, among the registers that write it, once the
+# region's delay is in; one outside every region is fed from the tree ahead of the regions' roots.
+# each region's nets and their arrivals are taken before the first memory is fed
+set region_nets {}
+foreach region [lsort -unique [dict values $::memory_regions]] {
+  set region_root [[$block findInst clkbuf_region_$region] findITerm Y]
+  dict set region_nets $region [concat [list [list [$region_root getNet] [$region_root getInst] [arrival $region_root]]] \
+    [tree_nets "" [$region_root getNet]]]
+}
+set nets [tree_nets clkbuf_region_*]
 dict for {name internal} $latency {
-  if {[string match fake* [[[$block findInst $name] getMaster] getName]]} {
+  if {![string match fake* [[[$block findInst $name] getMaster] getName]]} continue
+  if {[dict exists $::memory_regions $name]} {
+    feed $name $internal [dict get $region_nets [dict get $::memory_regions $name]]
+  } else {
     feed $name $internal $nets
   }
 }

@@ -49,21 +49,34 @@ set quad_west [tcl::mathfunc::min {*}[lmap box $partitions {$box xMin}]]
 set quad_east [tcl::mathfunc::max {*}[lmap box $partitions {$box xMax}]]
 set core [$block getCoreArea]
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+proc clock_region {inst bounds} {
+  lassign $bounds quad_west quad_east middle
+  lassign [$inst getLocation] x y
+  if {$x < $quad_west} {
+    return west
+  } elseif {$x > $quad_east} {
+    return east
+  } elseif {$y > $middle} {
+    return north
+  }
+  return south
+}
+set bounds [list $quad_west $quad_east $middle]
 set regions {}
 foreach iterm [$root getITerms] {
   if {![$iterm isInputSignal]} continue
-  lassign [[$iterm getInst] getLocation] x y
-  if {$x < $quad_west} {
-    set region west
-  } elseif {$x > $quad_east} {
-    set region east
-  } elseif {$y > $middle} {
-    set region north
-  } else {
-    set region south
-  }
+  set region [clock_region [$iterm getInst] $bounds]
   if {$region in $::env(CLOCK_REGIONS)} {
     dict lappend regions $region $iterm
+  }
+}
+# a memory that stands in a region is fed inside it after the tree (top_clock_balance.tcl)
+set ::memory_regions {}
+foreach pin $::memory_clock_pins {
+  set name [lindex $pin 0]
+  set region [clock_region [$block findInst $name] $bounds]
+  if {$region in $::env(CLOCK_REGIONS)} {
+    dict set ::memory_regions $name $region
   }
 }
 set region_buffer [[ord::get_db] findMaster $::env(CLOCK_REGION_BUFFER)]
