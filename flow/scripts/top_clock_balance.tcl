@@ -112,11 +112,17 @@ dict for {name internal} $region_latency {
   dict set terminals $name A
 }
 set ::terminals $terminals
-proc feed {name internal nets} {
+# a block's clock pins, by the names in terminals
+proc clock_pins {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  return [lmap terminal [dict get $::terminals $name] {$inst findITerm $terminal}]
+}
+# feeds a block's clock pins from the tree net whose arrival leaves room for a buffer and the
+# block's internal latency before the target; the buffer is of the master that insert_delay uses
+# (::clock_buffer), numbered by ::feed_count across calls
+proc feed {name pins internal nets target} {
   set block [ord::get_db_block]
-  set target $::target
   set inst [$block findInst $name]
-  set pins [lmap terminal [dict get $::terminals $name] {$inst findITerm $terminal}]
   set pin [lindex $pins 0]
   set box [$pin getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -178,13 +184,12 @@ proc feed {name internal nets} {
 
 # partitions and regions are fed ahead of the regions' roots, so that the delay of each region goes in
 # above its root
-set ::target $target
 set ::clock_buffer $clock_buffer
 set ::feed_count 0
 set nets [tree_nets clkbuf_region_*]
 dict for {name internal} $latency {
   if {![string match fake* [[[$block findInst $name] getMaster] getName]]} {
-    feed $name $internal $nets
+    feed $name [clock_pins $name] $internal $nets $target
   }
 }
 global_connect
@@ -195,7 +200,6 @@ estimate_parasitics -placement
 # a net all of whose sinks are early by more than a buffer's delay gets a buffer ahead of its loads,
 # the highest such net first, then the leaf nets are trimmed into the window
 set ::core_root [[[$block findBTerm core_clk] getNet] getName]
-set ::clock_buffer $clock_buffer
 set step $::env(CLOCK_STEP_PS)
 for {set round 1} {$round <= 10} {incr round} {
   set latest {}
@@ -243,9 +247,9 @@ set nets [tree_nets clkbuf_region_*]
 dict for {name internal} $latency {
   if {![string match fake* [[[$block findInst $name] getMaster] getName]]} continue
   if {[dict exists $::memory_regions $name]} {
-    feed $name $internal [dict get $region_nets [dict get $::memory_regions $name]]
+    feed $name [clock_pins $name] $internal [dict get $region_nets [dict get $::memory_regions $name]] $target
   } else {
-    feed $name $internal $nets
+    feed $name [clock_pins $name] $internal $nets $target
   }
 }
 global_connect
