@@ -13,7 +13,10 @@ TOP_CORES := 12
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 SYNTH_DONT_USE_CELLS := $(DONT_USE_CELLS) *_ASAP7_75t_SL
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# the stock flow's GDS depends on the phony target check-klayout, so each call of its finish
+# stage wrote a level's GDS again: the top's layout step rewrote each partition's GDS while that
+# partition's sign-off ran beside it. With -o the GDS is written when missing or out of date only
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -o check-klayout \
 	DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk \
 	WORK_HOME=$(BUILD)/$* \
 	NUM_CORES=$(NUM_CORES)
