@@ -51,31 +51,51 @@ LEF = $(FLOW_HOME)/platforms/asap7/lef
 .PHONY: all synth floorplan place clean
 all: place
 
-# views of a partition for the top: an abstract LEF and one Liberty view a corner, each corner
-# in a session of its own; the flow names no typical corner, so its list is given here. they come
-# from the routed database with its clock tree, or for the quick path of CI from the placed one
+# views of a level: an abstract LEF and one Liberty view a corner, each corner in a session of
+# its own; the flow names no typical corner, so its list is given here. A partition's views serve
+# the top's build and come from its routed database with its clock tree, or for the quick path of
+# CI from the placed one. The top's serve only the hand-over (make views): they come from its
+# database after the change, with the partitions' own views of each corner inside
 ABSTRACT_STAGE ?= final
 export ABSTRACTS = $(BUILD)/abstracts
-ABSTRACT_SOURCE_place = $(RESULTS)/3_3_place_gp.odb.inputs
-ABSTRACT_SOURCE_final = $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef
+ABSTRACT_RESULTS = $(RESULTS)
+ABSTRACT_OUT = $(ABSTRACTS)/$*
+ABSTRACT_TYPICAL_LIBS = $$(ADDITIONAL_LIBS)
+abstract-ssa_top do-abstract-ssa_top views-ssa_top: private ABSTRACT_RESULTS = $(ECO_RESULTS)
+abstract-ssa_top do-abstract-ssa_top views-ssa_top: private ABSTRACT_OUT = $(BUILD)/ssa_top/abstract
+abstract-ssa_top do-abstract-ssa_top: private ABSTRACT_TYPICAL_LIBS = \
+	$$(foreach macro,$$(MACROS),$$(PLATFORM_DIR)/lib/NLDM/$$(macro).lib) \
+	$(foreach level,ssa_tile ssa_merge,$(ABSTRACTS)/$(level)/$(level)_typical.lib)
+abstract-ssa_top: eco-ssa_top
+ABSTRACT_SOURCE_place = $(ABSTRACT_RESULTS)/3_3_place_gp.odb.inputs
+ABSTRACT_SOURCE_final = $(ABSTRACT_RESULTS)/6_final.odb $(ABSTRACT_RESULTS)/6_final.spef
 ABSTRACT_INPUTS = $(ABSTRACT_SOURCE_$(ABSTRACT_STAGE)) constraints/$*/func.sdc flow/scripts/top_abstract.tcl
 # a SPEF names the hour it was written, which a hash of its content must leave out
 content = cat $(filter-out %.spef,$(1)); sed '/^\*DATE /d' $(filter %.spef,$(1)) /dev/null
 abstract-%: $(ABSTRACT_STAGE)-%
 	@sum=$$( (echo $(ABSTRACT_STAGE); $(call content,$(ABSTRACT_INPUTS))) | sha1sum | cut -c1-40); \
-	if [ ! -f $(ABSTRACTS)/$*/$*_fast.lib ] || [ "$$sum" != "$$(cat $(ABSTRACTS)/$*/inputs 2>/dev/null)" ]; then \
+	if [ ! -f $(ABSTRACT_OUT)/$*_fast.lib ] || [ "$$sum" != "$$(cat $(ABSTRACT_OUT)/inputs 2>/dev/null)" ]; then \
 		$(MAKE) --no-print-directory do-abstract-$* || exit 1; \
-		echo $$sum > $(ABSTRACTS)/$*/inputs; \
+		echo $$sum > $(ABSTRACT_OUT)/inputs; \
 	fi
 do-abstract-%:
-	mkdir -p $(ABSTRACTS)/$*
+	mkdir -p $(ABSTRACT_OUT)
 	for corner in slow typical fast; do \
-		ABSTRACT_STAGE=$(ABSTRACT_STAGE) LEVEL_RESULTS=$(RESULTS) ABSTRACT_DIR=$(ABSTRACTS)/$* \
+		ABSTRACT_STAGE=$(ABSTRACT_STAGE) LEVEL_RESULTS=$(ABSTRACT_RESULTS) ABSTRACT_DIR=$(ABSTRACT_OUT) \
 		$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk \
-			WORK_HOME=$(ABSTRACTS)/$* NUM_CORES=$(NUM_CORES) CORNERS=$$corner \
-			TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+			WORK_HOME=$(ABSTRACT_OUT) NUM_CORES=$(NUM_CORES) CORNERS=$$corner \
+			TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(ABSTRACT_TYPICAL_LIBS)' \
 			RUN_SCRIPT=$(CURDIR)/flow/scripts/top_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
 	done
+
+# hand-over views of every routed level in build/views/LEVEL: GDS, LEF, Liberty view of each
+# corner, netlist, SPEF, SDC of each mode and scan definition, with a manifest (scripts/views.sh)
+VIEWS = $(BUILD)/views
+.PHONY: views
+views: $(addprefix views-,$(LEVELS))
+views-ssa_top: views-ssa_tile views-ssa_merge
+views-%: abstract-%
+	scripts/views.sh $* $(ABSTRACT_RESULTS) $(ABSTRACT_OUT) $(VIEWS)/$*
 
 # synthesis
 synth: $(addprefix synth-,$(LEVELS))

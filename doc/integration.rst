@@ -153,9 +153,17 @@ Each SRAM macro is assumed to draw 4 mW (96 mW for the 24 macros).
 Views
 -----
 
-The Makefile builds the views from the repository for each level
-(``ssa_tile``, ``ssa_merge``, ``ssa_top``) and each revision (base and final
-RTL drop).
+``make views`` gathers the views of each routed level (``ssa_tile``,
+``ssa_merge``, ``ssa_top``) into ``build/views/LEVEL/``, named after the level
+(``LEVEL.gds``, ``LEVEL.lef``, ``LEVEL_slow.lib``, ``LEVEL_typical.lib``,
+``LEVEL_fast.lib``, ``LEVEL.v``, ``LEVEL.spef``, ``LEVEL_func.sdc``,
+``LEVEL_shift.sdc``, ``LEVEL.scan``), with a ``MANIFEST`` that names the
+commit and the SHA-1 of each file (``scripts/views.sh``). ``make signoff``
+runs it as its last step, on the databases that it has signed off. The
+partitions' LEF and Liberty views are the ones the top is built on; the top's
+are written from its database after the change, with the partitions' own view
+of each corner inside it. The final RTL drop is built into the same outlines
+and pins and gets the same views.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +192,11 @@ RTL drop).
    * - SDC
      - Constraints of the functional and the shift mode
    * - Scan definition
-     - Order and length of the level's chains
+     - Each chain from its ``scan_in`` to its ``scan_out`` port: clock,
+       length in cycles, whether it inverts, and its elements in shift order
+       (scan flops, lockup latches, inverters, and at the top the partitions'
+       chains by instance, level and chain), traced on the routed netlist by
+       ``tb/scan/scan_chains.tcl``
 
 The macros have typical timing views only, so timing that rests on them is
 an estimate. Sign-off records go with each set of views.
@@ -195,8 +207,9 @@ Open until sign-off
 The README's status section and ``signoff/pending`` list what is signed off
 and what is open. Of the items once open here:
 
-* Every view is built by the Makefile from the repository; the partitions'
-  views come from their routed databases.
+* Every view is built by the Makefile from the repository (``make views``);
+  the partitions' views come from their routed databases, the top's from its
+  database after the change.
 * The outlines and the partitions' pin placement are frozen (README, RTL
   freeze), with ROWS = 8.
 * Insertion delay and skew are measured across the hierarchy by

@@ -61,4 +61,8 @@ step reset-structure "$python" scripts/reset_structure.py
 step flat-timing make flat-timing
 step clock-skew make clock-skew
 
-summary signoff 21
+# the hand-over views of every level, with the top's LEF and Liberty views and each level's scan
+# definition, from the databases signed off above
+step views make views
+
+summary signoff 22

@@ -71,6 +71,8 @@ proc trace_chain {chain} {
   set flops {}
   set latches {}
   set segments {}
+  # every element in the order that the walk meets it, from scan_out back to scan_in
+  set elements {}
   set length 0
   set parity 0
   set visited [dict create]
@@ -100,6 +102,7 @@ proc trace_chain {chain} {
     set pin [[$driver getMTerm] getName]
     if {[is_scan_flop $master] && $pin eq "QN"} {
       lappend flops [$inst getName]
+      lappend elements [list flop [$inst getName]]
       incr length
       set parity [expr {!$parity}]
       if {$clock eq ""} {
@@ -108,11 +111,13 @@ proc trace_chain {chain} {
       set net [[$inst findITerm SI] getNet]
     } elseif {[regexp {^D[HL]Lx} $master]} {
       lappend latches [$inst getName]
+      lappend elements [list lockup [$inst getName]]
       set net [[$inst findITerm D] getNet]
     } elseif {[regexp {^(BUF|HB)} $master]} {
       set net [[$inst findITerm A] getNet]
     } elseif {[regexp {^INV} $master]} {
       set parity [expr {!$parity}]
+      lappend elements [list inverter [$inst getName]]
       set net [[$inst findITerm A] getNet]
     } elseif {[dict exists $partitions $master] && [regexp {^scan_out\[(\d+)\]$} $pin -> inner]} {
       if {![dict exists $partitions $master $inner]} {
@@ -122,6 +127,7 @@ proc trace_chain {chain} {
       incr length $inner_length
       set parity [expr {$parity ^ $inner_parity}]
       lappend segments "[$inst getName]/$inner"
+      lappend elements [list partition [$inst getName] $master $inner $inner_length]
       if {$clock eq ""} {
         set clock [clock_port [$inst findITerm core_clk]]
       }
@@ -130,7 +136,7 @@ proc trace_chain {chain} {
       return [list error "[$inst getName]/$pin ($master)" $flops]
     }
   }
-  return [list ok $length $parity $clock [lreverse $flops] [lreverse $latches] [lreverse $segments]]
+  return [list ok $length $parity $clock [lreverse $flops] [lreverse $latches] [lreverse $segments] [lreverse $elements]]
 }
 
 # planted fault: the SI of the middle flop of one chain is tied low
@@ -146,6 +152,17 @@ while {[$block findBTerm "scan_out\[$chains\]"] ne "NULL"} {
 set errors 0
 set on_chain [dict create]
 set report [open [file join $output chains.txt] w]
+# the scan definition handed over with the level: each chain's elements in shift order
+set definition [open [file join $output $level.scan] w]
+puts $definition "# scan definition of $level, traced on its routed netlist by tb/scan/scan_chains.tcl (generated file)"
+puts $definition [join {
+  "# shift mode: scan_en high. Each chain runs from its scan_in port to its scan_out port through the"
+  "# elements below, in shift order: flop (a scan flop, SI to QN, so each one inverts), lockup (a"
+  "# lockup latch, no cycle), inverter (no cycle) and partition (instance, level, chain and length of"
+  "# a hardened partition's chain, whose order that level's own scan definition gives). length counts"
+  "# the cycles from scan_in to scan_out; inverting 1 means that scan_out shows scan_in inverted."
+  "# Instance names are those of the level's routed netlist, where each is one escaped identifier"
+} "\n"]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set result [trace_chain $chain]
   if {[lindex $result 0] ne "ok"} {
@@ -158,7 +175,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     incr errors
     continue
   }
-  lassign $result - length parity clock flops latches segments
+  lassign $result - length parity clock flops latches segments elements
+  puts $definition "chain $chain scan_in\[$chain\] scan_out\[$chain\] clock $clock length $length inverting $parity"
+  foreach element $elements {
+    # the database escapes the brackets in a name, the netlist writes it as one escaped identifier
+    puts $definition "  [string map {\\ {}} [join $element { }]]"
+  }
+  puts $definition "end"
   if {![llength $segments]} {
     set segments "-"
   }
@@ -215,6 +238,7 @@ dict for {master count} $kept {
 }
 puts $report "errors $errors"
 close $report
+close $definition
 
 # netlist for the simulation
 write_verilog [file join $output $level.v]

@@ -140,11 +140,12 @@ database, and the top's synthesis on the partitions' placed views with
 
 | Target | What it builds |
 |---|---|
-| `make signoff` | every level from its RTL to GDS, `signoff run` at each level and the own checks below (`scripts/signoff.sh`); the partitions' sign-off runs beside the top's layout; 4 h 15 min on the machine's 15 cores (release run of commit 8a9ef15) |
+| `make signoff` | every level from its RTL to GDS, `signoff run` at each level and the own checks below (`scripts/signoff.sh`), then `make views`; the partitions' sign-off runs beside the top's layout; 4 h 15 min on the machine's 15 cores (release run of commit 8a9ef15) |
 | `make place-LEVEL` | a level through detailed placement, under `build/LEVEL/`; the top on the routed partitions' views |
 | `make timing-LEVEL` | a placed level through its clock tree, routing, GDS and timing on extracted parasitics |
 | `make eco-ssa_top` | the routed top changed on its extracted parasitics: clock balance, hold, setup and slew repair, changed nets routed again (`flow/scripts/top_eco.tcl`), twice, the second time on the extraction of the first result (flow variants `eco_first` and `eco`); `make timing-ssa_top` times the second |
-| `make abstract-LEVEL` | a partition's LEF and its Liberty view for each corner, from its routed database |
+| `make abstract-LEVEL` | a level's LEF and its Liberty view for each corner: a partition's from its routed database, the top's from its database after the change |
+| `make views` | the hand-over views of every routed level in `build/views/LEVEL/`: GDS, LEF, Liberty for each corner, netlist, SPEF, the SDC of each mode and the scan definition, with a manifest (`scripts/views.sh`) |
 | `make scan-shift-LEVEL` | gate-level shift through every scan chain of the level |
 | `make flat-timing`, `make clock-skew` | timing, insertion delay and skew across the hierarchy on the routed levels |
 | `make four-state` | the four-state run after reset |
