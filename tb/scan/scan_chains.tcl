@@ -68,9 +68,6 @@ if {[info exists ::env(PARTITION_CHAINS)]} {
 # cells pass, inverters and QN outputs invert, and a lockup latch adds no cycle
 proc trace_chain {chain} {
   global block partitions
-  set flops {}
-  set latches {}
-  set segments {}
   # every element in the order that the walk meets it, from scan_out back to scan_in
   set elements {}
   set length 0
@@ -80,28 +77,27 @@ proc trace_chain {chain} {
   set clock ""
   while {1} {
     if {$net eq "NULL"} {
-      return [list error "an unconnected net" $flops]
+      return [list error "an unconnected net" $elements]
     }
     set driver [driver_of $net]
     if {$driver eq "NULL"} {
-      return [list error "net [$net getName] without a driver" $flops]
+      return [list error "net [$net getName] without a driver" $elements]
     }
     if {[string match *dbBTerm* $driver]} {
       set name [$driver getName]
       if {$name ne "scan_in\[$chain\]"} {
-        return [list error "port $name instead of scan_in\[$chain\]" $flops]
+        return [list error "port $name instead of scan_in\[$chain\]" $elements]
       }
       break
     }
     set inst [$driver getInst]
     if {[dict exists $visited [$inst getName]]} {
-      return [list error "a loop through [$inst getName]" $flops]
+      return [list error "a loop through [$inst getName]" $elements]
     }
     dict set visited [$inst getName] 1
     set master [[$inst getMaster] getName]
     set pin [[$driver getMTerm] getName]
     if {[is_scan_flop $master] && $pin eq "QN"} {
-      lappend flops [$inst getName]
       lappend elements [list flop [$inst getName]]
       incr length
       set parity [expr {!$parity}]
@@ -110,7 +106,6 @@ proc trace_chain {chain} {
       }
       set net [[$inst findITerm SI] getNet]
     } elseif {[regexp {^D[HL]Lx} $master]} {
-      lappend latches [$inst getName]
       lappend elements [list lockup [$inst getName]]
       set net [[$inst findITerm D] getNet]
     } elseif {[regexp {^(BUF|HB)} $master]} {
@@ -121,22 +116,29 @@ proc trace_chain {chain} {
       set net [[$inst findITerm A] getNet]
     } elseif {[dict exists $partitions $master] && [regexp {^scan_out\[(\d+)\]$} $pin -> inner]} {
       if {![dict exists $partitions $master $inner]} {
-        return [list error "[$inst getName]/$pin, whose chain is broken inside $master" $flops]
+        return [list error "[$inst getName]/$pin, whose chain is broken inside $master" $elements]
       }
       lassign [dict get $partitions $master $inner] inner_length inner_parity
       incr length $inner_length
       set parity [expr {$parity ^ $inner_parity}]
-      lappend segments "[$inst getName]/$inner"
       lappend elements [list partition [$inst getName] $master $inner $inner_length]
       if {$clock eq ""} {
         set clock [clock_port [$inst findITerm core_clk]]
       }
       set net [[$inst findITerm "scan_in\[$inner\]"] getNet]
     } else {
-      return [list error "[$inst getName]/$pin ($master)" $flops]
+      return [list error "[$inst getName]/$pin ($master)" $elements]
     }
   }
-  return [list ok $length $parity $clock [lreverse $flops] [lreverse $latches] [lreverse $segments] [lreverse $elements]]
+  return [list ok $length $parity $clock [lreverse $elements]]
+}
+
+# the instances of one kind of element in a chain's list
+proc instances_of {elements kind} {
+  return [lmap element $elements {
+    if {[lindex $element 0] ne $kind} continue
+    lindex $element 1
+  }]
 }
 
 # planted fault: the SI of the middle flop of one chain is tied low
@@ -166,16 +168,23 @@ puts $definition [join {
 for {set chain 0} {$chain < $chains} {incr chain} {
   set result [trace_chain $chain]
   if {[lindex $result 0] ne "ok"} {
+    set flops [instances_of [lindex $result 2] flop]
     puts "SCAN ERROR: chain $chain from scan_out\[$chain\] stops at [lindex $result 1],\
-      after [llength [lindex $result 2]] flops"
-    foreach flop [lindex $result 2] {
+      after [llength $flops] flops"
+    foreach flop $flops {
       dict set on_chain $flop $chain
     }
     puts $report "broken $chain"
     incr errors
     continue
   }
-  lassign $result - length parity clock flops latches segments elements
+  lassign $result - length parity clock elements
+  set flops [instances_of $elements flop]
+  set latches [instances_of $elements lockup]
+  set segments [lmap element $elements {
+    if {[lindex $element 0] ne "partition"} continue
+    format %s/%s [lindex $element 1] [lindex $element 3]
+  }]
   puts $definition "chain $chain scan_in\[$chain\] scan_out\[$chain\] clock $clock length $length inverting $parity"
   foreach element $elements {
     # the database escapes the brackets in a name, the netlist writes it as one escaped identifier
