@@ -159,11 +159,19 @@ Views
 ``LEVEL_fast.lib``, ``LEVEL.v``, ``LEVEL.spef``, ``LEVEL_func.sdc``,
 ``LEVEL_shift.sdc``, ``LEVEL.scan``), with a ``MANIFEST`` that names the
 commit and the SHA-1 of each file (``scripts/views.sh``). ``make signoff``
-runs it as its last step, on the databases that it has signed off. The
-partitions' LEF and Liberty views are the ones the top is built on; the top's
-are written from its database after the change, with the partitions' own view
-of each corner inside it. The final RTL drop is built into the same outlines
-and pins and gets the same views.
+writes each level's views after its layout and before its ``signoff run``.
+The partitions' LEF and Liberty views are the ones the top is built on; the
+top's are written from its database after the change, with the partitions'
+own view of each corner inside it.
+
+The LEF, Liberty views and scan definition of every level are committed under
+``views/LEVEL/`` (generated files; ``views/README.md`` names the run they come
+from), and each level's sign-off configuration names them under
+``[[rebuilt]]``, so that ``signoff run`` checks that a new build gives the same
+LEF and scan definition and Liberty figures within 1%. The final RTL drop is
+built into the same outlines and pins and gets the same views; its sign-off
+configuration, not yet written, is to name the base's committed LEF under
+``[[rebuilt]]``, so that the two abstracts are compared pin for pin.
 
 .. list-table::
    :header-rows: 1

@@ -22,9 +22,10 @@ results() {
   fi
 }
 
-# layouts: the partitions side by side, then the top on their routed views
-step layout-ssa_tile make place-ssa_tile timing-ssa_tile &
-step layout-ssa_merge make place-ssa_merge timing-ssa_merge &
+# layouts: the partitions side by side, each with its hand-over views, which its sign-off compares
+# with the committed ones; then the top on their routed views
+step layout-ssa_tile make place-ssa_tile timing-ssa_tile views-ssa_tile &
+step layout-ssa_merge make place-ssa_merge timing-ssa_merge views-ssa_merge &
 wait
 
 # the partitions' sign-off and own checks run beside the top's layout, on the three cores that
@@ -48,6 +49,9 @@ step layout-ssa_top make place-ssa_top timing-ssa_top
 wait $partitions
 # the netlists and parasitics of every level, which the top's faults of flat timing and the clock check need
 step hierarchy-views make hierarchy-views
+# the top's hand-over views, with its own LEF and Liberty views, ahead of its sign-off, which
+# compares them with the committed ones
+step views-ssa_top make views-ssa_top
 step signoff-ssa_top signoff_step run signoff/ssa_top.toml -j 14
 own_checks ssa_top
 # stands in for the top's drc item rule/M4.W.3 (signoff/pending): its markers must all lie on the
@@ -60,9 +64,5 @@ step reset-structure "$python" scripts/reset_structure.py
 # across the hierarchy
 step flat-timing make flat-timing
 step clock-skew make clock-skew
-
-# the hand-over views of every level, with the top's LEF and Liberty views and each level's scan
-# definition, from the databases signed off above
-step views make views
 
 summary signoff 22

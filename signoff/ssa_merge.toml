@@ -99,3 +99,17 @@ reason = "scan flops are swapped in and stitched after floorplan; the RTL declar
 what = "unread_input"
 names = ["in_first", "in_last[1]", "in_last[2]", "in_last[3]", "in_sample[5]", "in_sample[6]", "in_sample[7]", "in_sample[8]", "in_sample[9]", "in_sample[10]", "in_sample[11]", "in_sample[12]", "in_sample[13]", "in_sample[14]", "in_sample[15]", "in_sample[16]", "in_sample[17]", "in_sample[18]", "in_sample[19]"]
 reason = "the merge reads the step fields of tile 0 alone; the copies of tiles 1 to 3 are equal by construction and kept so that every tile drives the same pins"
+
+# the hand-over views committed under views/ (make views, views/README.md) must be those of this
+# build: the same LEF and scan definition, and Liberty figures within 1% or 0.5 ps
+[[rebuilt]]
+committed = "views/ssa_merge/*.lef"
+built = "build/views/ssa_merge/*.lef"
+
+[[rebuilt]]
+committed = "views/ssa_merge/*.lib"
+built = "build/views/ssa_merge/*.lib"
+
+[[rebuilt]]
+committed = "views/ssa_merge/*.scan"
+built = "build/views/ssa_merge/*.scan"

@@ -136,3 +136,17 @@ build = "sed -i -E 's/_ASAP7_75t_[LR]\\b/_ASAP7_75t_SL/g' build/ssa_tile/results
 command = "tclsh flow/scripts/slvt_share.tcl build/ssa_tile/results/asap7/ssa_tile/base/1_2_yosys.v"
 says = "slvt_share: FAIL, the SLVT share is over the limit"
 needs = ["build/ssa_tile/results/asap7/ssa_tile/base/1_2_yosys.v"]
+
+# the hand-over views committed under views/ (make views, views/README.md) must be those of this
+# build: the same LEF and scan definition, and Liberty figures within 1% or 0.5 ps
+[[rebuilt]]
+committed = "views/ssa_tile/*.lef"
+built = "build/views/ssa_tile/*.lef"
+
+[[rebuilt]]
+committed = "views/ssa_tile/*.lib"
+built = "build/views/ssa_tile/*.lib"
+
+[[rebuilt]]
+committed = "views/ssa_tile/*.scan"
+built = "build/views/ssa_tile/*.scan"

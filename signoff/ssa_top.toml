@@ -645,3 +645,16 @@ scheme = "other"
 from = ["scan_in"]
 to = ["u_merge.scan_in", "u_tile*.scan_in"]
 reason = "the partitions' scan inputs are read only with scan_en high, which is held low in functional mode"
+
+# the hand-over views committed under views/ (make views, views/README.md) must be those of this
+# build: the same LEF and scan definition. The top's Liberty views are left out: two runs of
+# flow/scripts/top_abstract.tcl on byte-identical databases (releases of 8a9ef15 and 0f9530e) wrote the
+# arcs of cfg_rst_n, which is timed against both clocks, in another order in the typical and fast
+# views, and this check compares the entries in their order (20 entries differ)
+[[rebuilt]]
+committed = "views/ssa_top/*.lef"
+built = "build/views/ssa_top/*.lef"
+
+[[rebuilt]]
+committed = "views/ssa_top/*.scan"
+built = "build/views/ssa_top/*.scan"

@@ -1,0 +1,19 @@
+# Hand-over views
+
+Generated files: the LEF abstract, the Liberty view of each corner (slow, typical, fast) and the
+scan definition of each level, as `make views` (`scripts/views.sh`, `flow/scripts/top_abstract.tcl`,
+`tb/scan/scan_chains.tcl`) writes them into `build/views/LEVEL/`. Do not edit them by hand.
+
+They were written by `make do-abstract-ssa_top` and `scripts/views.sh` (commit 2b749ff) on the
+build of the release run of commit 0f9530e (`make signoff`), whose databases are identical byte
+for byte to those of run ssa_top-route-6 and of the release of commit 8a9ef15.
+
+Each level's sign-off configuration names them under `[[rebuilt]]`, so `signoff run` checks that
+a new build gives the same LEF and scan definition, and the partitions' Liberty figures within 1%
+or 0.5 ps. The top's Liberty views are left out of that check: two runs on identical databases
+wrote the arcs of `cfg_rst_n`, which is timed against both clocks, in another order in the
+typical and fast views (`signoff/ssa_top.toml`). After a change that moves the layout of a
+level, copy that level's new views here and name the run that made them.
+
+The GDS, routed netlist, SPEF and SDC of each level stay in `build/views/LEVEL/`, since no GDS,
+netlist or SPEF is committed; the SDC files are those under `constraints/`.
