@@ -81,6 +81,65 @@ compares its figures with it. ``make signoff`` accepts only SIGNOFF PASS, so
 its top step is expected to fail on the drc 'tool:' row alone; no run of
 ``make signoff`` has been made with the row yet.
 
+Release run of commit 0f9530e
+-----------------------------
+
+``make signoff`` from a clean clone of commit 0f9530e, which adds to 8a9ef15
+the committed row of figures and records only, ran from 05:26:37 to 09:51:52
+on 2026-12-22 (4 h 25 min; its first 20 minutes shared the machine with short
+runs of the clock balance script on a copy of the earlier release build). The
+clone lay beside ``../shared/lock`` this time, so ``signoff``'s lock check ran
+at every level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Tile layout, four threads
+     - pass, 4,262 s
+   * - Merge layout, four threads
+     - pass, 7,109 s
+   * - ``signoff run`` of ``ssa_tile`` and ``ssa_merge`` (3 jobs each)
+     - SIGNOFF PASS both, 1,656 s and 1,753 s
+   * - Scan shift (38 s and 55 s), floorplan and SLVT checks of both partitions
+     - pass
+   * - Top layout, twelve threads
+     - pass, 4,787 s: setup +14.4 ps (SS), hold +7.8 ps (FF), both modes
+   * - Partition views for the flat checks
+     - pass, 39 s
+   * - ``signoff run`` of ``ssa_top`` (14 jobs)
+     - SIGNOFF OPEN, 2,938 s: 30 checks passed, lock and record among them;
+       drc open on the 'tool:' row of rule M4.W.3 alone (976 markers, drc
+       2,098 s); frozen, antenna and rebuilt not applicable
+   * - ``scripts/nested_macro_markers.py`` on those markers
+     - pass: all 976 on the memories inside the partitions
+   * - Scan shift (24 chains, 404 s), floorplan and SLVT checks of the top
+     - pass
+   * - Four-state run, reset structure
+     - pass
+   * - Flat timing across the hierarchy, four sessions
+     - pass, 618 s: setup +3.9 ps (SS), hold +18.9 ps (SS) and +5.6 ps (FF)
+   * - Clock check across the hierarchy
+     - pass
+
+Its closing count was 20 steps passed and one failed: the top's sign-off,
+whose SIGNOFF OPEN ``make signoff`` does not accept. So the top step fails on
+the drc 'tool:' row alone, as the pending row of ``make signoff`` expected.
+record compared the top's figures with the committed row and passed (power
+254.45 mW). Every level's ``6_final.odb`` (tile, merge, the top before and
+after the change) was identical byte for byte to that of the release of
+commit 8a9ef15.
+
+The hand-over views now committed under ``views/`` were written from this
+build (``views/README.md``). Two runs of the top's abstract script on the
+identical top databases of the two releases wrote the arcs of ``cfg_rst_n``,
+which is timed against both clocks, in another order in the typical and fast
+Liberty views (20 entries differ); the figures are the same. That is why the
+top's Liberty views are not named under ``[[rebuilt]]``: the order that
+OpenSTA's model writer gives these arcs is not repeatable here, a weakness of
+the hand-over views listed in ``signoff/pending`` (row ``top-liberty-order``).
+
 What changed against ``ssa_top-route-5``
 ----------------------------------------
 

@@ -63,23 +63,37 @@ but failed the floorplan check with the west band at 53.3%; run
 ssa_top-route-5 (regional roots for both bands) failed hold and the clock
 check. The records of those runs give the diagnosis.
 
-`make signoff` from a clean clone of commit 8a9ef15 ran end to end in 4 h 15
-min (its section in the record of ssa_top-route-6). It rebuilt every level, and
-the top came out identical byte for byte to ssa_top-route-6. 20 of its 21 steps
-passed: both partitions' SIGNOFF PASS and own checks, the top's layout, scan
-shift, floorplan and SLVT checks, the stand-in check of the drc markers, the
-four-state run, the reset structure check, flat timing and the clock check. The
-top's `signoff run` gave SIGNOFF FAIL: 28 checks passed (among them levels,
-faults, mutants, coverage and power at 254.5 mW with the partitions), drc was
-open on the 'tool:' row of M4.W.3, and record ended in error, since
-`runs/signoff.csv` had no row for `ssa_top`; no whole run of the top had been
-made before. A whole `signoff run --record` of the top on the same build then
-wrote its 18 figures into `runs/signoff.csv`, now committed, and gave SIGNOFF
-OPEN: 28 checks passed and drc open on that 'tool:' row alone. So `make
-signoff` fails on the top's sign-off, and the design is not signed off. Earlier
-release runs of commits 9da4690, 76101a8 and f466caf were stopped before the
-top's sign-off. The final RTL drop has not arrived and is not built. The open
-items stand in [signoff/pending](signoff/pending).
+`make signoff` from a clean clone of commit 0f9530e ran end to end in 4 h 25
+min on 2026-12-22 (its section in the record of ssa_top-route-6). It rebuilt
+every level, each identical byte for byte to the release of commit 8a9ef15 and
+the top to ssa_top-route-6. 20 of its 21 steps passed: both partitions'
+SIGNOFF PASS and own checks, the top's layout, scan shift, floorplan and SLVT
+checks, the stand-in check of the drc markers, the four-state run, the reset
+structure check, flat timing and the clock check. The top's `signoff run` gave
+SIGNOFF OPEN: 30 checks passed (among them lock, levels, record, faults,
+mutants, coverage and power at 254.45 mW with the partitions) and drc was open
+on the 'tool:' row of rule M4.W.3 alone. `make signoff` accepts only SIGNOFF
+PASS, so it fails on the top's sign-off, and the design is not signed off. The
+release run of commit 8a9ef15 before it (4 h 15 min) had the same layouts and
+failed the top's record check too, since no row of figures was committed then.
+
+Since commit 0f9530e the top's clock balance finds each memory's clock region
+by the regional roots' own test (commits fa5e086, 4ae7002; the top's clock
+tree database came out identical byte for byte on a copy of the release
+build), the stock flow's finish stage no longer writes a GDS again on every
+call (61e8aa7), and each level's hand-over views are written by make, committed
+under [views/](views/README.md) and compared with a new build by `signoff
+run`'s rebuilt check (9805ca6). `make signoff` of commit 9805ca6, which runs
+these steps for the first time, has not ended yet. The final RTL drop has not
+arrived and is not built. The open items stand in
+[signoff/pending](signoff/pending).
+
+Known weaknesses, all within the limits but listed here: the top's hold slack
+is +5.6 ps at FF in flat timing and +7.8 ps in its sign-off; its worst slew is
+318.5 ps against 320 ps; its static IR drop on VSS is 1.83% against 2.0%; the
+tile's hold slack is +5.3 ps at FF. The top's Liberty views are not repeatable
+byte for byte (the arcs of `cfg_rst_n` come out in another order), so they are
+not held to the committed ones (pending row `top-liberty-order`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -140,12 +154,12 @@ database, and the top's synthesis on the partitions' placed views with
 
 | Target | What it builds |
 |---|---|
-| `make signoff` | every level from its RTL to GDS, `signoff run` at each level and the own checks below (`scripts/signoff.sh`), then `make views`; the partitions' sign-off runs beside the top's layout; 4 h 15 min on the machine's 15 cores (release run of commit 8a9ef15) |
+| `make signoff` | every level from its RTL to GDS with its hand-over views, `signoff run` at each level and the own checks below (`scripts/signoff.sh`); the partitions' sign-off runs beside the top's layout; 4 h 25 min on the machine's 15 cores (release run of commit 0f9530e, before the views steps) |
 | `make place-LEVEL` | a level through detailed placement, under `build/LEVEL/`; the top on the routed partitions' views |
 | `make timing-LEVEL` | a placed level through its clock tree, routing, GDS and timing on extracted parasitics |
 | `make eco-ssa_top` | the routed top changed on its extracted parasitics: clock balance, hold, setup and slew repair, changed nets routed again (`flow/scripts/top_eco.tcl`), twice, the second time on the extraction of the first result (flow variants `eco_first` and `eco`); `make timing-ssa_top` times the second |
 | `make abstract-LEVEL` | a level's LEF and its Liberty view for each corner: a partition's from its routed database, the top's from its database after the change |
-| `make views` | the hand-over views of every routed level in `build/views/LEVEL/`: GDS, LEF, Liberty for each corner, netlist, SPEF, the SDC of each mode and the scan definition, with a manifest (`scripts/views.sh`) |
+| `make views`, `make views-LEVEL` | the hand-over views of every routed level (or one) in `build/views/LEVEL/`: GDS, LEF, Liberty for each corner, netlist, SPEF, the SDC of each mode and the scan definition, with a manifest (`scripts/views.sh`); the LEF, Liberty and scan files are committed under `views/` |
 | `make scan-shift-LEVEL` | gate-level shift through every scan chain of the level |
 | `make flat-timing`, `make clock-skew` | timing, insertion delay and skew across the hierarchy on the routed levels |
 | `make four-state` | the four-state run after reset |
