@@ -54,8 +54,11 @@ cp "$results/6_final.gds" "$out/$level.gds"
 cp "$results/6_final.v" "$out/$level.v"
 cp "$results/6_final.spef" "$out/$level.spef"
 cp "$abstract/$level.lef" "$out/$level.lef"
+# the Liberty views with each pin's timing groups in one fixed order, since the model writer's
+# order for a pin timed against two clocks is not the same from run to run
 for corner in slow typical fast; do
-  cp "$abstract/${level}_$corner.lib" "$out/${level}_$corner.lib"
+  "${PYTHON:-/usr/bin/python3}" scripts/liberty_order.py "$abstract/${level}_$corner.lib" "$out/${level}_$corner.lib" \
+    || fail "ordering the $corner Liberty view"
 done
 for mode in func shift; do
   cp "constraints/$level/$mode.sdc" "$out/${level}_$mode.sdc"
