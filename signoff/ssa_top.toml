@@ -647,13 +647,17 @@ to = ["u_merge.scan_in", "u_tile*.scan_in"]
 reason = "the partitions' scan inputs are read only with scan_en high, which is held low in functional mode"
 
 # the hand-over views committed under views/ (make views, views/README.md) must be those of this
-# build: the same LEF and scan definition. The top's Liberty views are left out: two runs of
-# flow/scripts/top_abstract.tcl on byte-identical databases (releases of 8a9ef15 and 0f9530e) wrote the
-# arcs of cfg_rst_n, which is timed against both clocks, in another order in the typical and fast
-# views, and this check compares the entries in their order (20 entries differ)
+# build: the same LEF and scan definition, and Liberty figures within 1% or 0.5 ps. The Liberty
+# views are written with each pin's timing groups in one fixed order (scripts/liberty_order.py),
+# since the model writer gave the groups of cfg_rst_n, timed against both clocks, in another order
+# in two runs on identical databases, and this check compares the groups in their order
 [[rebuilt]]
 committed = "views/ssa_top/*.lef"
 built = "build/views/ssa_top/*.lef"
+
+[[rebuilt]]
+committed = "views/ssa_top/*.lib"
+built = "build/views/ssa_top/*.lib"
 
 [[rebuilt]]
 committed = "views/ssa_top/*.scan"

@@ -91,9 +91,10 @@ arrived and is not built. The open items stand in
 Known weaknesses, all within the limits but listed here: the top's hold slack
 is +5.6 ps at FF in flat timing and +7.8 ps in its sign-off; its worst slew is
 318.5 ps against 320 ps; its static IR drop on VSS is 1.83% against 2.0%; the
-tile's hold slack is +5.3 ps at FF. The top's Liberty views are not repeatable
-byte for byte (the arcs of `cfg_rst_n` come out in another order), so they are
-not held to the committed ones (pending row `top-liberty-order`).
+tile's hold slack is +5.3 ps at FF. The model writer gives the timing groups
+of the top's `cfg_rst_n` in another order from run to run; since commit
+9540095 the hand-over Liberty views are written in a sorted order and the
+top's are compared with the committed ones too, which no run has done yet (pending row `top-liberty-order`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
