@@ -140,6 +140,75 @@ top's Liberty views are not named under ``[[rebuilt]]``: the order that
 OpenSTA's model writer gives these arcs is not repeatable here, a weakness of
 the hand-over views listed in ``signoff/pending`` (row ``top-liberty-order``).
 
+Release run of commit 1cc1684
+-----------------------------
+
+``make signoff`` from a clean clone of commit 1cc1684 (under ``/work``, so the
+lock was compared at every level), with nothing beside it but a six-minute CI run
+of the same commit during the merge's layout, ran from 14:00:57 to 15:49:27 on
+2026-12-22: 1 h 48 min, on a machine that ran the flow faster than the one of
+the earlier releases (tile layout 1,538 s against 3,809 s). It is the first
+release with the views steps: each level's hand-over views are written after
+its layout and compared by ``signoff run``'s rebuilt check with those committed
+under ``views/``, the Liberty views in the sorted order of
+``scripts/liberty_order.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Tile layout and views, four threads
+     - pass, 1,538 s: setup +38.1 ps (SS), hold +5.3 ps (FF), both modes
+   * - Merge layout and views, four threads
+     - pass, 2,639 s: setup +3.8 ps (SS), hold +6.3 ps (FF), both modes
+   * - ``signoff run`` of ``ssa_tile`` (3 jobs)
+     - SIGNOFF PASS, 701 s: 30 checks passed, lock and rebuilt (5 of 5:
+       LEF, three Liberty views, scan definition) among them
+   * - ``signoff run`` of ``ssa_merge`` (3 jobs)
+     - SIGNOFF PASS, 748 s: 29 checks passed, rebuilt 5 of 5
+   * - Scan shift (14 s and 21 s), floorplan and SLVT checks of both partitions
+     - pass
+   * - Top layout, twelve threads
+     - pass, 1,790 s: setup +14.4 ps (SS), hold +7.8 ps (FF), both modes
+   * - Partition views for the flat checks
+     - pass, 19 s
+   * - The top's hand-over views
+     - pass, 64 s
+   * - ``signoff run`` of ``ssa_top`` (14 jobs)
+     - SIGNOFF OPEN, 1,421 s: 31 checks passed, lock, levels, record (20 of
+       20) and rebuilt (5 of 5) among them; drc open on the 'tool:' row of
+       rule M4.W.3 alone (976 markers, drc 988 s); frozen and antenna not
+       applicable
+   * - ``scripts/nested_macro_markers.py`` on those markers
+     - pass: all 976 on the 20 memories inside the partitions
+   * - Scan shift (24 chains, 222 s), floorplan and SLVT (0.5%) checks of the
+       top
+     - pass
+   * - Four-state run, reset structure
+     - pass
+   * - Flat timing across the hierarchy, four sessions
+     - pass, 347 s: setup +3.9 ps (SS), hold +18.9 ps (SS) and +5.6 ps (FF)
+   * - Clock check across the hierarchy
+     - pass: at most 558.4 ps (SS), skew 76.6 ps (SS) and 73.8 ps (FF)
+
+Its closing count was 21 steps passed and one failed, the top's sign-off,
+whose SIGNOFF OPEN ``make signoff`` does not accept. The top's figures equal
+the committed row (setup slack 14.405 ps, hold slack 7.843 ps, power
+254.45 mW, 229,520 um of wire); ir read 1.62% on VDD and 1.83% on VSS at
+activation bank 3, and the worst slew 318.5 ps at ``place2819/A``. The earlier
+release builds were on another machine and are gone, so the databases were
+not compared byte for byte with them; the committed LEF, Liberty views and
+scan definitions of every level, written from the build of commit 0f9530e,
+equal this build's.
+
+The model writer's order showed itself a third time: of the top's raw
+Liberty views, the typical one came out with the timing groups of
+``cfg_rst_n`` in another order than on the build of commit 0f9530e (40 lines
+differ), the slow and fast ones in the same. After ``scripts/liberty_order.py``
+all three equal the committed views. The partitions' raw views equal those of
+that build as written.
+
 What changed against ``ssa_top-route-5``
 ----------------------------------------
 

@@ -24,8 +24,8 @@ gave SIGNOFF PASS for `ssa_tile` (run ssa_tile-route-3) and for `ssa_merge`
 synthesis with the frozen outlines of commit d954069, both came out identical
 byte for byte to those runs, and `signoff run` gave SIGNOFF PASS again for both
 at commit d54a4eb, and again in the release runs of commits 9da4690, 76101a8
-and f466caf (run record of ssa_top-route-4) and 8a9ef15 (run record of
-ssa_top-route-6), where their layouts gave the same timing figures and their
+and f466caf (run record of ssa_top-route-4) and 8a9ef15, 0f9530e and 1cc1684
+(run record of ssa_top-route-6), where their layouts gave the same timing figures and their
 own checks passed.
 
 The top is not signed off. Its flow changed in commit 7b8daa9 (run
@@ -63,38 +63,40 @@ but failed the floorplan check with the west band at 53.3%; run
 ssa_top-route-5 (regional roots for both bands) failed hold and the clock
 check. The records of those runs give the diagnosis.
 
-`make signoff` from a clean clone of commit 0f9530e ran end to end in 4 h 25
+`make signoff` from a clean clone of commit 1cc1684 ran end to end in 1 h 48
 min on 2026-12-22 (its section in the record of ssa_top-route-6). It rebuilt
-every level, each identical byte for byte to the release of commit 8a9ef15 and
-the top to ssa_top-route-6. 20 of its 21 steps passed: both partitions'
-SIGNOFF PASS and own checks, the top's layout, scan shift, floorplan and SLVT
-checks, the stand-in check of the drc markers, the four-state run, the reset
-structure check, flat timing and the clock check. The top's `signoff run` gave
-SIGNOFF OPEN: 30 checks passed (among them lock, levels, record, faults,
-mutants, coverage and power at 254.45 mW with the partitions) and drc was open
-on the 'tool:' row of rule M4.W.3 alone. `make signoff` accepts only SIGNOFF
-PASS, so it fails on the top's sign-off, and the design is not signed off. The
-release run of commit 8a9ef15 before it (4 h 15 min) had the same layouts and
-failed the top's record check too, since no row of figures was committed then.
+every level with the same timing figures as before and wrote each level's
+hand-over views, which `signoff run`'s rebuilt check found equal to those
+committed under [views/](views/README.md) at every level. 21 of its 22 steps
+passed: both partitions' SIGNOFF PASS and own checks, the top's layout and
+views, scan shift, floorplan and SLVT checks, the stand-in check of the drc
+markers, the four-state run, the reset structure check, flat timing and the
+clock check. The top's `signoff run` gave SIGNOFF OPEN: 31 checks passed
+(among them lock, levels, record, rebuilt, faults, mutants, coverage and power
+at 254.45 mW with the partitions) and drc was open on the 'tool:' row of rule
+M4.W.3 alone, tried again with signoff 1.6d: the same 976 markers, all on the
+memories inside the partitions. `make signoff` accepts only SIGNOFF PASS, so
+it fails on the top's sign-off, and the design is not signed off. The release
+runs of commits 0f9530e (4 h 25 min) and 8a9ef15 (4 h 15 min) before it, on
+another machine, gave the same layouts and verdicts, except that the top's
+record check of 8a9ef15 failed, as no row of figures was committed then.
+Between those releases and this one, the top's clock balance came to find each
+memory's clock region by the regional roots' own test (commits fa5e086 and
+4ae7002), the stock flow's finish stage stopped writing a level's GDS again on
+every call (61e8aa7), and the hand-over views came in (e2924f1, 9805ca6,
+9540095).
 
-Since commit 0f9530e the top's clock balance finds each memory's clock region
-by the regional roots' own test (commits fa5e086, 4ae7002; the top's clock
-tree database came out identical byte for byte on a copy of the release
-build), the stock flow's finish stage no longer writes a GDS again on every
-call (61e8aa7), and each level's hand-over views are written by make, committed
-under [views/](views/README.md) and compared with a new build by `signoff
-run`'s rebuilt check (9805ca6). `make signoff` of commit 9805ca6, which runs
-these steps for the first time, has not ended yet. The final RTL drop has not
-arrived and is not built. The open items stand in
+The final RTL drop has not arrived and is not built. The open items stand in
 [signoff/pending](signoff/pending).
 
 Known weaknesses, all within the limits but listed here: the top's hold slack
 is +5.6 ps at FF in flat timing and +7.8 ps in its sign-off; its worst slew is
 318.5 ps against 320 ps; its static IR drop on VSS is 1.83% against 2.0%; the
 tile's hold slack is +5.3 ps at FF. The model writer gives the timing groups
-of the top's `cfg_rst_n` in another order from run to run; since commit
-9540095 the hand-over Liberty views are written in a sorted order and the
-top's are compared with the committed ones too, which no run has done yet (pending row `top-liberty-order`).
+of the top's `cfg_rst_n` in an order that differed between each two of the
+last three builds; the hand-over Liberty views are written in a sorted order
+(`scripts/liberty_order.py`), which the release of commit 1cc1684 found equal
+to the committed ones.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -155,7 +157,7 @@ database, and the top's synthesis on the partitions' placed views with
 
 | Target | What it builds |
 |---|---|
-| `make signoff` | every level from its RTL to GDS with its hand-over views, `signoff run` at each level and the own checks below (`scripts/signoff.sh`); the partitions' sign-off runs beside the top's layout; 4 h 25 min on the machine's 15 cores (release run of commit 0f9530e, before the views steps) |
+| `make signoff` | every level from its RTL to GDS with its hand-over views, `signoff run` at each level and the own checks below (`scripts/signoff.sh`); the partitions' sign-off runs beside the top's layout; 1 h 48 min on the machine's 15 cores (release run of commit 1cc1684) |
 | `make place-LEVEL` | a level through detailed placement, under `build/LEVEL/`; the top on the routed partitions' views |
 | `make timing-LEVEL` | a placed level through its clock tree, routing, GDS and timing on extracted parasitics |
 | `make eco-ssa_top` | the routed top changed on its extracted parasitics: clock balance, hold, setup and slew repair, changed nets routed again (`flow/scripts/top_eco.tcl`), twice, the second time on the extraction of the first result (flow variants `eco_first` and `eco`); `make timing-ssa_top` times the second |
