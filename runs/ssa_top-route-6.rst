@@ -135,10 +135,13 @@ The hand-over views now committed under ``views/`` were written from this
 build (``views/README.md``). Two runs of the top's abstract script on the
 identical top databases of the two releases wrote the arcs of ``cfg_rst_n``,
 which is timed against both clocks, in another order in the typical and fast
-Liberty views (20 entries differ); the figures are the same. That is why the
-top's Liberty views are not named under ``[[rebuilt]]``: the order that
-OpenSTA's model writer gives these arcs is not repeatable here, a weakness of
-the hand-over views listed in ``signoff/pending`` (row ``top-liberty-order``).
+Liberty views (20 entries differ); the figures are the same. The order that
+OpenSTA's model writer gives these arcs is not repeatable here, and the rebuilt
+check compares entries in their order, so the top's Liberty views were first
+left out of ``[[rebuilt]]`` (commit 9805ca6). Since commit 9540095
+``scripts/views.sh`` writes every Liberty view with each pin's timing groups
+sorted (``scripts/liberty_order.py``), and the top's views are compared too
+(1cc1684; the next section).
 
 Release run of commit 1cc1684
 -----------------------------
