@@ -192,7 +192,11 @@ configuration, not yet written, is to name the base's committed LEF under
        from the level's SDC without ``set_driving_cell``; the figures carry
        no derate, so a level that times a partition on its view reads the
        pins' setup and hold without the 5% OCV, which flat timing across the
-       hierarchy adds back
+       hierarchy adds back. The hand-over copies list each pin's timing
+       groups sorted by related pin and timing type
+       (``scripts/liberty_order.py``), since the model writer's order for a
+       pin timed against two clocks (the top's ``cfg_rst_n``) changes from
+       run to run; the timing groups are the same
    * - Netlist
      - Verilog after scan stitching and routing
    * - SPEF
