@@ -23,3 +23,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: 84.334 x 172.701 um, the core sized for 46%
+[[goal]]
+figure = "die_area_um2"
+max = 14565.0

@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: 107.174 x 76.222 um, the core sized for 54% with the drop
+[[goal]]
+figure = "die_area_um2"
+max = 8170.0

@@ -63,3 +63,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_cycles_per_block"
 max = 32.0
+
+# outline at RTL freeze: 366.8 x 188.9 um, about 2:1, channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 69289.0
