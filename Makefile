@@ -1,6 +1,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= $(CURDIR)/build
 LEVELS := ssa_tile ssa_merge ssa_top
+# the partitions that the top's build makes first; the drop's (flow/drop.mk) takes the merge as built
+PARTITIONS_BUILT ?= ssa_tile ssa_merge
 
 # one thread count for each level, so that results repeat: four for each partition, which
 # build side by side, and twelve for the top, which builds alone after them; at four its
@@ -93,7 +95,7 @@ do-abstract-%:
 VIEWS = $(BUILD)/views
 .PHONY: views
 views: $(addprefix views-,$(LEVELS))
-views-ssa_top: views-ssa_tile views-ssa_merge
+views-ssa_top: $(addprefix views-,$(PARTITIONS_BUILT))
 views-%: abstract-%
 	scripts/views.sh $* $(ABSTRACT_RESULTS) $(ABSTRACT_OUT) $(VIEWS)/$*
 
@@ -123,7 +125,7 @@ place-%: floorplan-%
 	cat $(BUILD)/$*/reports/asap7/$*/base/3_place_summary.txt
 
 # the top synthesizes its own RTL, with the partitions as black boxes from their views
-synth-ssa_top: abstract-ssa_tile abstract-ssa_merge
+synth-ssa_top: $(addprefix abstract-,$(PARTITIONS_BUILT))
 synth-ssa_top: private SYNTH_INPUTS += $(foreach level,ssa_tile ssa_merge,\
 	$(addprefix $(ABSTRACTS)/$(level)/$(level),.lef _slow.lib _typical.lib _fast.lib))
 floorplan-ssa_top: private FLOORPLAN_INPUTS += flow/scripts/top_pdn.tcl flow/scripts/top_fastroute.tcl
@@ -170,6 +172,7 @@ clean-%:
 # clock tree, routing and views of the partitions
 -include flow/backend.mk
 include flow/eco.mk
+include flow/drop.mk
 
 # the checks of every landing
 .PHONY: ci
