@@ -225,3 +225,100 @@ The review also checked the following and found them to hold:
   at 550 ps of insertion. Each port register must instead sit within 30 ps
   of the mean arrival, which sign-off checks at every corner.
 * The cell estimates add up to 4 x 23,000 + 19,000 + 10,000 = 121,000.
+
+Review of the final RTL drop
+----------------------------
+
+The final RTL drop changes the tile's arithmetic and adds registers, so it
+was reviewed in the same way before it was designed, by reading only, with
+the requirements and the base design's specification, interface, partition
+contracts, PE budget record and RTL as input. Three faults were shown with a
+failing case, and no fourth could be. The drop was fixed as the table states.
+The reference model's self-test runs the cases of D1 and D2, and the bench
+runs of the drop, the RTL assertions and the drop tile's runs cover the
+fixes as the table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 10 30 22
+
+   * - ID
+     - Finding and failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - D1
+     - The zero point took effect when written, not with its pass. Layer A
+       (zero point 10) runs as accumulating passes P1 and P2, with P2's
+       ``START`` written ahead, and during P2 the host writes
+       ``ZERO_POINT`` = 200 for layer B. Steps 10 to 31 of P2 used 200, and
+       a tile whose write bus was busy took the value up to 3 cycles after
+       the others, so one lane added products made with two zero points.
+       Writing the value only after P2 races the queued ``START``, and the
+       tile copies kept a stale value after a core reset or a scan shift.
+     - serious
+     - ``ACT_MODE`` and ``ZERO_POINT`` are captured when a ``START`` is
+       accepted and queued. The top writes that setting to all four tiles
+       at once in the cycle after the pass begins, before its first
+       activation bank read, and holds the load unpack's weight and map
+       writes for that cycle. The tiles use no other value, and their
+       copies follow the core reset.
+     - bench runs of the drop (the sequence above against the model, pass
+       by pass), RTL assertions (no tile register write while a sample is
+       between bank read and row input register, and the setting written
+       equal to the pass's captured setting), and the model's self-test
+   * - D2
+     - ``ACT_MODE`` never reached the tiles. A tile that receives 8-bit
+       bytes and an 8-bit zero point cannot tell whether to sign- or
+       zero-extend. Activation 0x80 is −128 in the base and must be +128
+       as UINT8 (0xC8 +200), and with a stale zero point of 255 and sign
+       extension −128 − 255 wraps to +129, so mode 0 could not reproduce
+       the base bit for bit.
+     - serious
+     - The tile register carries the mode in bit 8 beside the zero point in
+       bits 7:0, both written together as for D1. Mode 0 sign-extends and
+       subtracts nothing.
+     - bench runs of the drop (the base's cases in mode 0 right after a
+       UINT8 layer with zero point 255, drained equal to the base bit for
+       bit; 0x80 with zero point 0; activation 0, zero point 255 and weight
+       −128 on every row of all four tiles into one lane, a lane sum of
+       1,044,480), and the model's self-test of the same cases
+   * - D3
+     - The product stage's fallback no longer fits the frozen tile core.
+       The routed base tile has 38.1 ps of setup slack, below the 50 ps at
+       which the plan keeps the product in carry-save form. The drop's
+       17-bit product adds about 20 ps, and its trial covered the PE alone
+       (533 cells against 532), not the row input register's path in the
+       tile. Carry-save adds 544 flops (198 um2), and 3,709 um2 of the
+       placed base, about 230 um2 for the drop and those 198 um2 fill 55.9%
+       of the 7,404 um2 core, over 54%.
+     - serious for the drop's sign-off
+     - The drop's tile is synthesized and placed at once. A product stage
+       with less than 50 ps is closed with faster cells on its paths (SLVT
+       within the 35% share, of which the base tile uses 0.3%) rather than
+       with extra flops, as the specification states.
+     - placed and routed drop tile (slow-corner slack of the product
+       stage, the floorplan check's utilization, SLVT share)
+
+The review also checked the following and found them to hold:
+
+* The row input fits 9 bits (−255 to 255), the product 17 bits
+  (±32,640), the partial sum of 8 rows 20 bits (±261,120), and the merge's
+  lane sum of four tiles is at most ±1,044,480.
+* The latency stays 20 cycles (21 for odd lanes).
+* The pin list is unchanged, and the tile's LEF obstructions cover the whole
+  tile on each layer.
+* A 9-bit subtract ahead of the row input register takes about 150 ps of
+  the 228 ps that the ``act_`` port budget leaves inside the tile. It fits
+  only with the row input registers near the north-edge pins, and the
+  partition rule that every input is registered before any logic needs a
+  written exception for ``act_data``, which the partition specification
+  gives.
+
+The last estimate did not hold. The drop's first placed tile took about
+260 ps for the whole subtract with its mode multiplexers and missed setup at
+the row input registers by 60.0 ps (run record ssa_tile_drop-route-1). Rows
+1 to 7 now add in their first skew stage, and row 0's add is split by its row
+input register (the specification, section Final RTL drop), which keeps the
+latency. The change lies inside the tile and alters no interface, budget or
+cycle count, so it had no review of its own.

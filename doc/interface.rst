@@ -153,6 +153,16 @@ own. To drain every pass alone, ``DRAIN`` is written after the pass's
 next ``START`` can follow at once. A ``START`` written before the ``DRAIN`` of
 the running pass adds the next pass onto the results of the running one.
 
+In the base every activation is INT8. In the final RTL drop (revision 2 in
+``ID``) ``ACT_MODE`` selects INT8 or UINT8 activations, and in UINT8 mode
+``ZERO_POINT`` is subtracted from every activation, as the specification
+gives in section Final RTL drop. The two registers form the activation
+setting, which is captured in the cycle in which a ``START`` is accepted and
+queued. The pass of that ``START`` uses it for every sample, whatever is
+written to the registers later, so a layer's setting is written before the
+``START`` of its first pass. A ``START`` dropped as command overrun captures
+nothing.
+
 Load beats
 ----------
 
@@ -186,8 +196,9 @@ in which they arrive. Beats for different tiles are independent.
    * - activation
      - bits 5:0: word pair P; bit 6 ignored
      - Bank words 2P (bits 63:0) and 2P+1 (bits 127:64). The bank address
-       is {input block[1:0], sample[4:0]}. A word holds the INT8 activations
+       is {input block[1:0], sample[4:0]}. A word holds the activation bytes
        of one sample for the tile's input block, row r in bits 8r+7:8r.
+       They are INT8, or UINT8 in the drop's activation mode 1.
    * - weight
      - bit 6: buffer (0 A, 1 B); bits 5:0: beat Q
      - Buffer words 4Q to 4Q+3, word 4Q+i in bits 32i+31:32i. Word
@@ -243,8 +254,11 @@ bus, an activation beat two cycles of the bank's write port, and a segment
 beat one cycle. Beats sent in the order tile 0, 1, 2, 3, 0, 1 and so on keep
 ``ld_ready`` high at one beat a cycle, as long as no beat waits for a closed
 target. While a pass runs, a map beat can lose one cycle when one of its
-writes meets the tile's prefetch, and ``ld_ready`` then falls for one cycle. Beats sent to one tile back to back run at its memory's rate, and
-``ld_ready`` falls in between.
+writes meets the tile's prefetch, and ``ld_ready`` then falls for one cycle.
+In the drop a weight or map beat can also lose the cycle in which a pass's
+setting is written to the tiles, once per pass, and ``ld_ready`` can then
+fall for that cycle. Beats sent to one tile back to back run at its memory's
+rate, and ``ld_ready`` falls in between.
 
 Drain
 -----
@@ -307,13 +321,17 @@ zero.
    * - 0x020
      - ``ZERO_POINT``
      - RW
-     - Reserved for the final RTL drop (activation zero point, bits 7:0).
-       The base reads zero and ignores writes.
+     - Drop only. Bits 7:0 activation zero point (0 to 255), used in
+       activation mode 1. Reads back the value last written. Zero after a
+       core reset. A write takes effect at the next ``START`` written after
+       it. The base reads zero and ignores writes.
    * - 0x024
      - ``ACT_MODE``
      - RW
-     - Reserved for the final RTL drop (bit 0: activations are UINT8 with
-       a zero point). The base reads zero and ignores writes.
+     - Drop only. Bit 0 activation mode: 0 INT8 as in the base, 1 UINT8
+       less ``ZERO_POINT``. Reads back the value last written. Zero after a
+       core reset. A write takes effect at the next ``START`` written after
+       it. The base reads zero and ignores writes.
    * - 0x03C
      - ``SCRATCH``
      - RW
@@ -410,6 +428,57 @@ Where requests meet
        has seen ``cfg_req`` low, so a request held high through the reset
        is not performed a second time. The core's passes, drains, loads and
        registers are not disturbed.
+
+The final RTL drop adds the cases below. In the base, writes to
+``ZERO_POINT`` and ``ACT_MODE`` are ignored and every pass reads INT8
+activations, so none of them arises there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - ``ZERO_POINT`` or ``ACT_MODE`` write during a pass
+     - The running pass keeps the setting captured with its ``START``. The
+       register reads back the new value at once, and the next ``START``
+       written captures it.
+   * - ``ZERO_POINT`` or ``ACT_MODE`` write while a ``START`` is pending
+     - The pending pass keeps the setting captured when its ``START`` was
+       accepted, however long it then waits for its inputs, a running pass,
+       a drain or the clear sweep. Only a ``START`` written after the write
+       takes the new value.
+   * - Setting write against a ``START``
+     - The register port performs one access at a time, in the order of the
+       handshakes, so the two never meet in one cycle. A write acknowledged
+       before the ``START`` is requested is captured by it, and a write
+       requested after the ``START`` has been acknowledged is not.
+   * - ``START`` dropped as command overrun
+     - It captures nothing. The pending start keeps its setting, and the
+       command overrun bit is set.
+   * - Setting write during a drain or the clear sweep
+     - The drain and the sweep carry no activations and are not affected.
+       A ``START`` written during them captures the registers as they are
+       at its write.
+   * - Tile register write against a weight or map write
+     - In the cycle after a pass begins, the top writes the pass's setting
+       to the tile register of all four tiles at once. The load unpack
+       issues no weight or map write to any tile in that cycle, and a beat
+       that is being written waits in its tile's beat register for the
+       cycle. No beat is lost, and ``ld_ready`` can fall for that cycle.
+       Only weight and map writes are held.
+   * - Core reset alone, with the drop's registers set
+     - ``ZERO_POINT``, ``ACT_MODE``, the setting of a pending start (which
+       the reset clears with the start) and every tile's copy return to
+       zero, which is mode 0 (INT8). Software writes both registers again
+       before the ``START`` of a UINT8 layer. A write taken just before the
+       reset is acknowledged and its effect lost, as for any register.
+   * - ``cfg_clk`` reset alone, with the drop's registers set
+     - The registers, the setting of a pending or running pass and the
+       tiles' copies are in the core domain and do not change. A write to
+       either register that the reset interrupts has been performed once or
+       not at all, as for any access, and the master can read the register
+       to learn which.
 
 Resets
 ------

@@ -3,8 +3,9 @@ Reference model
 
 The reference model packs a dense INT8 weight matrix into the engine's load
 format and computes, from the load beats alone, the results that the drain
-port must deliver. It is bit-exact for every result and for the ``ERROR``
-bits of a pass, but it does not model cycles, stalls or resets. It is plain
+port must deliver, in both revisions. It is bit-exact for every result and
+for the ``ERROR`` bits of a pass, but it does not model cycles, stalls or
+resets. It is plain
 Python 3 with no package beyond the standard library, and it is written from
 the interface specification, the partition specification and the
 compressed-sparse-column format of the Eyeriss v2 reference article (section
@@ -22,8 +23,9 @@ on the CSC format).
    * - ``model/beats.py``
      - Load beats of a pass and their order.
    * - ``model/engine.py``
-     - The engine seen at its ports: memories written by load beats, passes,
-       pack-rule breaches and drains.
+     - The engine seen at its ports: memories written by load beats, the
+       order of commands, passes, pack-rule breaches, drains and the
+       registers that set a pass's activations.
    * - ``model/make_cases.py``
      - The generator of ``tests/cases/``.
    * - ``model/selftest.py``
@@ -113,10 +115,35 @@ results.
 
 ``Engine.command`` takes the value of a ``COMMAND`` write. Commands take
 effect in the order in which they are written, as the interface
-specification states, and a write with both bits starts the pass before it
-drains. A drain therefore holds every pass started since the drain before it.
+specification states, and a write with both bits queues the start before the
+drain. A drain therefore holds every pass started since the drain before it.
+A start whose inputs are all committed runs at once. Otherwise it waits and
+runs at the load beat that commits its last input, and a drain written after
+it waits with it. For a tile whose count exceeds its first buffer's a(4) the
+model also waits for the second buffer, where the engine would take idle
+steps, and the results are the same. A start or drain that ends later is
+found in ``Engine.ended``. A ``START`` written while a start waits, or a
+``DRAIN`` while a drain waits, is dropped and sets the command overrun bit.
 In ``passes.hex`` a drain after a pass stands for a ``DRAIN`` written after
 that pass's ``START`` and before the next one.
+
+Revisions and activation modes
+------------------------------
+
+``Engine(rows, revision)`` models the base (revision 1, the default) or the
+final RTL drop (revision 2), and ``Engine.reset`` stands for a core reset.
+``write_register`` and ``read_register`` take a register address of the
+interface specification. They cover ``ID``, ``COMMAND``, ``ERROR``,
+``SCRATCH``, ``ZERO_POINT`` and ``ACT_MODE``, and refuse ``STATUS``,
+``COUNT`` and ``PASS_CYCLES``, which the model does not hold. Revision 1
+ignores writes to ``ZERO_POINT`` and ``ACT_MODE`` and reads them as zero.
+
+A ``START`` captures ``ACT_MODE`` and ``ZERO_POINT`` when it is written, and
+its pass runs with that setting, however long the start waits. The setting
+of the last pass that ran stands for the tiles' copies (``tile_setting``).
+``row_input`` gives the row input of an activation byte in either mode, and
+an expected result is the plain matrix product of those row inputs and the
+weights.
 
 When a lane conflict and a slot conflict fall on the same lane in one step,
 the order of the two rules decides the outcome, and the specification does
@@ -269,9 +296,24 @@ hand-made breach with known results, and two passes with a ``DRAIN``
 between their ``START`` writes and with none, against the products of each
 pass and of both. It then checks that a flipped weight bit gives a mismatch, that a lane named
 twice breaks the pack rules and that a beat after its buffer's commit is
-refused. It exits with status 1 if any check fails.
+refused.
+
+For the drop it checks the read-back of ``ID``, ``ZERO_POINT`` and
+``ACT_MODE`` in both revisions and their clearing by a core reset, the bytes
+0x80 and 0xC8 with zero point 0 in both modes, and a weight of -128 on every
+row of all four tiles into one lane, which sums to 1,044,480 with activation
+0 and zero point 255 and to -1,044,480 with activation 255 and zero point 0.
+It runs the sequence of review finding D1: a layer with zero point 10 as two
+accumulating passes, the second ``START`` written before that pass's loads,
+``ZERO_POINT`` = 200 written while it waits, and a second ``START`` dropped as
+command overrun, against the products with zero point 10 and then with 200.
+Last, every case under ``tests/cases/`` runs in mode 0 on revision 2 right
+after a UINT8 layer with zero point 255 and must drain exactly its
+``drain.hex`` with its ``ERROR`` values. The self-test exits with status 1 if
+any check fails.
 
 The model does not cover timing: idle steps, the late-commit decision, the
-prefetch, the pipeline latency, the register port and resets are left to the
-testbench. The 32-bit wrap of the accumulators is modelled, but no case comes
-near it.
+prefetch, the pipeline latency, the cycle of the tile register write, the
+register port's handshake and the resets of one clock domain in mid-traffic
+are left to the testbench. The 32-bit wrap of the accumulators is modelled,
+but no case comes near it.

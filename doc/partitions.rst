@@ -4,8 +4,9 @@ Partitions
 The engine is built as three levels: ``ssa_tile`` (placed four times),
 ``ssa_merge`` (placed once) and ``ssa_top``. Every partition port is driven
 from a register and every partition input is registered before it reaches
-logic, apart from ``rst``, ``scan_en`` and the scan chains. A cycle number
-below counts ``core_clk`` cycles at the partition's pins.
+logic, apart from ``rst``, ``scan_en`` and the scan chains, and in the final
+RTL drop the tile's ``act_data`` (section Tile register and row inputs). A
+cycle number below counts ``core_clk`` cycles at the partition's pins.
 
 Common ports
 ------------
@@ -59,12 +60,13 @@ ssa_tile
      - 10
      - 0x000 to 0x0FF weight buffer A, 0x100 to 0x1FF buffer B (word
        8j+r is row r of block j), 0x200 to 0x23F column map entries,
-       0x280 to 0x2FF tile registers (none in the base; the drop's zero
-       point at 0x280). Other addresses are ignored.
+       0x280 to 0x2FF tile registers. The base has no tile register, and
+       the drop has one at 0x280. Other addresses are ignored.
    * - ``wr_data``
      - in
      - 32
-     - Write data. A map entry uses bits 27:0.
+     - Write data. A map entry uses bits 27:0, the drop's tile register
+       bits 8:0.
    * - ``pf_valid``
      - in
      - 1
@@ -150,6 +152,52 @@ The top never drives a column map write (``wr_addr`` 0x200 to 0x23F) in a
 cycle with ``pf_valid`` high, and never writes a weight buffer from the
 cycle of the prefetch of its first block in a pass until 32 cycles after the
 prefetch of its last block.
+
+Tile register and row inputs
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The final RTL drop gives the tile one register on its write bus, which holds
+the activation setting of the pass. Writes to 0x281 to 0x2FF are ignored, as
+are the other bits of ``wr_data``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - ``wr_addr``
+     - Bits
+     - Field
+   * - 0x280
+     - 8
+     - Activation mode: 0 INT8, 1 UINT8 less the zero point.
+   * - 0x280
+     - 7:0
+     - Zero point, unsigned.
+
+The register is 9 flops with the synchronous reset ``rst``, on the tile's
+scan chains, and the row inputs use no other value. The top writes the
+pass's captured setting to all four tiles at once, once per pass. With the
+pass beginning in cycle B of the top, the write is on the tiles' ``wr_*``
+pins in cycle B+2 and the register holds it from B+4, while the pass's first
+activation bank read comes in B+35 and its first sample reaches the
+``act_data`` pins in B+38. The top drives no weight or map write to any
+tile in the cycle of this write. The RTL asserts that no tile register write
+arrives while a sample is between a bank read and a row input register, and
+that the setting written equals the pass's captured setting.
+
+In the drop the row input adds a 9-bit addend to the activation byte: zero
+in mode 0, where bit 8 is the byte's sign, and minus the zero point in mode
+1. The addend is formed from the tile register and is constant for the pass.
+Rows 1 to 7 register the byte at the pins, as the base does, and add in their
+first skew stage. Row 0 has no skew stage, so its add is split by its row
+input register. Ahead of that register lie the bit generate, propagate and
+half-sum terms and the first level of a Sklansky carry tree, and behind it,
+in the product stage, the other two levels and the sum bits. The latency
+above does not change. ``act_data`` is thus the tile's one input that reaches
+logic before a register. The logic ahead of the register must fit the 228 ps
+that the pin's budget leaves inside the tile (the constraints, section Port
+budgets), so row 0's input register is placed near its ``act_`` pins on the
+north edge.
 
 ssa_merge
 ---------

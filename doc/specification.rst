@@ -75,8 +75,9 @@ forwarding as long as it is shorter than 32 cycles.
 
 Partial sums are 20 bits wide in both revisions. The largest sum of the base
 is 8 x (−128) x (−128) = 131,072 = 2\ :sup:`17`, and that of the final RTL
-drop 8 x 255 x 128 = 261,120, just under 2\ :sup:`18`. Both need 19 bits
-signed. The spare bit keeps the tile's pins equal in the two revisions.
+drop is 261,120, just under 2\ :sup:`18` (section Final RTL drop). Both need
+19 bits signed. The spare bit keeps the tile's pins equal in the two
+revisions.
 
 The packer keeps two rules. Within one tile's block the four valid columns
 name four different lanes. Within one block step, valid columns of different
@@ -262,13 +263,15 @@ budget.
 
 The multiply has its own stage ahead of the partial sum adder, so the hop
 between PE rows stays one cycle and the drop's 9x8 multiply lands in the same
-stage. This product stage is the tightest in the design. A hand count gives it
-about 30 ps of slack in LVT at the slow corner and none in RVT. It is budgeted
-from a trial synthesis of both revisions' PE before the tile outline is
-frozen, and the result is kept in the run record of the PE budget. With less
-than 50 ps of slack the product is kept in carry-save form and resolved in the
-partial sum adder. That costs 17 more flops per PE, which are already counted
-in the tile's size.
+stage. This product stage is the tightest in the design. A hand count gave it
+about 30 ps of slack in LVT at the slow corner and none in RVT. The plan
+budgeted it from a trial synthesis of the PE before the tile outline was
+frozen, and kept a carry-save form of the product (17 more flops per PE) in
+reserve for a stage with less than 50 ps of slack. The trial (run record of
+the PE budget) left the base's stage 236.5 ps in LVT before placement, so the
+product is resolved in its own stage and registered once, and the carry-save
+form is not built. The slack of the routed base tile, and how the drop closes
+the stage, are given in section Final RTL drop.
 
 Units and levels
 ----------------
@@ -344,6 +347,59 @@ Every macro has all its signal pins on one edge, in M4. The column map is
 single-ported, so a load write to the inactive half can meet the once-a-step
 read of the next entry. The top holds the write for that cycle. A weight
 buffer is written only while no pass uses it.
+
+The cell counts of every level are kept below for both revisions. A
+synthesized count is that of the level's netlist in the sign-off figures
+(``runs/signoff.csv``), and a routed count includes the scan flops, taps, clock
+buffers and repair buffers of the run named. The merge's base build serves
+both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 10 13 20 24 20
+
+   * - Level
+     - Revision
+     - Estimate
+     - Synthesized
+     - Routed
+     - Run
+   * - ``ssa_tile``
+     - 1
+     - 23,000
+     - 19,773
+     - 21,704
+     - ssa_tile-route-3
+   * - ``ssa_tile``
+     - 2
+     - 24,800
+     - not yet synthesized
+     - not yet synthesized
+     - none yet
+   * - ``ssa_merge``
+     - 1
+     - 19,000
+     - 27,668
+     - 31,620
+     - ssa_merge-route-4
+   * - ``ssa_merge``
+     - 2
+     - 19,000
+     - 27,668 (base build)
+     - 31,620 (base build)
+     - ssa_merge-route-4
+   * - ``ssa_top``
+     - 1
+     - 10,000
+     - 10,494
+     - 18,319 after the change stage (11,576 placed, run ssa_top-route-4)
+     - ssa_top-route-6
+   * - ``ssa_top``
+     - 2
+     - 10,000
+     - not yet synthesized
+     - not yet synthesized
+     - none yet
 
 ROWS parameter
 --------------
@@ -720,17 +776,168 @@ script, which fails above 35%.
 Final RTL drop
 --------------
 
-The final RTL drop adds asymmetric UINT8 activations. A per-layer zero point
-is subtracted at each tile's row inputs, ahead of the row input register, and
-every PE multiplies the 9-bit signed difference by the INT8 weight. This adds
-about 8% to the tile logic, which the tile's 54% utilization already covers.
-Outlines, pins and the latency of every level stay as in the base.
+The final RTL drop (revision 2) adds asymmetric UINT8 activations. A per-layer
+zero point is subtracted from every activation at each tile's row inputs,
+ahead of the row input register, and every PE multiplies the 9-bit signed
+difference by its INT8 weight. This adds about 8% to the tile logic, which
+the tile's 54% utilization already covers. The merge's RTL does not change,
+and its base build serves both revisions. Outlines, pins, clocks, the number
+of scan chains and the latency of every level stay as in the base. The ``ID``
+register gives the revision in bits 15:8, from ``REVISION`` in ``ssa_pkg``.
 
-The drop's registers ``ZERO_POINT`` and ``ACT_MODE`` are reserved in the base
-(the interface specification, section Registers), and the ``ID`` register
-gives revision 2. The zero point reaches each tile over the write bus in the
-tile-register address range, which is empty in the base. The drop is a patch
-that the build applies to a copy of the base RTL and builds with the same
-scripts into the same outlines and pin placement. It has its own sign-off
-configurations with the same limits. Both revisions are delivered, because
-the drop waits on the approval of its quantization flow.
+The drop is a patch that the build applies to a copy of the base RTL and
+builds with the same scripts into the same outlines and pin placement. It has
+its own sign-off configurations with the same limits. Both revisions are
+delivered, because the drop waits on the approval of its quantization flow.
+
+Activation modes
+^^^^^^^^^^^^^^^^
+
+Two registers of the core domain, ``ACT_MODE`` and ``ZERO_POINT``, select how
+an activation byte a is read (the interface specification, section
+Registers). Together they form the activation setting of a pass. The base
+has neither register and reads every activation as INT8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 40 24
+
+   * - ``ACT_MODE``
+     - Activation byte a
+     - Row input x
+     - Range of x
+   * - 0
+     - INT8
+     - a sign-extended. ``ZERO_POINT`` is ignored.
+     - −128 to 127
+   * - 1
+     - UINT8
+     - a − ``ZERO_POINT``, both taken as unsigned (0 to 255)
+     - −255 to 255
+
+Mode 0 thus gives the base's results bit for bit, whatever zero point is held.
+In mode 1 the byte 0x80 is +128 with a zero point of 0, and 0xC8 is +200.
+
+The setting is captured in the cycle in which a ``START`` is accepted and
+queued, and it belongs to that pass alone. A write to ``ACT_MODE`` or
+``ZERO_POINT`` therefore takes effect at the next ``START`` written after it,
+and it never changes a pass that is pending or running. Software writes the
+setting of a layer before the ``START`` of its first pass. It can do so as
+soon as the ``START`` of the previous layer's last pass has been
+acknowledged, even while that pass still waits for its inputs. A ``START``
+that is dropped as command overrun captures nothing. The outcome wherever
+these registers meet a pass, a drain, a queued start, a load or a reset is
+given in the interface specification, section Where requests meet.
+
+Tile register
+^^^^^^^^^^^^^
+
+Each tile holds one copy of the setting in its tile register, at write bus
+address 0x280 (the partition specification, section Tile register and row
+inputs). It is 9 flops with the synchronous reset ``rst``, on the tile's scan
+chains, and the row inputs use no other value. The top writes the captured
+setting of a pass to all four tiles in the same cycle, once per pass. With
+the pass beginning in cycle B, the top's write bus registers take the write
+in B+1, it is on the tiles' pins in B+2 and the tile registers hold it from
+B+4. The pass's first activation bank read comes in B+35, after the prefetch
+step, and a pass begins only after the previous one has ended, which is after
+its last sample's accumulator write. So no sample of the previous pass is
+between a bank read and a tile's row input register at the write. Every sample of a pass
+is therefore computed with the setting of its own ``START``, and a value left
+in a tile by an earlier pass or by a scan shift never reaches a product.
+
+In the cycle of the tile register write the load unpack issues no weight or
+map write to any tile. A beat that is being written waits for one cycle in
+the tile's beat register, no beat is lost, and ``ld_ready`` can fall for that
+cycle. The RTL asserts that no tile register write arrives while any sample
+is between the bank read and a row input register, and that the setting
+written equals the pass's captured setting.
+
+A core reset returns ``ACT_MODE``, ``ZERO_POINT``, the setting of a pending
+start and every tile's copy to zero, which is mode 0, and software writes the
+registers again before the next layer. A ``cfg_clk`` reset alone leaves them
+as they are, because they are in the core domain.
+
+Row input and product widths
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The row input value x is the activation byte plus a 9-bit addend that the
+tile forms from its register: zero in mode 0, and minus the zero point
+modulo 512 in mode 1. In mode 0 bit 8 of x is the byte's sign, and no carry
+arises. The largest magnitudes at every stage are listed below for ROWS = 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 30 22
+
+   * - Value
+     - Width (signed)
+     - Largest magnitude
+     - Held in
+   * - Row input x
+     - 9 bits
+     - 255
+     - Row input register
+   * - Weight
+     - 8 bits
+     - 128
+     - Weight registers (Booth digits)
+   * - Product
+     - 17 bits
+     - 255 x 128 = 32,640
+     - Product register
+   * - Partial sum of 8 rows
+     - 20 bits (19 needed)
+     - 8 x 32,640 = 261,120
+     - Partial sum chain, ``out_psum``
+   * - Lane sum of four tiles
+     - 22 bits in the merge
+     - 4 x 261,120 = 1,044,480
+     - Merge four-input add
+   * - Result
+     - 32 bits
+     - wraps modulo 2\ :sup:`32`
+     - Accumulators
+
+The tile pins, the merge and its accumulate are therefore the same in both
+revisions, and the accumulators wrap on overflow as in the base.
+
+Row input timing
+^^^^^^^^^^^^^^^^
+
+The add adds no cycle, so the latency stays 20 cycles (21 for odd lanes).
+The ``act_`` port budget leaves 228 ps inside the tile (the constraints,
+section Port budgets), and a whole 9-bit subtract ahead of the row input
+register took about 260 ps there, with its mode multiplexers. The drop's
+first placed tile missed setup on these paths by 60.0 ps, and with the add
+split by the register after two carry levels the routed tile still missed by
+4.4 ps, as hold buffers on the pins' nets took 60 ps (run record
+ssa_tile_drop-route-1). Rows 1 to 7 therefore register the byte at the pins,
+as the base does, and add in their first skew stage, which has most of the
+period to spare. Row 0 has no skew stage. Its add is split by its row input
+register after the bit terms and the first level of a Sklansky carry tree,
+and the other two levels and the sum bits come after the register, in the
+product stage. ``act_data`` reaches logic before a register only in row 0,
+which is the one written exception to the partition rule that every input
+is registered before any logic. The budget of the pins does not change.
+
+Product stage
+^^^^^^^^^^^^^
+
+The drop's 17-bit product adds about 20 ps to the product stage, and the
+routed base tile has a worst setup slack of 38.1 ps (run ssa_tile-route-3),
+below the 50 ps at which the plan would keep the product in carry-save form.
+That form no longer fits the frozen tile core. Its 544 flops (198 um2) on top
+of the placed base's 3,709 um2 and the drop's further 230 um2 or so would
+fill 55.9% of the 7,404 um2 core, over the 54% planned. Wherever the drop's
+placed tile leaves the product stage less than 50 ps, the stage is therefore
+closed with faster cells on its own paths rather than in carry-save form.
+SLVT cells may be used there within the tile's 35% share, of which the base
+uses 0.3%.
+
+The trial of the drop's PE in the run record of the PE budget (533 cells
+against 532) covered the PE alone, without the row input register's path in
+the tile, and is no measure of the drop. The drop's synthesis of the tile
+replaces it. The drop's tile is judged at placement and again routed, on the
+slow-corner slack of the product stage, on the floorplan check's utilization
+and on its SLVT share.
