@@ -22,47 +22,75 @@ results() {
   fi
 }
 
-# layouts: the partitions side by side, each with its hand-over views, which its sign-off compares
-# with the committed ones; then the top on their routed views
+# the drop's copy of the tree (flow/drop.mk), whose own scripts run the drop's checks
+drop=build/drop/tree
+step drop-tree make drop-tree
+
+# layouts: the partitions of both revisions side by side, each with its hand-over views, which its
+# sign-off compares with the committed ones; the drop's merge is the base's
 step layout-ssa_tile make place-ssa_tile timing-ssa_tile views-ssa_tile &
 step layout-ssa_merge make place-ssa_merge timing-ssa_merge views-ssa_merge &
+step layout-ssa_tile-drop make drop-place-ssa_tile drop-timing-ssa_tile drop-views-ssa_tile &
 wait
 
-# the partitions' sign-off and own checks run beside the top's layout, on the three cores that
-# its twelve threads leave; the top's sign-off comes after them, since its levels check reads
-# their verdicts
+# own checks of a level, in the tree ($1) of its revision
 own_checks() {
-  local level=$1
-  step "scan-shift-$level" scripts/scan_shift.sh $level
-  step "floorplan-$level" env LEVEL=$level ODB=$(results $level)/6_final.odb \
+  local tree=$1
+  local level=$2
+  local suffix=$3
+  local results
+  results=$(results "$level")
+  step "scan-shift-$level$suffix" "$tree/scripts/scan_shift.sh" "$level"
+  step "floorplan-$level$suffix" env -C "$tree" LEVEL=$level ODB=$results/6_final.odb \
     openroad -exit -no_init scripts/check_floorplan.tcl
-  step "slvt-$level" openroad -exit -no_init -db $(results $level)/6_final.odb flow/scripts/slvt_share.tcl
+  step "slvt-$level$suffix" env -C "$tree" openroad -exit -no_init -db $results/6_final.odb flow/scripts/slvt_share.tcl
 }
+
+# the partitions' sign-off and own checks run beside the tops' layouts, on the three cores that
+# their twelve threads leave; a top's sign-off comes after them, since its levels check reads
+# their verdicts
 (
   for level in ssa_tile ssa_merge; do
     step "signoff-$level" signoff_step run signoff/$level.toml -j 3
-    own_checks $level
+    own_checks . $level ""
   done
+  step signoff-ssa_tile-drop signoff_step run signoff/ssa_tile_drop.toml -j 3
+  own_checks $drop ssa_tile -drop
+  step signoff-ssa_merge-drop signoff_step run signoff/ssa_merge_drop.toml -j 3
 ) &
 partitions=$!
 step layout-ssa_top make place-ssa_top timing-ssa_top
 wait $partitions
-# the netlists and parasitics of every level, which the top's faults of flat timing and the clock check need
-step hierarchy-views make hierarchy-views
-# the top's hand-over views, with its own LEF and Liberty views, ahead of its sign-off, which
-# compares them with the committed ones
-step views-ssa_top make views-ssa_top
-step signoff-ssa_top signoff_step run signoff/ssa_top.toml -j 14
-own_checks ssa_top
-# stands in for the top's drc item rule/M4.W.3 (signoff/pending): its markers must all lie on the
-# memories inside the partitions, which the top's drc leaves empty
-step drc-nested-ssa_top "$python" scripts/nested_macro_markers.py build/signoff/ssa_top/drc/violations.txt M4.W.3 \
-  $(results ssa_top)/6_final.def $(results ssa_tile)/6_final.def $(results ssa_merge)/6_final.def
-step four-state scripts/four_state.sh
-step reset-structure "$python" scripts/reset_structure.py
 
-# across the hierarchy
-step flat-timing make flat-timing
-step clock-skew make clock-skew
+# the top's checks, in the tree of its revision, by the make targets of that revision (prefix drop-)
+top_checks() {
+  local tree=$1
+  local suffix=$2
+  local config=$3
+  local jobs=$4
+  local targets=$5
+  # the netlists and parasitics of every level, which the top's faults of flat timing and the clock check need
+  step "hierarchy-views$suffix" make ${targets}hierarchy-views
+  # the top's hand-over views, with its own LEF and Liberty views, ahead of its sign-off, which
+  # compares them with the committed ones
+  step "views-ssa_top$suffix" make ${targets}views-ssa_top
+  step "signoff-ssa_top$suffix" signoff_step run "$config" -j "$jobs"
+  own_checks "$tree" ssa_top "$suffix"
+  # stands in for the top's drc item rule/M4.W.3 (signoff/pending): its markers must all lie on the
+  # memories inside the partitions, which the top's drc leaves empty
+  step "drc-nested-ssa_top$suffix" "$python" scripts/nested_macro_markers.py \
+    "build/signoff/$(basename "$config" .toml)/drc/violations.txt" M4.W.3 \
+    "$tree/$(results ssa_top)/6_final.def" "$tree/$(results ssa_tile)/6_final.def" "$tree/$(results ssa_merge)/6_final.def"
+  step "four-state$suffix" "$tree/scripts/four_state.sh"
+  step "reset-structure$suffix" env -C "$tree" "$python" scripts/reset_structure.py
+  # across the hierarchy
+  step "flat-timing$suffix" make ${targets}flat-timing
+  step "clock-skew$suffix" make ${targets}clock-skew
+}
+top_checks . "" signoff/ssa_top.toml 3 "" &
+base_top=$!
+step layout-ssa_top-drop make drop-place-ssa_top drop-timing-ssa_top
+wait $base_top
+top_checks $drop -drop signoff/ssa_top_drop.toml 14 drop-
 
-summary signoff 22
+summary signoff 41
