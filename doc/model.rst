@@ -184,6 +184,56 @@ the case. The generator refuses a case of more than 2,048 beats, 4 passes or
 2 drains, so a testbench can size its arrays by these numbers (``drain.hex``
 has at most 1,024 lines).
 
+``modes.hex`` (3 digits a line, one line per pass) gives the activation setting that each
+pass captures with its ``START``: bit 8 ``ACT_MODE``, bits 7:0 ``ZERO_POINT``. A case without
+the file runs every pass with ``ACT_MODE`` = 0, so the base's cases are read as before.
+The drop's cases are written by ``python3 model/make_drop_cases.py FOLDER`` on revision 2 of
+the model. The generator drives the model's registers and commands in the order of its test
+in the testbench, takes each pass's setting from the ``START`` that ran it, and checks every
+drain against the plain matrix product of the row inputs. Each case folder holds a README
+line that names the generator. The drop's cases exist only in the drop's copy of the tree.
+Its limits are those of the testbench's arrays (8,192 beats, 16 passes, 8 drains).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Seed
+     - Settings (mode/zero point)
+     - Contents
+   * - zero_point_layers
+     - 1211
+     - 1/10, 1/10, 1/200, 1/200
+     - review finding D1: layer A of two accumulating passes, layer B of two, a drain after each layer. The generator checks that P2 at zero point 200 would change layer A.
+   * - uint8_layer
+     - 2213
+     - 1/255
+     - one UINT8 pass at zero point 255, played ahead of each base case (D2)
+   * - uint8_corners
+     - 3217
+     - 1/0, 0/128, 1/255, 1/0
+     - 0x80 and 0xC8 in mode 1 and mode 0; weight -128 (lane 5) and 127 (lane 12) on every row of input block 0 of all four tiles, lane sums 1,044,480 and -1,036,320 with activation 0 at zero point 255, and the negatives with activation 255 at zero point 0
+   * - zero_point_sweep
+     - 4219
+     - 1/0, 1/1, 1/128, 1/255
+     - one dense pass (32 full blocks per tile) at each zero point, activations 0 and 255, weights -128 and 127, partial sums to +-261,120
+   * - uint8_accumulate
+     - 5227
+     - 1/37 x4
+     - one UINT8 layer as four accumulating passes and one drain
+   * - layer_modes
+     - 6229
+     - 0/200, 1/1, 1/1, 1/128, 0/1
+     - four layers, each with its own setting, one drain per layer
+   * - setting_writes
+     - 7231
+     - 1/0x3C, 0/0xA5, 1/0xE1, 1/0x0F
+     - the register writes of the setting_writes test
+   * - setting_resets
+     - 8233
+     - 1/0x5A, 1/0xC3 x3, 0/0
+     - the resets of the setting_resets test; the mid-pass core reset is written to the model as the return of both registers to zero
+
 Cases
 -----
 

@@ -373,9 +373,9 @@ both revisions.
    * - ``ssa_tile``
      - 2
      - 24,800
-     - not yet synthesized
-     - not yet synthesized
-     - none yet
+     - 20,026 (+1.3%)
+     - 21,834 (+0.6%)
+     - ssa_tile_drop-route-1
    * - ``ssa_merge``
      - 1
      - 19,000
@@ -400,6 +400,90 @@ both revisions.
      - not yet synthesized
      - not yet synthesized
      - none yet
+
+The merge's cells and flops by unit are given below.
+
+.. list-table:: Merge cells and flops by unit after synthesis
+   :header-rows: 1
+   :widths: 34 24 8 10 8 16
+
+   * - Unit
+     - Module
+     - Copies
+     - Cells
+     - Flops
+     - Area (um2)
+   * - Input register
+     - ``ssa_merge_input``
+     - 1
+     - 908
+     - 442
+     - 151.6
+   * - Lane match
+     - ``ssa_lane_match``
+     - 16
+     - 4,044
+     - 304
+     - 450.7
+   * - Partial sums held beside the lane match
+     - ``ssa_merge``
+     - 1
+     - 640
+     - 320
+     - 107.3
+   * - Lane adders
+     - ``ssa_lane_adder``
+     - 16
+     - 9,168
+     - 352
+     - 1,200.2
+   * - Sample pairing
+     - ``ssa_sample_pairing``
+     - 8
+     - 2,834
+     - 768
+     - 405.9
+   * - Accumulator read-modify-write, clear sweep and bank ports
+     - ``ssa_accumulator``
+     - 1
+     - 4,951
+     - 737
+     - 644.0
+   * - Drain read and clear
+     - ``ssa_drain_read``
+     - 1
+     - 5,076
+     - 752
+     - 617.4
+   * - Step sample, error flags and pass end
+     - ``ssa_merge``
+     - 1
+     - 47
+     - 13
+     - 6.6
+   * - Total, without the eight register files
+     -
+     -
+     - 27,668
+     - 3,688
+     - 3,583.7
+
+The lane adders hold a third of the cells, because each of the 16 lanes
+selects one column per tile from all 320 partial-sum bits before its two
+carry-save rows and its 22-bit adder. The drain takes 5,076 cells for its
+four-entry queue of 128-bit beats with the multiplexers that gather a beat
+from two banks, and the accumulator 4,951 for its sixteen 32-bit
+accumulate adders and the banks' address and write-data registers. The
+merge is therefore planned at about 27,700 cells after synthesis and about
+31,600 after placement, clock tree and hold repair (31,620 routed in run
+``ssa_merge-route-4``), in place of the estimate of 19,000.
+
+The figures were counted on the merge's hierarchical synthesized netlist
+(``SYNTH_HIERARCHICAL=1``, ``1_2_yosys.v``) in the build of commit 2545bd3,
+whose merge RTL is that of commit 578fb4c. The total equals that of run
+``ssa_merge-route-4``. The routed merge has 3,680 flops, because the eight
+``accumulate_write`` flops feed only the latency assertion and are not in
+the routed netlist.
 
 ROWS parameter
 --------------

@@ -305,6 +305,58 @@ measured at the ports. Each level asserts its own part of the latency budget
 in its RTL, and those assertions run in every run of this bench, since a
 failed assertion fails the run.
 
+Final RTL drop
+--------------
+
+The drop's bench expects revision 2 in ``ID``. Every base test runs in mode 0: it writes
+``ZERO_POINT`` = 255 and ``ACT_MODE`` = 0 after its first reset (the registers test aside), so
+the base's results also show that mode 0 ignores the zero point. After every core reset that
+the base tests check, ``ZERO_POINT`` and ``ACT_MODE`` must read zero. The pass sequencer writes
+a pass's setting before its ``START`` where the case has ``modes.hex``, and only the registers
+that change. With a preloaded pass that write falls while the pass before it runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Case
+     - What it does and checks
+   * - zero_point_layers
+     - zero_point_layers
+     - D1. P2's weight beats follow P1's at once, so they stream over the four tiles when P1 begins and its setting goes to the tiles. P2's ``START`` is queued while P1 runs. Layer B's setting is written from step 10 of P2 on (and read back while P2 runs), layer A's ``DRAIN`` and layer B's first ``START`` follow, and a stray setting (other mode, other zero point) is written while that ``START`` waits behind the drain. Layer B's second ``START`` is queued while its first pass runs. Both drains against the model, ``PASS_CYCLES`` and ``ERROR`` after every pass.
+   * - base_after_uint8
+     - uint8_layer and every base case
+     - D2. For each of the ten base cases, a UINT8 pass at zero point 255 with ``ACT_MODE`` = 0 written while it runs, then the base case in mode 0 with the zero point of 255 left in place. Every drain bit for bit equal to the base case's ``drain.hex``, ``ERROR`` as the case gives it. Each base case's ``START`` follows its last beat, and each gets the watchdog's 150 us.
+   * - uint8_corners
+     - uint8_corners
+     - The four corner passes, each written while the one before runs.
+   * - zero_point_sweep
+     - zero_point_sweep
+     - The four dense passes, preloaded.
+   * - uint8_accumulate
+     - uint8_accumulate
+     - The UINT8 layer, each pass loaded while the one before runs.
+   * - layer_modes
+     - layer_modes
+     - The four layers, preloaded, so each layer's setting is written while the last pass of the layer before runs.
+   * - setting_writes
+     - setting_writes
+     - Field widths (``ZERO_POINT`` bits 7:0, ``ACT_MODE`` bit 0), address bits 1:0 ignored, aliases at 0x420 and 0x824 read zero and change nothing. Pass 1's setting written during pass 0 (both fields differ). During pass 1's drain, held at beat 200 by ``dr_ready`` low for 800 cycles, pass 2's setting and ``START`` are written before its beats, then a new ``ZERO_POINT`` and a second ``START``, dropped as command overrun (``ERROR`` bit 2, start still pending, drain still at beat 200). Pass 2 keeps its setting and pass 3 takes the new zero point.
+   * - setting_resets
+     - setting_resets
+     - A ``ZERO_POINT`` write raised during a core reset is served after it. ``ZERO_POINT`` written in the first cfg_clk cycle after a core reset alone (``ACT_MODE`` reads 0). A ``ZERO_POINT`` write cut by a cfg reset before its acknowledge reads back old or new. ``ZERO_POINT`` written in the first cycle after a cfg reset alone (``ACT_MODE`` unchanged). A cfg reset alone in mid-pass: the pass exact, both registers unchanged, the next pass runs with them unwritten. A core reset alone in mid-pass: both registers read zero, and the next pass, with no write, runs in mode 0.
+
+Load rate: in the drop the top holds the tiles' weight and map writes in the cycle after a pass
+begins, when it writes the pass's setting to the tiles. The bench cannot see that cycle, so
+after each START written it accepts one lost cycle of a beat that follows a weight or map beat
+in the round robin, once. The log names the cycle where it was used.
+
+The workload run fails if cycles_per_block exceeds 32.
+
+Not checked by the drop bench: the exact cycle of the tile register write (asserted in the
+RTL), the tile copies after a scan shift, a setting write during the clear sweep other than
+the first write after a core reset (which falls inside the sweep), and ROWS below 8.
+
 Figures
 -------
 
@@ -391,9 +443,9 @@ Not checked
 - The first edges after power-up. Registers start at random, and the reset
   reaches the logic on the third edge, so the RTL checks wait for a flag that
   the first reset sets. Sign-off's gate-level runs start from random states.
-- Scan, ``ROWS`` below 8, and the function of ``ZERO_POINT`` and
-  ``ACT_MODE`` in the final RTL drop. The base must read them as zero, which
-  the registers test checks.
+- Scan and ``ROWS`` below 8. In the base, ``ZERO_POINT`` and ``ACT_MODE``
+  must read zero, which the registers test checks. Their function in the
+  final RTL drop is tested by the drop's bench (section Final RTL drop).
 - The wrap of the ``COUNT`` fields.
 - The exact cycle in which ``STATUS`` fields change, beyond the polls above.
 
