@@ -1,0 +1,144 @@
+Run history
+===========
+
+The base design (revision 1) is built as two hardened partitions, ``ssa_tile``
+and ``ssa_merge``, and the top, ``ssa_top``, that contains them. This record
+follows the sign-off state of each level through the runs that decided it.
+The individual records in this folder give the diagnosis and the figures of
+each run, and ``runs.csv`` their table.
+
+Partitions
+----------
+
+``signoff run`` gave SIGNOFF PASS for ``ssa_tile`` on run ``ssa_tile-route-3``
+and for ``ssa_merge`` on run ``ssa_merge-route-4``, both built from the RTL of
+commit 578fb4c. Rebuilt from synthesis with the frozen outlines of commit
+d954069, both came out identical byte for byte to those runs, and
+``signoff run`` gave SIGNOFF PASS again for both at commit d54a4eb. Both
+passed again in every release run from commit 132f2d1 on (the table below),
+and their own checks passed. From the release of commit 9da4690 on, their
+layouts gave the same timing figures every time (tile setup +38.1 ps at SS
+and hold +5.3 ps at FF, merge +3.8 ps and +6.3 ps).
+
+Top
+---
+
+The top's flow changed in commit 7b8daa9 (run ``ssa_top-route-6``). The west
+band's registers hang from a clock root of their own, and the band is 31.5 um
+wide in the same outline. The tree's root nets take no rule of wider wires.
+The change stage buffers the endpoints of an input port whose own net cannot
+take another hold buffer, and it runs twice, the second time on the
+extraction of its first result. Run ``ssa_top-route-6`` was built with that
+flow outside ``make signoff``, from the placement of ``ssa_top-route-5`` on
+the partitions of ``ssa_top-route-4``, and was routed and changed with no
+router marker.
+
+On that database ``signoff run --only`` with every check but drc, the
+function checks that CI runs (design, bench, coverage, mutants), faults,
+record and levels passed 21 checks. Among them were slack (setup +14.4 ps at
+SS, hold +7.8 ps at FF in both modes), electrical (slew at most 318.5 ps
+against 320 ps), ir (1.61% on VDD and 1.83% on VSS against 2.0%) and lvs.
+``signoff run --only drc`` (signoff 1.6d, 2,642 s) gave SIGNOFF OPEN on rule
+M4.W.3 alone, which stands as the 'tool:' row of ``signoff/pending``, and its
+other three items passed. All 976 markers lie on the memories inside the
+partitions, which the top's drc leaves empty, as on ``ssa_top-route-3`` with
+1,102. ``scripts/nested_macro_markers.py`` stands in for that rule and
+passes. The project's own checks passed on the same database. The floorplan
+check passed all its items with the west band at 47.4%. Flat timing across
+the hierarchy passed in all four sessions (setup +3.9 ps, hold +18.9 ps at
+SS and +5.6 ps at FF). The clock check passed with insertion at most
+558.4 ps and skew 76.6 ps at SS and 73.8 ps at FF, and scan shift passed
+through the 24 chains.
+
+The first pass of that change stage alone had left two merge inputs over the
+slew limit (345.0 ps), because its new wires added coupling to nets that it
+had not touched. The second pass mends them. The previous flow (commit
+76101a8, run ``ssa_top-route-4``) passed 23 sign-off checks, flat timing and
+the clock check, but failed the floorplan check with the west band at 53.3%.
+Run ``ssa_top-route-5`` (regional roots for both bands) failed hold and the
+clock check.
+
+Release runs
+------------
+
+A release run is ``make signoff`` from a clean clone of one commit. It
+accepts only SIGNOFF PASS, so it fails on the top's sign-off for as long as
+the drc 'tool:' row stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 14 52
+
+   * - Commit
+     - Start
+     - Duration
+     - Result
+   * - 132f2d1
+     - 20:02, 2026-12-20
+     - stopped at 23:40
+     - Partitions SIGNOFF PASS. The top was stopped in its change stage to
+       free the cores for the change of commit c9dba26. No end-to-end
+       result (``ssa_top-route-3``).
+   * - 2daa9e2
+     - 01:15, 2026-12-21
+     - stopped after 05:54
+     - Partitions SIGNOFF PASS. The top's layout took 9,131 s (03:22 to
+       05:54), and a restart of the machine stopped its ``signoff run``
+       after about ten minutes. No end-to-end result (``ssa_top-route-3``).
+   * - 9da4690
+     - 06:08, 2026-12-21
+     - stopped after the partitions' checks
+     - Partitions SIGNOFF PASS. The top failed global routing with 249
+       overflow on a scan link across the merge. No end-to-end result
+       (``ssa_top-route-4``).
+   * - 76101a8
+     - 12:13, 2026-12-21
+     - stopped at about 15:15
+     - Partitions SIGNOFF PASS. The top was stopped in detailed routing.
+       No end-to-end result (``ssa_top-route-4``).
+   * - f466caf
+     - 17:51, 2026-12-21
+     - stopped at 22:08 (4 h 17 min)
+     - Partitions SIGNOFF PASS. The top was stopped in the change stage's
+       detailed routing. No end-to-end result (``ssa_top-route-4``).
+   * - 8a9ef15
+     - 23:33, 2026-12-21
+     - 4 h 15 min
+     - 20 of 21 steps passed. The top's ``signoff run`` failed, because its
+       record check found no row of figures committed, and drc was open on
+       the 'tool:' row (``ssa_top-route-6``).
+   * - 0f9530e
+     - 05:26, 2026-12-22
+     - 4 h 25 min
+     - 20 of 21 steps passed. The top gave SIGNOFF OPEN on the drc 'tool:'
+       row alone (``ssa_top-route-6``).
+   * - 1cc1684
+     - 14:00, 2026-12-22
+     - 1 h 48 min
+     - 21 of 22 steps passed. The top gave SIGNOFF OPEN on the drc 'tool:'
+       row alone (``ssa_top-route-6``).
+
+The release of commit 1cc1684 rebuilt every level with the same timing
+figures as before and wrote each level's hand-over views, which the rebuilt
+check of ``signoff run`` found equal to those committed under ``views/`` at
+every level. Its passing steps were both partitions' SIGNOFF PASS and own
+checks, the top's layout and views, scan shift, the floorplan and SLVT checks,
+the stand-in check of the drc markers, the four-state run, the reset
+structure check, flat timing and the clock check. The top's ``signoff run``
+passed 31 checks, among them lock, levels, record, rebuilt, faults, mutants,
+coverage and power (254.45 mW with the partitions). Its drc was open on the
+'tool:' row of rule M4.W.3 alone, tried again with signoff 1.6d, with the
+same 976 markers, all on the memories inside the partitions. Since
+``make signoff`` accepts only SIGNOFF PASS, the run failed on the top's
+sign-off, and the design is not signed off.
+
+The releases of commits 0f9530e and 8a9ef15 ran on another machine and gave
+the same layouts and verdicts, except that the top's record check of 8a9ef15
+failed, as no row of figures had been committed then. Between those releases
+and that of 1cc1684, the top's clock balance came to find each memory's
+clock region by the regional roots' own test (commits fa5e086 and 4ae7002),
+the stock flow's finish stage stopped writing a level's GDS again on every
+call (61e8aa7), and the hand-over views came in (e2924f1, 9805ca6, 9540095).
+
+The final RTL drop (revision 2) had not been built at the time of the
+release of commit 1cc1684.
