@@ -250,7 +250,26 @@ diff -ruN a/rtl/tile/ssa_tile_control.sv b/rtl/tile/ssa_tile_control.sv
  
    // map entry read in the prefetch cycle
    assign map_read = prefetch;
-@@ -196,6 +212,7 @@
+@@ -184,11 +200,15 @@
+   end
+ 
+   // registers power up at random and the reset reaches them a few edges later,
+-  // so the checks wait for the first reset
+-  logic reset_seen = 1'b0;
++  // so the checks wait for the first reset. A random start can also give rst a
++  // pulse of an edge or two ahead of the real reset, so the reset counts only
++  // once it has been held for three edges
++  logic [1:0] reset_edges = 2'd0;
++  logic       reset_seen = 1'b0;
+ 
+   always_ff @(posedge clk) begin
+-    reset_seen <= reset_seen | rst;
++    reset_edges <= rst ? reset_edges + 2'd1 - 2'(reset_edges == 2'd3) : 2'd0;
++    reset_seen <= reset_seen | (rst && reset_edges == 2'd2);
+   end
+ 
+   always_ff @(posedge clk) begin
+@@ -196,6 +216,7 @@
        assert (!(map_write && map_read));
        assert (!(buffer_write && buffer_read && buffer_write_select == buffer_read_select));
        assert (!(prefetch && buffer_read));

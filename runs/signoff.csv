@@ -16,6 +16,23 @@ ssa_merge,setup_slack_ns,0.003821
 ssa_merge,synth_cells,27668
 ssa_merge,timed_endpoints,16270
 ssa_merge,wire_length_um,218219
+ssa_merge_drop,bench_activation_reload_cycles,250
+ssa_merge_drop,bench_cycles_per_block,32
+ssa_merge_drop,bench_drain_cycles,512
+ssa_merge_drop,bench_pass_start_cycles,57
+ssa_merge_drop,bench_sustained_cycles_per_block,53.56
+ssa_merge_drop,cell_area_um2,4187.38
+ssa_merge_drop,core_area_um2,13519.5
+ssa_merge_drop,die_area_um2,14564.6
+ssa_merge_drop,excepted_endpoints,8
+ssa_merge_drop,exceptions,4
+ssa_merge_drop,hold_slack_ns,0.006335
+ssa_merge_drop,period_ns,0.943
+ssa_merge_drop,power_mw,93.3099
+ssa_merge_drop,setup_slack_ns,0.003821
+ssa_merge_drop,synth_cells,27668
+ssa_merge_drop,timed_endpoints,16270
+ssa_merge_drop,wire_length_um,218219
 ssa_tile,bench_activation_reload_cycles,250
 ssa_tile,bench_cycles_per_block,32
 ssa_tile,bench_drain_cycles,512
