@@ -8,7 +8,8 @@ ECO_RESULTS = $(BUILD)/ssa_top/results/asap7/ssa_top/eco
 ECO_FIRST = $(BUILD)/ssa_top/results/asap7/ssa_top/eco_first
 ECO_REPORTS = $(BUILD)/ssa_top/reports/asap7/ssa_top/eco
 ECO_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/scripts/top_eco.tcl flow/scripts/eco_slew.tcl \
-	flow/scripts/eco_port_hold.tcl flow/eco.mk
+	flow/scripts/eco_port_hold.tcl flow/scripts/top_eco_finish.tcl flow/scripts/top_eco_access.tcl \
+	flow/scripts/top_eco_reroute.tcl flow/eco.mk
 # slew is repaired to 10% under the kit's 320 ps, since the routed wires of the changed nets differ;
 # a net reaching past 60 um is split rather than driven harder: on the 120 um strip feed nets of
 # ssa_top-route-2 the wire alone gave about 290 ps (a BUFx24 driver still 298 ps), a quarter at half

@@ -239,51 +239,14 @@ source $::env(FLOW_SCRIPTS)/top_fastroute.tcl
 source $::env(FLOW_SCRIPTS)/top_route_setup.tcl
 global_route
 
-# the router can stop on a pin with no access point (DRT-1231), also on a net that the change
-# did not touch, as on the drop's top; the wires of that pin's cell are then destroyed too and
-# the route runs again. The error names the pin in the log only
-proc access_failures {} {
-  set logs [glob -nocomplain $::env(LOG_DIR)/*.log]
-  set latest [lindex [lsort -command {apply {{a b} {expr {[file mtime $a] - [file mtime $b]}}}} $logs] end]
-  set file [open $latest]
-  set text [read $file]
-  close $file
-  return [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {set pin}]
+# the remainder after routing (flow/scripts/top_eco_finish.tcl) runs here, or, after the router
+# stopped on a pin without access point, in the new session that routes again
+# (flow/scripts/top_eco_access.tcl)
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+  -verbose 1]
+if {[catch {detailed_route {*}$route_args} message]} {
+  source $::env(FLOW_SCRIPTS)/top_eco_access.tcl
+  route_after_access_failure $message
+} else {
+  source $::env(FLOW_SCRIPTS)/top_eco_finish.tcl
 }
-
-set cleared {}
-for {set round 1} {1} {incr round} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-      -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1} message]} {
-    break
-  }
-  set pins {}
-  foreach pin [access_failures] {
-    if {$pin ni $cleared && $pin ni $pins} {
-      lappend pins $pin
-    }
-  }
-  if {![string match *DRT-1231* $message] || $round > 3 || $pins eq {}} {
-    error $message
-  }
-  foreach pin $pins {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    lappend cleared $pin
-    utl::info FLW 937 "Wires of the cell of $pin destroyed after DRT-1231."
-  }
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-if {![design_is_routed -verbose]} {
-  write_db $::env(RESULTS_DIR)/6_eco_unrouted.odb
-  utl::error FLW 935 "The change left unrouted nets."
-}
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
