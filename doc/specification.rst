@@ -374,7 +374,7 @@ both revisions.
      - 2
      - 24,800
      - 20,026 (+1.3%)
-     - 21,834 (+0.6%)
+     - 21,926 (+1.0%)
      - ssa_tile_drop-route-1
    * - ``ssa_merge``
      - 1

@@ -87,7 +87,7 @@ it.
      - 20,104, 2,553, 3
      - 20,326, 2,630, 3
      - 20,222, 2,726, 3
-     - 20,235, 2,637, 3
+     - 20,242, 2,637, 3
    * - Utilization placed (cells, taps, macros)
      - 50.1%
      - 50.5%
@@ -97,34 +97,42 @@ it.
      - +71.6 ps
      - −60.0 ps (TNS −2,239.3 ps)
      - +63.1 ps
-     - +62.6 ps (row 0's product stage)
+     - +71.4 ps
    * - Setup WNS routed, SS, func
      - +38.1 ps
      - not routed
      - −4.4 ps (``act_data`` to a row 2 input register)
-     - +24.8 ps (``act_data[0]`` to row 0's input register); product stage +31.8 ps
+     - +18.6 ps (``act_data[2]`` to row 0's input register); product stage +31.5 ps
    * - Routed cells, SLVT share
      - 21,704, 0.3%
      - not routed
      - not counted
-     - 21,834, 0.2%
+     - 21,926, 0.3% (56 cells)
    * - Hold WNS routed, FF
      - +5.3 ps
      - not routed
      - +4.5 ps
-     - +6.8 ps
+     - +5.4 ps
    * - Insertion to the flops, SS and FF, skew
      - 
      - 
      - 210.2 to 235.7 ps, 128.2 to 150.2 ps
-     - 213.4 to 231.9 ps (skew 18.5 ps), 129.5 to 143.6 ps (skew 14.1 ps)
+     - 212.0 to 235.8 ps (skew 23.8 ps), 129.2 to 150.5 ps (skew 21.3 ps)
+
+The kept version's column is its build after the drop's tile control got
+its reset-held guard for its assertions (commit 21fc8bc), made again by the
+``make signoff`` run of that commit on this machine: the guard is simulation
+code, but the synthesized netlist's generated names changed, and with them
+the layout. Its first build gave +24.8 ps setup, +6.8 ps hold, 20,235 placed
+and 21,834 routed cells; the committed views and the figures elsewhere are
+those of the build in the column. The route's marker report is empty.
 
 The kept drop adds 1.3% to the synthesized cells and 1.0% to their area, not
 the 8% that the requirements estimate, because the PE's multiplier grows by
-one partial-product bit only. The routed product stage kept 31.8 ps in row 0
+one partial-product bit only. The routed product stage kept 31.5 ps in row 0
 and more in the other rows. Under the 50 ps at which the plan would turn to
-faster cells, it meets setup without them (SLVT 0.0% placed), so none were
-given. The kept tile's abstract LEF (``make drop-views-ssa_tile``) is
+faster cells, it meets setup without them (SLVT 0.0% placed, 0.3% routed
+from the repair's own choice), so none were given. The kept tile's abstract LEF (``make drop-views-ssa_tile``) is
 identical byte for byte to the base's committed LEF. The base's own
 placement, rebuilt by the drop's make targets with no patch, was identical
 byte for byte to the base's ``3_place.odb``.
