@@ -55,18 +55,18 @@ ssa_tile_drop,bench_cycles_per_block,32
 ssa_tile_drop,bench_drain_cycles,512
 ssa_tile_drop,bench_pass_start_cycles,57
 ssa_tile_drop,bench_sustained_cycles_per_block,53.56
-ssa_tile_drop,cell_area_um2,3092.27
+ssa_tile_drop,cell_area_um2,3100.17
 ssa_tile_drop,core_area_um2,7403.64
 ssa_tile_drop,die_area_um2,8169.02
 ssa_tile_drop,excepted_endpoints,8
 ssa_tile_drop,exceptions,4
-ssa_tile_drop,hold_slack_ns,0.006843
+ssa_tile_drop,hold_slack_ns,0.005445
 ssa_tile_drop,period_ns,0.943
-ssa_tile_drop,power_mw,28.3831
-ssa_tile_drop,setup_slack_ns,0.024815
+ssa_tile_drop,power_mw,28.3946
+ssa_tile_drop,setup_slack_ns,0.018621
 ssa_tile_drop,synth_cells,20026
 ssa_tile_drop,timed_endpoints,11058
-ssa_tile_drop,wire_length_um,73135.7
+ssa_tile_drop,wire_length_um,72837.4
 ssa_top,bench_activation_reload_cycles,250
 ssa_top,bench_cycles_per_block,32
 ssa_top,bench_drain_cycles,512
