@@ -597,3 +597,14 @@ diff -ruN a/rtl/top/ssa_top.sv b/rtl/top/ssa_top.sv
 +  end
 +
  endmodule
+diff -ruN a/design.json b/design.json
+--- a/design.json
++++ b/design.json
+@@ -11,6 +11,7 @@
+     "rtl/tile/ssa_column_map.sv",
+     "rtl/tile/ssa_pe.sv",
+     "rtl/tile/ssa_pe_array.sv",
++    "rtl/tile/ssa_row_input.sv",
+     "rtl/tile/ssa_tile.sv",
+     "rtl/tile/ssa_tile_control.sv",
+     "rtl/tile/ssa_tile_output.sv",
