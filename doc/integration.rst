@@ -11,8 +11,10 @@ placement. The base (revision 1) reads every activation as INT8. The final
 RTL drop (revision 2) adds UINT8 activations with a per-layer zero point and a
 9 x 8 multiply in every PE. Unless a section names a revision, what it says
 holds for both. Figures of the base are measured on the runs named beside
-them. The drop has not yet been built, and its figures are marked "not yet
-measured" until its runs give them.
+them, those of the drop on its runs ssa_tile_drop-route-1 and
+ssa_top_drop-route-1. The drop's top misses its clock check and flat timing
+(``signoff/pending``), so its clock figures below are those of a build that
+does not meet the engine's own limits, and they will change with its fix.
 
 Outline and pins
 ----------------
@@ -84,23 +86,23 @@ to ``core_clk``, so the chip needs no relation between the two.
      - Drop
    * - Insertion at SS, flat timing with the constraints' derates
      - 481.8 to 558.4 ps
-     - not yet measured
+     - 482.1 to 642.9 ps, over the limit (the merge's flops from 613.7 ps)
    * - Skew at SS
      - 76.6 ps
-     - not yet measured
+     - 160.8 ps, over the limit
    * - Insertion at FF
      - 321.9 to 395.8 ps
-     - not yet measured
+     - 311.0 to 471.8 ps
    * - Skew at FF
      - 73.8 ps
-     - not yet measured
-   * - Mean arrival over the 16,816 ``core_clk`` flops, SS and FF
-     - 537.9 ps and 367.7 ps
-     - not yet measured
+     - 160.8 ps, over the limit
+   * - Mean arrival over the ``core_clk`` flops, SS and FF
+     - 537.9 ps and 367.7 ps over 16,816 flops
+     - 546.7 ps and 371.3 ps over 17,180 flops (the clock check's mean)
    * - ``max_clock_tree_path`` and ``min_clock_tree_path`` of ``core_clk``
        in the top's Liberty views, rising edge, SS and FF
      - 510.3 and 425.3 ps, 368.1 and 290.4 ps
-     - not yet measured
+     - not read for this build
 
 The insertion and skew figures are those of the clock check across the
 hierarchy (``scripts/clock_hierarchy.tcl``) on run ssa_top-route-6, repeated
@@ -219,7 +221,7 @@ is in the scan definition handed over with each level.
    * - 0 to 15 (tiles)
      - ``core_clk``
      - 638, and 639 for chains 3, 7, 11 and 15, which invert
-     - not yet measured
+     - 659, and 660 for chains 3, 7, 11 and 15
    * - 16 to 19 (merge)
      - ``core_clk``
      - 920
@@ -227,21 +229,24 @@ is in the scan definition handed over with each level.
    * - 20
      - ``core_clk``
      - 972
-     - not yet measured
+     - 982
    * - 21 and 22
      - ``core_clk``
      - 973, both invert
-     - not yet measured
+     - 982 each
    * - 23
      - ``cfg_clk``
      - 38
-     - not yet measured
+     - 38
 
 The scan shift simulation of the base passed through every chain with
 1,101 shift cycles each (run ssa_top-route-6 and the release run of commit
-1cc1684). The drop adds the nine flops of its tile register to each tile
-and new registers to the top, so its chain lengths come from its own scan
-definition.
+1cc1684). The drop has 2,637 flops in each tile against the base's 2,553
+(its tile register, the split row input and the wider activations), and new
+registers in the top, so its
+chain lengths come from its own scan definition. Its scan shift passed
+through all 24 chains with 1,110 shift cycles each (run
+ssa_top_drop-route-1).
 
 Power
 -----
@@ -272,7 +277,8 @@ integration must confirm. The analysis assumes that each SRAM macro draws
    * - ``ssa_tile``
      - 1.0%
      - 0.62% (ssa_tile-route-3)
-     - not yet measured
+     - 0.58% and 0.67% on ``VDD`` and ``VSS`` (signoff run of
+       ``ssa_tile_drop`` on run ssa_tile_drop-route-1)
    * - ``ssa_merge``
      - 1.0%
      - 0.74% (ssa_merge-route-4)

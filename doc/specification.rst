@@ -397,9 +397,9 @@ both revisions.
    * - ``ssa_top``
      - 2
      - 10,000
-     - not yet synthesized
-     - not yet synthesized
-     - none yet
+     - 10,773 (+2.7%)
+     - 18,970 after the change stage (+3.6%; 11,797 placed)
+     - ssa_top_drop-route-1
 
 The merge's cells and flops by unit are given below.
 

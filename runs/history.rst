@@ -142,3 +142,28 @@ call (61e8aa7), and the hand-over views came in (e2924f1, 9805ca6, 9540095).
 
 The final RTL drop (revision 2) had not been built at the time of the
 release of commit 1cc1684.
+
+Final RTL drop
+--------------
+
+The drop's tile was built and judged at placement, then routed in three
+versions of its row input (run ``ssa_tile_drop-route-1``). The kept version
+was built again after its tile control got the reset-held guard for its
+assertions, by the ``make signoff`` run of commit 21fc8bc on a new machine:
+setup +18.6 ps at SS, hold +5.4 ps at FF, its LEF identical to the base's
+committed LEF. That run was stopped after the partitions' layouts, so that
+the two tops could be built side by side; it gave no end-to-end result.
+``signoff run`` with ``--record`` on that build gave SIGNOFF PASS for
+``ssa_tile_drop`` (31 checks, rebuilt 5 of 5, frozen, gatesim, mutants 28 of
+30 and 16 of 20) and for ``ssa_merge_drop`` (29 checks, the base's merge as
+revision 2's merge).
+
+The drop's top (run ``ssa_top_drop-route-1``, flow of commit 659f2e8) routed
+with no marker and meets setup and hold in its own timing (+14.3 ps at SS,
++8.0 ps at FF). Its LEF is identical to the base's, and its scan shift,
+floorplan, SLVT and four-state checks pass, as does the reset structure
+check once the drop's file list names its new module (commit a08f2a3). Its
+flat timing misses setup by 25.9 ps in func at SS, and its clock check
+fails (the merge clocked up to 642.9 ps, skew 160.8 ps), both from the
+drop's tree hanging the merge from the root buffer by long wires. Those two
+stand as the project's own open rows, and the drop is not closed.

@@ -119,6 +119,11 @@ it.
      - 210.2 to 235.7 ps, 128.2 to 150.2 ps
      - 212.0 to 235.8 ps (skew 23.8 ps), 129.2 to 150.5 ps (skew 21.3 ps)
 
+.. figure:: ssa_tile_drop-route-1.png
+
+   The kept drop tile after routing (build of the ``make signoff`` run of
+   commit 21fc8bc).
+
 The kept version's column is its build after the drop's tile control got
 its reset-held guard for its assertions (commit 21fc8bc), made again by the
 ``make signoff`` run of that commit on this machine: the guard is simulation

@@ -20,8 +20,12 @@ run of commit 1cc1684 rebuilt every level and found its views equal to these.
 
 `views/drop/LEVEL/` holds the drop's Liberty views and scan definitions of `ssa_tile` and `ssa_top`.
 `make drop-views-LEVEL` writes them, with the rest of the drop's views, into
-`build/drop/views/LEVEL/`, and they are copied here after the drop's build, naming the run that
-made them. The drop is not built yet, so the folder is not there yet.
+`build/drop/views/LEVEL/`, and they are copied here after the drop's build. Those of `ssa_tile` come
+from the tile's build after its assertion guard (run ssa_tile_drop-route-1, built by the
+`make signoff` run of commit 21fc8bc), those of `ssa_top` from run ssa_top_drop-route-1 (flow of
+commit 659f2e8). `signoff run` of `ssa_tile_drop` found the tile's rebuilt 5 of 5 against them. The
+drop's top misses its flat timing and clock check (`signoff/pending`), so its views will change
+with the fix of its clock tree.
 
 The drop has no LEF here. Its LEF must equal `views/ssa_tile/ssa_tile.lef` and
 `views/ssa_top/ssa_top.lef` pin for pin, since it is built into the base's outlines and pin
