@@ -108,8 +108,13 @@ make that branch far slower than the tree stage estimated: at SS the root
 buffer takes 102.6 ps with its wire and the partition buffer 105.8 ps, so
 the partition buffer's output switches at about 388 ps, against 313 ps in
 the base, and a merge flop's clock (``u_merge/err_slot``) comes 76 ps later
-than in the base. The change stage balances
-by removing and adding delay buffers above the sinks; it can make no branch
+than in the base. The buffer comes from the
+feed of ``flow/scripts/top_clock_balance.tcl``, which takes the tree net
+whose arrival, plus 0.6 ps a micron of wire to the block's pin, comes
+closest below the block's target; in the drop the root net, at 262 ps at its
+driver, scored best, and its long wire and the load that it adds to the
+root buffer were slower once routed than that estimate. The change stage
+balances by removing and adding delay buffers above the sinks; it can make no branch
 faster, so its estimate stayed at 647.8 ps. The flat timing miss follows in
 part: the port budgets count from the mean arrival over all flops, which
 the late merge moves from 537.7 ps (base) to 548.8 ps, and the drop's repair
@@ -127,5 +132,38 @@ Sign-off
 --------
 
 ``signoff run signoff/ssa_top_drop.toml --record -j 12`` on this build, with
-the drop's views committed under ``views/drop/ssa_top/`` first: see the
-section below, written when the run ended.
+the drop's views committed under ``views/drop/ssa_top/`` first (commit
+8cd1def), ran for 52 minutes and ended:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 4 items passed, 2731 s
+           fail rule/M4.W.3: 976 of 'M4 vertical width may not be an even integer
+           multiple of its minimum width' ... [open: tool: ...]
+   ERROR faults       2 of 4 items passed, 404 s
+           error merge_parasitics_lost: the command fails without the fault
+           error tile3_clock_late: the command fails without the fault
+   SIGNOFF FAIL ssa_top_drop (not signed off): 30 passed; failed: faults;
+   open: drc; not applicable: antenna, record
+
+Among the 30 that passed: lock, rebuilt (5 of 5, the LEF against the base's
+committed LEF, the Liberty views and scan definition against those of
+8cd1def), frozen (pins, pin order and outline against the base's routed
+top), levels (the drop tile's and the drop merge's SIGNOFF PASS), slack
+(setup +14.3 ps at SS, on ``dr_ready`` to ``dr_data[121]``, hold +8.0 ps at
+FF), electrical (slew at most 287.8 ps), ir (1.62% on ``VDD`` and 1.84% on
+``VSS``, at activation bank 3), power (255 mW with the partitions), lvs,
+gatesim, bench, coverage (100% of 880 lines and 343 branches) and mutants
+(27 of 30, 20 of 20 control). The record check wrote the drop top's 18
+figures into ``runs/signoff.csv``. ``scripts/nested_macro_markers.py`` on the
+run's drc markers and the drop's databases: all 976 on the 20 memories inside
+the partitions, 0 elsewhere, as at the base's top.
+
+The two fault items failed because their commands, the drop's flat timing
+and the clock check, fail on the drop without any fault, so the run cannot
+show that they catch the planted fault; they are listed in
+``signoff/pending`` beside the two failing checks, and the next run of the
+same build gives SIGNOFF OPEN at best. The mutants' three survivors (a merge
+bank's read enable stuck at 1, the tile output's ``out_last`` stuck at 1 and
+an inverted memory clock) are kinds that the base's top run also leaves; no
+better test for them was written in this run.
