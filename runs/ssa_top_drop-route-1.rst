@@ -123,6 +123,17 @@ the path from ``dr_ready``, which the base's path does not have (+63.9 ps on
 the base). The top's own sign-off times the same port from the top's own
 mean arrival, where the path meets setup.
 
+Where the buffers stand (read from both final databases): the drop's
+``clkbuf_0_core_clk``, the root of the pin's own tree, which serves the
+drain band, stands at the east edge (361.0, 94.0 um), fed straight from the
+pin's long wire (four repair buffers from the southwest corner); the merge's
+``clkbuf_partition_1`` stands at its west edge (268.7, 94.8 um), so its
+input wire runs about 92 um back west. In the base the same root stands at
+(361.3, 94.5 um) but behind a delay chain (``clknet_delay_6_43649``), and the
+merge hangs from the register tree, whose buffers stand near the quad. The
+feed's candidates could be held to the register tree for a partition, or
+its wire estimate raised for the pin's tree; neither was tried.
+
 Not done in this run: a tree stage that keeps the merge on the register tree
 (as the base's tree does) or a balance that speeds up a late branch, and the
 flat checks on such a build. Both misses stand in ``signoff/pending`` as the
