@@ -136,13 +136,13 @@ targets:
 
 | Target | What it builds |
 |---|---|
-| `make signoff` | both revisions, every level from its RTL to GDS with its hand-over views, `signoff run` at each level and the project's own checks (`scripts/signoff.sh`); the base alone took 1 h 48 min on the machine's 15 cores (release 1cc1684), and no run with both revisions has been made yet |
+| `make signoff` | both revisions, every level from its RTL to GDS with its hand-over views, `signoff run` at each level and the project's own checks (`scripts/signoff.sh`); the base alone took 1 h 48 min on the machine's 15 cores (release 1cc1684); no run with both revisions has reached its end yet (the run of commit 21fc8bc built the three partitions in 1 h 53 min and was stopped there) |
 | `make views`, `make views-LEVEL` | the base's hand-over views of every routed level (or one) in `build/views/LEVEL/`: GDS, LEF, Liberty for each corner, netlist, SPEF, the SDC of each mode and the scan definition, with a manifest (`scripts/views.sh`); the LEF, Liberty and scan files are committed under [views/](views/README.md) |
 | `make drop-tree` | the drop's copy of the tree in `build/drop/tree`, the patches of `eco/` applied, with the base's routed merge and its views linked in |
 | `make drop-TARGET` | any target below on the drop, in `build/drop/`, for example `make drop-place-ssa_tile`, `make drop-timing-ssa_top`, `make drop-views-ssa_tile` |
 | `make place-LEVEL` | a level through detailed placement, under `build/LEVEL/`; the top on the routed partitions' views |
 | `make timing-LEVEL` | a placed level through its clock tree, routing, GDS and timing on extracted parasitics |
-| `make eco-ssa_top` | the routed top changed twice on its extracted parasitics (clock balance, hold, setup and slew repair, changed nets routed again, `flow/scripts/top_eco.tcl`), the second time on the extraction of the first result (flow variants `eco_first` and `eco`); `make timing-ssa_top` times the second |
+| `make eco-ssa_top` | the routed top changed twice on its extracted parasitics (clock balance, hold, setup and slew repair, changed nets routed again, `flow/scripts/top_eco.tcl`), the second time on the extraction of the first result (flow variants `eco_first` and `eco`); after a router stop on a pin without access point (DRT-1231) the pin's nets lose their wires and a new session routes again (`flow/scripts/top_eco_access.tcl`); `make timing-ssa_top` times the second |
 | `make abstract-LEVEL` | a level's LEF and its Liberty view for each corner |
 | `make scan-shift-LEVEL` | gate-level shift through every scan chain of the level |
 | `make flat-timing`, `make clock-skew` | timing, insertion delay and skew across the hierarchy on the routed levels |
