@@ -242,8 +242,7 @@ is in the scan definition handed over with each level.
 The scan shift simulation of the base passed through every chain with
 1,101 shift cycles each (run ssa_top-route-6 and the release run of commit
 1cc1684). The drop has 2,637 flops in each tile against the base's 2,553
-(its tile register, the split row input and the wider activations), and new
-registers in the top, so its
+(its tile register among them), and new registers in the top, so its
 chain lengths come from its own scan definition. Its scan shift passed
 through all 24 chains with 1,110 shift cycles each (run
 ssa_top_drop-route-1).

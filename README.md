@@ -82,12 +82,12 @@ that build, with the drop's views of commit 8cd1def.
 | Merge utilization | 46% | 46.2% placed, 48.2% routed (ssa_merge-route-4 at 578fb4c) | the base's merge |
 | Channels between partitions | at most 12 um | 11.962 and 11.976 um between partitions, 8.6 to 10.3 um to the core edges (`scripts/check_floorplan.tcl`, ssa_top-route-6 at 7b8daa9) | 11.962 and 11.976 um, the base's by construction (`scripts/check_floorplan.tcl`, ssa_top_drop-route-1) |
 | Top outline | about 2:1 | 366.8 x 188.9 um (1.94:1), west band 31.5 um wide at 47.4% after the change, against 49% at most (ssa_top-route-6 at 7b8daa9). 53.3% with the earlier 30 um band (ssa_top-route-4 at 3b30c3d) | the base's outline, west band 47.3% (ssa_top_drop-route-1) |
-| SLVT share per level | at most 35% | tile 0.3% (ssa_tile-route-3 at 578fb4c), merge 0.2% (ssa_merge-route-4 at 578fb4c), top 0.5%, 94 of 18,319 cells (ssa_top-route-6 at 7b8daa9, release 1cc1684) | tile 0.3% (56 cells), top 0.5% (99 of 18,970 cells), merge as the base |
+| SLVT share per level | at most 35% | tile 0.3% (ssa_tile-route-3 at 578fb4c), merge 0.2% (ssa_merge-route-4 at 578fb4c), top 0.5%, 94 of 18,319 cells (ssa_top-route-6 at 7b8daa9, release 1cc1684) | tile 0.3% (56 cells, ssa_tile_drop-route-1), top 0.5% (99 of 18,970 cells, ssa_top_drop-route-1), merge as the base |
 | Tile cells (estimate) | about 23,000 (drop about 24,800) | 19,773 synthesized, 21,704 routed, ROWS = 8 (ssa_tile-route-3 at 578fb4c) | 20,026 synthesized (+1.3%), 21,926 routed (ssa_tile_drop-route-1) |
 | Merge cells (estimate) | about 19,000 | 27,668 synthesized, 31,620 routed (ssa_merge-route-4 at 578fb4c) | the base's merge |
 | Top cells (estimate) | about 10,000 | 10,494 synthesized (release 8a9ef15, `runs/signoff.csv`), 11,576 placed (ssa_top-route-4 at 3b30c3d), 18,319 routed with its hold buffers (ssa_top-route-6 at 7b8daa9) | 10,773 synthesized (+2.7%), 11,797 placed, 18,970 routed with its hold buffers (ssa_top_drop-route-1) |
 | Scan shift through every chain | passes | tile 4 chains of 638 to 639 flops, merge 4 of 920, all 24 chains of the top shifted for 1,101 cycles each (`scripts/scan_shift.sh`, ssa_top-route-6 at 7b8daa9, release 1cc1684) | tile 4 chains of 659 to 660 flops, all 24 chains of the top shifted for 1,110 cycles each (ssa_top_drop-route-1) |
-| Drop abstracts against the base | the same pins and pin placement | the reference | tile and top LEF identical byte for byte to the base's committed LEF; the signoff runs' rebuilt check passed 5 of 5 at both levels |
+| Drop abstracts against the base | the same pins and pin placement | the reference | tile and top LEF identical byte for byte to the base's committed LEF (ssa_tile_drop-route-1, ssa_top_drop-route-1); the rebuilt check of their signoff runs passed 5 of 5 at both levels |
 | Power at the workload | none set | tile 28.2 mW, memories 20.9 mW (ssa_tile-route-3 at 578fb4c). Merge 93.5 mW, memories 79.1 mW (ssa_merge-route-4 at 578fb4c). Top 254.45 mW with the partitions (release 1cc1684, 254.5 mW in release 8a9ef15) | tile 28.4 mW (ssa_tile_drop signoff run), merge 93.3 mW (ssa_merge_drop), top 255 mW with the partitions (signoff run of ssa_top_drop) |
 
 Known weaknesses of the base, all within the limits: the top's hold slack is
