@@ -183,13 +183,28 @@ proc feed {name pins internal nets target} {
 }
 
 # partitions and regions are fed ahead of the regions' roots, so that the delay of each region goes in
-# above its root
+# above its root. A partition is fed from the tree builder's register tree (its root net is the core
+# clock's net with _regs), whose buffers stand in the quad beside the partitions' pins, and never from
+# the clock gates' tree: that tree's root stands at the drain port's gates on the east edge, behind
+# the longest wires of the trunk. In run ssa_top_drop-route-1 the merge was fed from that root, about
+# 90 um away, which the feed read at 262 ps; routed, the root's wire brought the merge's buffer its
+# clock at 395 ps with a 233 ps slew, about 89 ps later than the placement estimate, while the
+# register tree's nets came earlier routed than estimated
 set ::clock_buffer $clock_buffer
 set ::feed_count 0
 set nets [tree_nets clkbuf_region_*]
+set register_root [$block findNet "[[[$block findBTerm core_clk] getNet] getName]_regs"]
+if {$register_root eq "NULL"} {
+  utl::error FLW 945 "No register tree to feed the partitions from."
+}
+set register_driver [$register_root getFirstDriverInst]
+set register_nets [concat [list [list $register_root $register_driver [arrival [$register_driver findITerm Y]]]] \
+  [tree_nets clkbuf_region_* $register_root]]
 dict for {name internal} $latency {
-  if {![string match fake* [[[$block findInst $name] getMaster] getName]]} {
+  if {[string match clkbuf_region_* $name]} {
     feed $name [clock_pins $name] $internal $nets $target
+  } elseif {![string match fake* [[[$block findInst $name] getMaster] getName]]} {
+    feed $name [clock_pins $name] $internal $register_nets $target
   }
 }
 global_connect
