@@ -523,6 +523,19 @@ current draw, which stays as long as the RTL does.
        Read data is taken a full cycle after the read, and a write never
        shares a cycle with a read.
 
+The drop's draws (the drop's configurations, same seed) leave the same kinds
+and no others, under other numbers, since the patch moves the text: tile 2
+(``out_first`` inverted), 4, 91, 97 (``out_last`` on every valid sample), 104
+and 109, and top 13 (bank 2 read in every cycle), 19 (tile 0's ``out_last``)
+and 25 (tile 1's column map memory on the falling edge), in the signoff runs
+of ssa_tile_drop-route-1 and ssa_top_drop-route-1; the merge's draw leaves
+none. The patch does not change ``ssa_tile_output.sv``, the read and prefetch
+logic of ``ssa_tile_control.sv``, the merge or the memory wrappers, so the
+reasons above were read again for these units and stand; the one timing that
+mutant 91's reason counts on, the earliest write into a block's buffer after
+its prefetch, can only come later in the drop, whose top holds weight and map
+writes one cycle more after each ``START``.
+
 Running
 -------
 
