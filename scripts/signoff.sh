@@ -74,23 +74,30 @@ top_checks() {
   # the top's hand-over views, with its own LEF and Liberty views, ahead of its sign-off, which
   # compares them with the committed ones
   step "views-ssa_top$suffix" make ${targets}views-ssa_top
-  step "signoff-ssa_top$suffix" signoff_step run "$config" -j "$jobs"
-  own_checks "$tree" ssa_top "$suffix"
-  # stands in for the top's drc item rule/M4.W.3 (signoff/pending): its markers must all lie on the
+  # the sign-off run, with the stand-in for its drc item rule/M4.W.3 (signoff/pending) after it, beside
+  # the own checks, which read none of its results: the stand-in holds that the markers all lie on the
   # memories inside the partitions, which the top's drc leaves empty
-  step "drc-nested-ssa_top$suffix" "$python" scripts/nested_macro_markers.py \
-    "build/signoff/$(basename "$config" .toml)/drc/violations.txt" M4.W.3 \
-    "$tree/$(results ssa_top)/6_final.def" "$tree/$(results ssa_tile)/6_final.def" "$tree/$(results ssa_merge)/6_final.def"
+  (
+    step "signoff-ssa_top$suffix" signoff_step run "$config" -j "$jobs"
+    step "drc-nested-ssa_top$suffix" "$python" scripts/nested_macro_markers.py \
+      "build/signoff/$(basename "$config" .toml)/drc/violations.txt" M4.W.3 \
+      "$tree/$(results ssa_top)/6_final.def" "$tree/$(results ssa_tile)/6_final.def" "$tree/$(results ssa_merge)/6_final.def"
+  ) &
+  own_checks "$tree" ssa_top "$suffix"
   step "four-state$suffix" "$tree/scripts/four_state.sh"
   step "reset-structure$suffix" env -C "$tree" "$python" scripts/reset_structure.py
   # across the hierarchy
   step "flat-timing$suffix" make ${targets}flat-timing
   step "clock-skew$suffix" make ${targets}clock-skew
+  wait
 }
+# the base's top is checked beside the drop's top layout, and the drop's top beside the rest of the
+# base's checks, on the cores that those leave; with the drop's checks after the base's, the run of
+# commit 8738fb2 could not have ended within a working session
 top_checks . "" signoff/ssa_top.toml 3 "" &
 base_top=$!
 step layout-ssa_top-drop make drop-place-ssa_top drop-timing-ssa_top
+top_checks $drop -drop signoff/ssa_top_drop.toml 11 drop-
 wait $base_top
-top_checks $drop -drop signoff/ssa_top_drop.toml 14 drop-
 
 summary signoff 41
