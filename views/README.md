@@ -22,10 +22,11 @@ run of commit 1cc1684 rebuilt every level and found its views equal to these.
 `make drop-views-LEVEL` writes them, with the rest of the drop's views, into
 `build/drop/views/LEVEL/`, and they are copied here after the drop's build. Those of `ssa_tile` come
 from the tile's build after its assertion guard (run ssa_tile_drop-route-1, built by the
-`make signoff` run of commit 21fc8bc), those of `ssa_top` from run ssa_top_drop-route-1 (flow of
-commit 659f2e8). `signoff run` of `ssa_tile_drop` found the tile's rebuilt 5 of 5 against them. The
-drop's top misses its flat timing and clock check (`signoff/pending`), so its views will change
-with the fix of its clock tree.
+`make signoff` run of commit 21fc8bc, and again identical in the release run of commit 8738fb2),
+those of `ssa_top` from run ssa_top_drop-route-2, the drop's top built by the release run of commit
+8738fb2 with the clock tree that feeds the merge from the register tree. Its scan definition is that
+of run ssa_top_drop-route-1, byte for byte; its Liberty views replace route-1's. `signoff run` of
+`ssa_tile_drop` found the tile's rebuilt 5 of 5 against them.
 
 The drop has no LEF here. Its LEF must equal `views/ssa_tile/ssa_tile.lef` and
 `views/ssa_top/ssa_top.lef` pin for pin, since it is built into the base's outlines and pin
