@@ -90,16 +90,16 @@ ssa_top_drop,bench_cycles_per_block,32
 ssa_top_drop,bench_drain_cycles,512
 ssa_top_drop,bench_pass_start_cycles,57
 ssa_top_drop,bench_sustained_cycles_per_block,53.56
-ssa_top_drop,cell_area_um2,2512.15
+ssa_top_drop,cell_area_um2,2397.58
 ssa_top_drop,core_area_um2,66986.8
 ssa_top_drop,die_area_um2,69288.5
 ssa_top_drop,excepted_endpoints,368
 ssa_top_drop,exceptions,15
-ssa_top_drop,hold_slack_ns,0.008024
+ssa_top_drop,hold_slack_ns,0.008149
 ssa_top_drop,max_delays_ns,18.943
 ssa_top_drop,period_ns,0.943
-ssa_top_drop,power_mw,255.004
-ssa_top_drop,setup_slack_ns,0.014323
+ssa_top_drop,power_mw,254.917
+ssa_top_drop,setup_slack_ns,0.025072
 ssa_top_drop,synth_cells,10773
 ssa_top_drop,timed_endpoints,14872
-ssa_top_drop,wire_length_um,229509
+ssa_top_drop,wire_length_um,227915
