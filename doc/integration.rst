@@ -12,9 +12,7 @@ RTL drop (revision 2) adds UINT8 activations with a per-layer zero point and a
 9 x 8 multiply in every PE. Unless a section names a revision, what it says
 holds for both. Figures of the base are measured on the runs named beside
 them, those of the drop on its runs ssa_tile_drop-route-1 and
-ssa_top_drop-route-1. The drop's top misses its clock check and flat timing
-(``signoff/pending``), so its clock figures below are those of a build that
-does not meet the engine's own limits, and they will change with its fix.
+ssa_top_drop-route-2, both built again by the release run of commit 8738fb2.
 
 Outline and pins
 ----------------
@@ -86,27 +84,31 @@ to ``core_clk``, so the chip needs no relation between the two.
      - Drop
    * - Insertion at SS, flat timing with the constraints' derates
      - 481.8 to 558.4 ps
-     - 482.1 to 642.9 ps, over the limit (the merge's flops from 613.7 ps)
+     - 484.9 to 554.9 ps
    * - Skew at SS
      - 76.6 ps
-     - 160.8 ps, over the limit
+     - 69.9 ps
    * - Insertion at FF
      - 321.9 to 395.8 ps
-     - 311.0 to 471.8 ps
+     - 309.8 to 377.2 ps
    * - Skew at FF
      - 73.8 ps
-     - 160.8 ps, over the limit
+     - 67.3 ps
    * - Mean arrival over the ``core_clk`` flops, SS and FF
      - 537.9 ps and 367.7 ps over 16,816 flops
-     - 546.7 ps and 371.3 ps over 17,180 flops (the clock check's mean)
+     - 528.0 ps and 345.9 ps over 17,180 flops (the clock check's mean)
    * - ``max_clock_tree_path`` and ``min_clock_tree_path`` of ``core_clk``
        in the top's Liberty views, rising edge, SS and FF
      - 510.3 and 425.3 ps, 368.1 and 290.4 ps
-     - not read for this build
+     - 503.0 and 283.4 ps, 349.4 and 278.6 ps; the minimum at SS lies
+       142 ps under the base's, while the clock check reads the drop's
+       earliest flop 3.1 ps later than the base's; the cause has not been
+       traced
 
 The insertion and skew figures are those of the clock check across the
 hierarchy (``scripts/clock_hierarchy.tcl``) on run ssa_top-route-6, repeated
-by the release run of commit 1cc1684. The mean arrival is computed from the
+by the release runs of commits 1cc1684 and 8738fb2, and for the drop on run
+ssa_top_drop-route-2. The mean arrival is computed from the
 late arrivals that flat timing wrote in that release run. The Liberty arcs
 carry no derate and read lower than the flat figures, by more than the 5%
 derate accounts for. The cause has not been traced. The port budgets below
@@ -244,8 +246,9 @@ The scan shift simulation of the base passed through every chain with
 1cc1684). The drop has 2,637 flops in each tile against the base's 2,553
 (its tile register among them), and new registers in the top, so its
 chain lengths come from its own scan definition. Its scan shift passed
-through all 24 chains with 1,110 shift cycles each (run
-ssa_top_drop-route-1).
+through all 24 chains with 1,110 shift cycles each (runs
+ssa_top_drop-route-1 and ssa_top_drop-route-2, whose scan definitions are
+identical).
 
 Power
 -----
@@ -285,11 +288,13 @@ integration must confirm. The analysis assumes that each SRAM macro draws
    * - ``ssa_top``, ``VDD`` and ``VSS``
      - 2.0%
      - 1.62% and 1.83% (release run of commit 1cc1684)
-     - not yet measured
+     - 1.62% and 1.84% (ssa_top_drop-route-2, release run of commit
+       8738fb2)
 
 The power of the engine on the testbench's workload at the typical corner
 was 254.45 mW with the partitions in the base (release run of commit
-1cc1684). The drop's is not yet measured.
+1cc1684; 254.28 mW in that of commit 8738fb2), and 254.92 mW in the drop
+(ssa_top_drop-route-2, release run of commit 8738fb2).
 
 Revisions
 ---------
@@ -436,6 +441,6 @@ and what is open. For chip integration:
   markers all lie on the memories inside the partitions.
 * The top's IR drop rests on the assumed bump pitch of 50 um, which chip
   integration must confirm, and on the assumed 4 mW per macro.
-* The drop waits on the approval of its quantization flow and is not yet
-  built, so every figure marked "not yet measured" stays open until its
-  runs. Both revisions are delivered.
+* Both revisions are delivered. The drop's figures above come from its
+  builds of the release run of commit 8738fb2 (ssa_tile_drop-route-1 built
+  again, ssa_top_drop-route-2).

@@ -398,8 +398,10 @@ both revisions.
      - 2
      - 10,000
      - 10,773 (+2.7%)
-     - 18,970 after the change stage (+3.6%; 11,797 placed)
-     - ssa_top_drop-route-1
+     - 17,378 after the change stage (−5.1%; 11,797 placed), with 1,556
+       hold buffers from the tree stage and 1,143 from global route; 18,970
+       in run ssa_top_drop-route-1, with 1,484 and 1,904
+     - ssa_top_drop-route-2
 
 The merge's cells and flops by unit are given below.
 

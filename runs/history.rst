@@ -117,6 +117,14 @@ the drc 'tool:' row stays open.
      - 1 h 48 min
      - 21 of 22 steps passed. The top gave SIGNOFF OPEN on the drc 'tool:'
        row alone (``ssa_top-route-6``).
+   * - 8738fb2 (release 1.0)
+     - 02:48, 2026-12-23
+     - 5 h 35 min (last step 08:23)
+     - Both revisions. 39 of 41 steps passed. Every partition SIGNOFF PASS;
+       the base's top SIGNOFF OPEN on the drc 'tool:' row alone; the drop's
+       top SIGNOFF FAIL on rebuilt, record and faults, from files committed
+       for its earlier build, with drc open on its own 'tool:' row. Every
+       own check passed (``ssa_top-route-6``, ``ssa_top_drop-route-2``).
 
 The release of commit 1cc1684 rebuilt every level with the same timing
 figures as before and wrote each level's hand-over views, which the rebuilt
@@ -143,6 +151,41 @@ call (61e8aa7), and the hand-over views came in (e2924f1, 9805ca6, 9540095).
 The final RTL drop (revision 2) had not been built at the time of the
 release of commit 1cc1684.
 
+Release 1.0 is the run of commit 8738fb2, the first with both revisions. It
+started from a clean clone of commit dce2c10; 8738fb2, which changes only
+the top's clock balance, was checked out in that clone at about 03:50,
+while the partitions' layouts ran and before any stage that reads the
+balance script, so every stage ran on 8738fb2's files. Every level of the
+base and the drop's tile came out byte-identical to their builds of the
+session before (``6_final.odb`` of tile, merge and top, and the drop tile),
+and the base's views were rebuilt equal. The script ran the drop top's
+checks only after the base top's (its ``signoff run`` took 6,936 s at three
+jobs), which would have ended past the working session, so once the drop's
+layout had passed, the script was stopped in that wait at 07:22 (make
+exits 2) and the drop top's steps were run by hand with the script's own
+step names and commands, beside the base top's: hierarchy views and views
+first, then its ``signoff run`` at eleven jobs with the drc stand-in after
+it, beside its own checks. The base top's steps went on from the stopped
+script and ended at 08:23; the summary of all 41 steps was then taken with
+the script's ``summary`` function. ``scripts/signoff.sh`` now runs the
+tops' checks in that way (commit 97d14a6); that order has not yet run in a
+whole release.
+
+Its verdicts: ``ssa_tile`` (31 checks), ``ssa_merge`` (30),
+``ssa_tile_drop`` (32) and ``ssa_merge_drop`` (30) SIGNOFF PASS, with their
+scan shift, floorplan and SLVT checks. ``ssa_top`` SIGNOFF OPEN, 31 passed,
+drc open on M4.W.3 alone (976 markers; power 254.28 mW). ``ssa_top_drop``
+SIGNOFF FAIL, 29 passed: rebuilt failed on route-1's committed Liberty
+views, record on route-1's cell area (2,512.2 recorded, 2,397.6 built), and
+faults because its two fault items, which could not run on route-1, now
+pass, so their pending rows had to go; drc open on its M4.W.3 row (976
+markers, all on the partitions' memories by the stand-in). Own checks of
+both tops: scan shift, floorplan, SLVT, four-state, reset structure, the
+drc stand-in, flat timing (base +3.9 ps setup at SS, +5.6 ps hold at FF;
+drop +3.9 ps and +5.5 ps) and the clock check (skew 76.6 ps base, 69.9 ps
+drop, at SS) all passed. ``make signoff`` accepts only SIGNOFF PASS, so the
+two tops' sign-off steps failed.
+
 Final RTL drop
 --------------
 
@@ -167,3 +210,11 @@ flat timing misses setup by 25.9 ps in func at SS, and its clock check
 fails (the merge clocked up to 642.9 ps, skew 160.8 ps), both from the
 drop's tree hanging the merge from the root buffer by long wires. Those two
 stand as the project's own open rows, and the drop is not closed.
+
+The clock balance of commit 8738fb2 feeds a partition from the register
+tree only (record ``runs/ssa_top_drop-route-2.rst``). The base's tree stage
+gives the same database byte for byte with it; the drop's top, built again
+by the release run of that commit (run ``ssa_top_drop-route-2``), passes its
+clock check (69.9 ps of skew at SS, every flop at most 554.9 ps) and flat
+timing in all four sessions, with +25.1 ps of setup and +8.1 ps of hold in
+its own timing.

@@ -28,3 +28,4 @@ ssa_top-route-5,ssa_top,final (GDS) and change stage (regional clock roots and a
 ssa_top-route-6,ssa_top,final (GDS) and change stage twice (west band's own clock root; no wide-wire rule on root nets; port endpoint hold); floorplan check and flat timing and clock check and scan shift passed; signoff --only passed 21 checks (levels and function checks not run); drc open only on the M4.W.3 tool row; rebuilt identical by make signoff of 8a9ef15 and 0f9530e; make signoff of 1cc1684 (1 h 48 min) gave the same figures and views and a whole top signoff run OPEN on that row alone,3.9,0.0,5.6 (FF flat; signoff +7.8),0,0 (router),not measured
 ssa_tile_drop-route-1,ssa_tile (drop),final (GDS) and views; row 0 add split after one carry level and rows 1 to 7 adding in the skew stage (earlier versions: whole subtract -60.0 ps placed; split after two levels -4.4 ps routed),18.6,0.0,5.4 (FF),0,0 (router),not measured
 ssa_top_drop-route-1,ssa_top (drop),final (GDS) after both change passes; flat timing -25.9 ps in func at SS and clock check failed (merge clocked up to 642.9 ps; skew 160.8 ps),14.3,0.0,8.0 (FF),0,0 (router),not measured
+ssa_top_drop-route-2,ssa_top (drop),final (GDS) after both change passes in release 1.0 (8738fb2); merge fed from the register tree; flat timing and clock check pass (skew 69.9 ps at SS),25.1,0.0,8.1 (FF),0,0 (router),2398

@@ -25,70 +25,76 @@ model, the testbench and the constraints.
 
 ## Status
 
-The design is not signed off. In the base, both partitions give SIGNOFF
-PASS, and `ssa_top` is SIGNOFF OPEN on its drc 'tool:' row (rule M4.W.3)
-alone. All 976 markers of that rule lie on the memories inside the
-partitions, which the top's drc leaves empty, and every other check of the
-top passes, as do the project's own checks at every level. The base's
-hand-over views are committed under [views/](views/README.md), and the release
-run of commit 1cc1684 rebuilt them equal. `make signoff` accepts only SIGNOFF
-PASS, so its top step fails on that row.
+The design is not signed off. Release 1.0 is commit 8738fb2: its `make
+signoff` run built every level of both revisions from a clean clone (record
+in [runs/history.rst](runs/history.rst), section Release runs).
 
-The drop (revision 2) is built at every level and not closed. Its tile
-(`signoff/ssa_tile_drop.toml`) and its merge, the base's build
-(`signoff/ssa_merge_drop.toml`), give SIGNOFF PASS, and the tile's LEF is the
-base's byte for byte. Its top's LEF is the base's byte for byte too, but two
-of the project's own checks fail on the drop's top: the clock check (the
-merge clocked up to 642.9 ps at SS against 595 ps, skew 160.8 ps against
-100 ps) and flat timing (setup −25.9 ps in func at SS from `dr_ready`). Both
-come from its clock tree, which hangs the merge from the root buffer by long
-wires (record `runs/ssa_top_drop-route-1.rst`). Its `signoff run`
-(`signoff/ssa_top_drop.toml`) gave SIGNOFF FAIL: drc is open on the M4.W.3
-'tool:' row alone (976 markers, all on the partitions' memories, as at the
-base's top), and two items of the faults check could not run, since the
-checks into which they plant their faults fail on the drop itself. Its other
-30 checks passed, among them frozen (pins, pin order and outline against the
-base), rebuilt 5 of 5, levels, lvs, gatesim, mutants and coverage. Those two
-fault items now stand in the pending list with the two failing checks.
-`make signoff` has not yet run to its end with both revisions. The open
-items stand in [signoff/pending](signoff/pending), and the history of the
-runs and releases in [runs/history.rst](runs/history.rst).
+In the base, both partitions give SIGNOFF PASS, and `ssa_top` is SIGNOFF OPEN
+on its drc 'tool:' row (rule M4.W.3) alone. All 976 markers of that rule lie
+on the memories inside the partitions, which the top's drc leaves empty, and
+every other check of the top passes, as do the project's own checks at every
+level. The base's hand-over views are committed under
+[views/](views/README.md), and release 1.0 rebuilt every level byte for byte
+as before and its views equal. `make signoff` accepts only SIGNOFF PASS, so
+its top step fails on that row.
+
+In the drop (revision 2), the tile (`signoff/ssa_tile_drop.toml`) and the
+merge, the base's build (`signoff/ssa_merge_drop.toml`), give SIGNOFF PASS in
+release 1.0, and the tile's and the top's LEF are the base's byte for byte.
+The drop's top was built again with the clock balance of release 1.0, which
+feeds a partition from the register tree only (run ssa_top_drop-route-2;
+route-1 had hung the merge from the clock gates' root and failed the clock
+check and flat timing). Every project check of the drop's top passes: the
+clock check (skew 69.9 ps at SS, every flop at most 554.9 ps), flat timing
+in all four sessions, scan shift through 24 chains, floorplan, SLVT,
+four-state and reset structure. Its `signoff run` in release 1.0 gave
+SIGNOFF FAIL with 29 checks passed: drc open on its M4.W.3 'tool:' row alone
+(976 markers, all on the partitions' memories), and three failures that came
+from files committed for route-1: rebuilt (route-1's Liberty views), record
+(route-1's cell area, 4.6% higher) and faults (the two fault items now pass,
+so their pending rows had to go). The views and recorded figures were then
+renewed from release 1.0's build (commits e08ed80 and 076d9b8), after which
+`signoff run --only rebuilt,lock` on that build passed; the rows are gone.
+No whole `signoff run` of the drop's top has run since, so its verdict at
+HEAD is expected to be SIGNOFF OPEN on the drc row and is not shown. The
+open items stand in [signoff/pending](signoff/pending), and the history of
+the runs and releases in [runs/history.rst](runs/history.rst).
 
 In the table, a run is named by its record in `runs/` and the commit it was
 built at: ssa_tile-route-3 and ssa_merge-route-4 from the RTL of commit
 578fb4c, ssa_top-route-6 with the flow of commit 7b8daa9. "Release 1cc1684"
 is the run of `make signoff` from a clean clone of commit 1cc1684, which
 rebuilt every level of the base and gave again each figure that it is named
-beside. In the drop's column, ssa_tile_drop-route-1 is the tile's build by
-the `make signoff` run of commit 21fc8bc (stopped after the partitions'
-layouts), and ssa_top_drop-route-1 the top built on it with the flow of
-commit 659f2e8; the sign-off figures come from `signoff run --record` on
-that build, with the drop's views of commit 8cd1def.
+beside; "release 8738fb2" is release 1.0, which did the same for both
+revisions. In the drop's column, ssa_tile_drop-route-1 is the tile's build by
+the `make signoff` run of commit 21fc8bc, built again byte for byte by
+release 1.0, and ssa_top_drop-route-2 the top built by release 1.0; the
+top's sign-off figures come from release 1.0's `signoff run` on that build.
 
 | Target | Specification | Base (revision 1) | Drop (revision 2) |
 |---|---|---|---|
 | Cycles per block within a pass | at most 32 | 32.00, bench `test=workload` (release 1cc1684, record check) | 32, bench `test=workload` of the drop's bench (record figures of the signoff runs of ssa_tile_drop, ssa_merge_drop and ssa_top_drop) |
 | Activation bank read to accumulator write | at most 22 cycles | 20 (21 for odd lanes), asserted in the RTL of each level (every bench run of release 1cc1684) | 20 (21 for odd lanes), asserted in the drop's RTL in every run of its bench (the same signoff runs) |
-| Mutants caught, all and control | 85% and 70% | top 27/30 and 20/20, merge 30/30 and 20/20, tile 28/30 and 16/20 (`signoff --only mutants` at commit bde05d4) | top 27/30 and 20/20 (ssa_top_drop-route-1), tile 28/30 and 16/20, merge 30/30 and 20/20 (signoff runs of ssa_tile_drop and ssa_merge_drop); the top's survivors are a merge bank's read enable stuck at 1, the tile output's `out_last` stuck at 1 and an inverted memory clock, kinds that survive in the base too and still want a better test |
-| Line and branch coverage | 90% each | 100% at every level (`signoff --only coverage` at commit bde05d4) | 100% at every level in the drop's signoff runs (tile 149 lines and 52 branches, merge 272 and 75, top 880 and 343) |
+| Mutants caught, all and control | 85% and 70% | top 27/30 and 20/20, merge 30/30 and 20/20, tile 28/30 and 16/20 (`signoff --only mutants` at commit bde05d4) | top 27/30 and 20/20, tile 28/30 and 16/20, merge 30/30 and 20/20 (release 8738fb2); the top's survivors, a merge bank read in every cycle, tile 0's `out_last` stuck at 1 and a memory clocked on the falling edge, and the tile's six are the base's kinds, which change no port (doc/verification.rst, section Mutants) |
+| Line and branch coverage | 90% each | 100% at every level (`signoff --only coverage` at commit bde05d4) | 100% at every level (release 8738fb2) |
 | Tile setup and hold, 0.943 ns, SS and FF, 5% OCV, extracted | met | setup +38.1 ps, hold +5.3 ps (FF), both modes (ssa_tile-route-3 at 578fb4c, release 1cc1684) | setup +18.6 ps, hold +5.4 ps (FF), both modes; product stage +31.5 ps (ssa_tile_drop-route-1, built by the make signoff run of 21fc8bc); SIGNOFF PASS |
 | Merge setup and hold | met | setup +3.8 ps, hold +6.3 ps (FF), both modes (ssa_merge-route-4 at 578fb4c, release 1cc1684) | the base's merge; `signoff/ssa_merge_drop.toml` SIGNOFF PASS on it (29 checks) |
-| Top setup and hold | met | sign-off: setup +14.4 ps (SS), hold +7.8 ps (FF, both modes), slew at most 318.5 ps against 320 ps. Flat: setup +3.9 ps (SS), hold +18.9 ps (SS) and +5.6 ps (FF) (ssa_top-route-6 at 7b8daa9, release 1cc1684) | own timing: setup +14.3 ps (SS), hold +8.0 ps (FF), both modes (ssa_top_drop-route-1 at 659f2e8); sign-off: setup +14.3 ps (SS), hold +8.0 ps (FF), slew at most 287.8 ps |
-| Insertion delay, skew | at most 595 ps, within 100 ps across the hierarchy | slow 481.8 to 558.4 ps, skew 76.6 ps. Fast 321.9 to 395.8 ps, skew 73.8 ps (ssa_top-route-6 at 7b8daa9, release 1cc1684) | **missed**: slow 482.1 to 642.9 ps (the merge's flops from 613.7 ps), skew 160.8 ps; fast 311.0 to 471.8 ps, skew 160.8 ps (ssa_top_drop-route-1); the drop's tree hangs the merge from the root buffer by long wires |
-| Flat timing across the hierarchy | met in both modes at both corners | all four sessions pass (ssa_top-route-6 at 7b8daa9, release 1cc1684) | **missed** in func at SS: setup −25.9 ps from `dr_ready` to the drain registers; func at FF (hold +2.8 ps) and shift at both corners pass (ssa_top_drop-route-1) |
-| Static IR drop | 1.0% per partition, 2.0% top | tile 0.62% (ssa_tile-route-3 at 578fb4c), merge 0.74% (ssa_merge-route-4 at 578fb4c), top 1.62% (VDD) and 1.83% (VSS) at activation bank 3 (release 1cc1684), 1.61% on VDD in the `--only` run of ssa_top-route-6 at 7b8daa9 | tile 0.58% and 0.67% (ssa_tile_drop-route-1), merge as the base, top 1.62% (VDD) and 1.84% (VSS) (ssa_top_drop-route-1) |
-| Router DRC, sign-off DRC and LVS | clean | tile and merge 0 markers, drc and lvs pass (ssa_tile-route-3 and ssa_merge-route-4 at 578fb4c). Top 0 router markers, lvs passes, drc open on M4.W.3 alone with 976 markers, all on the partitions' memories (ssa_top-route-6 at 7b8daa9 with signoff 1.6d, release 1cc1684) | tile 0 markers, drc and lvs pass; top 0 router markers after each route, lvs passes, drc open on M4.W.3 alone with 976 markers, all on the partitions' memories (ssa_top_drop-route-1) |
+| Top setup and hold | met | sign-off: setup +14.4 ps (SS), hold +7.8 ps (FF, both modes), slew at most 318.5 ps against 320 ps. Flat: setup +3.9 ps (SS), hold +18.9 ps (SS) and +5.6 ps (FF) (ssa_top-route-6 at 7b8daa9, release 1cc1684) | own timing and sign-off: setup +25.1 ps (SS), hold +8.1 ps (FF), both modes (ssa_top_drop-route-2, release 8738fb2; sign-off figures from its `--only ... --record` run) |
+| Insertion delay, skew | at most 595 ps, within 100 ps across the hierarchy | slow 481.8 to 558.4 ps, skew 76.6 ps. Fast 321.9 to 395.8 ps, skew 73.8 ps (ssa_top-route-6 at 7b8daa9, release 1cc1684) | slow 484.9 to 554.9 ps, skew 69.9 ps. Fast 309.8 to 377.2 ps, skew 67.3 ps (ssa_top_drop-route-2, release 8738fb2); 482.1 to 642.9 ps and 160.8 ps in ssa_top_drop-route-1, whose tree hung the merge from the clock gates' root |
+| Flat timing across the hierarchy | met in both modes at both corners | all four sessions pass (ssa_top-route-6 at 7b8daa9, release 1cc1684) | all four sessions pass: func at SS setup +3.9 ps and hold +19.1 ps, func at FF hold +5.5 ps (ssa_top_drop-route-2, release 8738fb2); −25.9 ps in func at SS in ssa_top_drop-route-1 |
+| Static IR drop | 1.0% per partition, 2.0% top | tile 0.62% (ssa_tile-route-3 at 578fb4c), merge 0.74% (ssa_merge-route-4 at 578fb4c), top 1.62% (VDD) and 1.83% (VSS) at activation bank 3 (release 1cc1684), 1.61% on VDD in the `--only` run of ssa_top-route-6 at 7b8daa9 | tile 0.58% and 0.67% (ssa_tile_drop-route-1), merge as the base, top 1.62% (VDD) and 1.84% (VSS) at activation bank 3 (ssa_top_drop-route-2, release 8738fb2) |
+| Router DRC, sign-off DRC and LVS | clean | tile and merge 0 markers, drc and lvs pass (ssa_tile-route-3 and ssa_merge-route-4 at 578fb4c). Top 0 router markers, lvs passes, drc open on M4.W.3 alone with 976 markers, all on the partitions' memories (ssa_top-route-6 at 7b8daa9 with signoff 1.6d, release 1cc1684) | tile 0 markers, drc and lvs pass; top 0 router markers after each route, lvs passes, drc open on M4.W.3 alone with 976 markers, all on the partitions' memories (ssa_top_drop-route-2, release 8738fb2) |
 | Tile utilization (cells, taps, macros over the core) | about 50% base, 54% with the drop | 52.6% routed (ssa_tile-route-3 at 578fb4c) | 50.5% placed, 53.1% routed, under 54% (ssa_tile_drop-route-1) |
 | Merge utilization | 46% | 46.2% placed, 48.2% routed (ssa_merge-route-4 at 578fb4c) | the base's merge |
-| Channels between partitions | at most 12 um | 11.962 and 11.976 um between partitions, 8.6 to 10.3 um to the core edges (`scripts/check_floorplan.tcl`, ssa_top-route-6 at 7b8daa9) | 11.962 and 11.976 um, the base's by construction (`scripts/check_floorplan.tcl`, ssa_top_drop-route-1) |
-| Top outline | about 2:1 | 366.8 x 188.9 um (1.94:1), west band 31.5 um wide at 47.4% after the change, against 49% at most (ssa_top-route-6 at 7b8daa9). 53.3% with the earlier 30 um band (ssa_top-route-4 at 3b30c3d) | the base's outline, west band 47.3% (ssa_top_drop-route-1) |
-| SLVT share per level | at most 35% | tile 0.3% (ssa_tile-route-3 at 578fb4c), merge 0.2% (ssa_merge-route-4 at 578fb4c), top 0.5%, 94 of 18,319 cells (ssa_top-route-6 at 7b8daa9, release 1cc1684) | tile 0.3% (56 cells, ssa_tile_drop-route-1), top 0.5% (99 of 18,970 cells, ssa_top_drop-route-1), merge as the base |
+| Channels between partitions | at most 12 um | 11.962 and 11.976 um between partitions, 8.6 to 10.3 um to the core edges (`scripts/check_floorplan.tcl`, ssa_top-route-6 at 7b8daa9) | 11.962 and 11.976 um, the base's by construction (`scripts/check_floorplan.tcl`, ssa_top_drop-route-2, release 8738fb2) |
+| Top outline | about 2:1 | 366.8 x 188.9 um (1.94:1), west band 31.5 um wide at 47.4% after the change, against 49% at most (ssa_top-route-6 at 7b8daa9). 53.3% with the earlier 30 um band (ssa_top-route-4 at 3b30c3d) | the base's outline, west band 47.5% (ssa_top_drop-route-2, release 8738fb2) |
+| SLVT share per level | at most 35% | tile 0.3% (ssa_tile-route-3 at 578fb4c), merge 0.2% (ssa_merge-route-4 at 578fb4c), top 0.5%, 94 of 18,319 cells (ssa_top-route-6 at 7b8daa9, release 1cc1684) | tile 0.3% (56 cells, ssa_tile_drop-route-1), top 0.5% (94 of 17,378 cells, ssa_top_drop-route-2), merge as the base (release 8738fb2) |
 | Tile cells (estimate) | about 23,000 (drop about 24,800) | 19,773 synthesized, 21,704 routed, ROWS = 8 (ssa_tile-route-3 at 578fb4c) | 20,026 synthesized (+1.3%), 21,926 routed (ssa_tile_drop-route-1) |
 | Merge cells (estimate) | about 19,000 | 27,668 synthesized, 31,620 routed (ssa_merge-route-4 at 578fb4c) | the base's merge |
-| Top cells (estimate) | about 10,000 | 10,494 synthesized (release 8a9ef15, `runs/signoff.csv`), 11,576 placed (ssa_top-route-4 at 3b30c3d), 18,319 routed with its hold buffers (ssa_top-route-6 at 7b8daa9) | 10,773 synthesized (+2.7%), 11,797 placed, 18,970 routed with its hold buffers (ssa_top_drop-route-1) |
-| Scan shift through every chain | passes | tile 4 chains of 638 to 639 flops, merge 4 of 920, all 24 chains of the top shifted for 1,101 cycles each (`scripts/scan_shift.sh`, ssa_top-route-6 at 7b8daa9, release 1cc1684) | tile 4 chains of 659 to 660 flops, all 24 chains of the top shifted for 1,110 cycles each (ssa_top_drop-route-1) |
-| Drop abstracts against the base | the same pins and pin placement | the reference | tile and top LEF identical byte for byte to the base's committed LEF (ssa_tile_drop-route-1, ssa_top_drop-route-1); the rebuilt check of their signoff runs passed 5 of 5 at both levels |
-| Power at the workload | none set | tile 28.2 mW, memories 20.9 mW (ssa_tile-route-3 at 578fb4c). Merge 93.5 mW, memories 79.1 mW (ssa_merge-route-4 at 578fb4c). Top 254.45 mW with the partitions (release 1cc1684, 254.5 mW in release 8a9ef15) | tile 28.4 mW (ssa_tile_drop signoff run), merge 93.3 mW (ssa_merge_drop), top 255 mW with the partitions (signoff run of ssa_top_drop) |
+| Top cells (estimate) | about 10,000 | 10,494 synthesized (release 8a9ef15, `runs/signoff.csv`), 11,576 placed (ssa_top-route-4 at 3b30c3d), 18,319 routed with its hold buffers (ssa_top-route-6 at 7b8daa9) | 10,773 synthesized (+2.7%), 11,797 placed, 17,378 routed with its hold buffers (ssa_top_drop-route-2, release 8738fb2); 18,970 routed in ssa_top_drop-route-1 |
+| Scan shift through every chain | passes | tile 4 chains of 638 to 639 flops, merge 4 of 920, all 24 chains of the top shifted for 1,101 cycles each (`scripts/scan_shift.sh`, ssa_top-route-6 at 7b8daa9, release 1cc1684) | tile 4 chains of 659 to 660 flops, all 24 chains of the top shifted for 1,110 cycles each (ssa_tile_drop-route-1 and ssa_top_drop-route-2, release 8738fb2) |
+| Drop abstracts against the base | the same pins and pin placement | the reference | tile and top LEF identical byte for byte to the base's committed LEF (ssa_tile_drop-route-1, ssa_top_drop-route-2, release 8738fb2); the rebuilt check passed 5 of 5 at both levels (the tile in the release, the top in `--only rebuilt` on its build once its new Liberty views were committed) |
+| Power at the workload | none set | tile 28.2 mW, memories 20.9 mW (ssa_tile-route-3 at 578fb4c). Merge 93.5 mW, memories 79.1 mW (ssa_merge-route-4 at 578fb4c). Top 254.45 mW with the partitions (release 1cc1684, 254.5 mW in release 8a9ef15) | tile 28.4 mW (ssa_tile_drop signoff run), merge 93.3 mW (ssa_merge_drop), top 254.92 mW with the partitions (ssa_top_drop-route-2, release 8738fb2) |
 
 Known weaknesses of the base, all within the limits: the top's hold slack is
 +5.6 ps at FF in flat timing and +7.8 ps in its sign-off, its worst slew is
@@ -136,7 +142,7 @@ targets:
 
 | Target | What it builds |
 |---|---|
-| `make signoff` | both revisions, every level from its RTL to GDS with its hand-over views, `signoff run` at each level and the project's own checks (`scripts/signoff.sh`); the base alone took 1 h 48 min on the machine's 15 cores (release 1cc1684); no run with both revisions has reached its end yet (the run of commit 21fc8bc built the three partitions in 1 h 53 min and was stopped there) |
+| `make signoff` | both revisions, every level from its RTL to GDS with its hand-over views, `signoff run` at each level and the project's own checks (`scripts/signoff.sh`); release 1.0 (commit 8738fb2) took 5 h 35 min on the machine's 15 cores, with the drop top's checks run by hand beside the base top's, in the order that the script now follows |
 | `make views`, `make views-LEVEL` | the base's hand-over views of every routed level (or one) in `build/views/LEVEL/`: GDS, LEF, Liberty for each corner, netlist, SPEF, the SDC of each mode and the scan definition, with a manifest (`scripts/views.sh`); the LEF, Liberty and scan files are committed under [views/](views/README.md) |
 | `make drop-tree` | the drop's copy of the tree in `build/drop/tree`, the patches of `eco/` applied, with the base's routed merge and its views linked in |
 | `make drop-TARGET` | any target below on the drop, in `build/drop/`, for example `make drop-place-ssa_tile`, `make drop-timing-ssa_top`, `make drop-views-ssa_tile` |
