@@ -26,16 +26,19 @@ model, the testbench and the constraints.
 ## Status
 
 The design is not signed off. Release 1.0 is commit 8738fb2: its `make
-signoff` run built every level of both revisions from a clean clone (record
-in [runs/history.rst](runs/history.rst), section Release runs).
+signoff` run built every level of both revisions from a clean clone, started
+at commit dce2c10 with 8738fb2 checked out before any stage that reads its
+one change, and with the drop top's checks run by hand in the order that
+`scripts/signoff.sh` now follows (record in
+[runs/history.rst](runs/history.rst), section Release runs).
 
 In the base, both partitions give SIGNOFF PASS, and `ssa_top` is SIGNOFF OPEN
 on its drc 'tool:' row (rule M4.W.3) alone. All 976 markers of that rule lie
 on the memories inside the partitions, which the top's drc leaves empty, and
 every other check of the top passes, as do the project's own checks at every
 level. The base's hand-over views are committed under
-[views/](views/README.md), and release 1.0 rebuilt every level byte for byte
-as before and its views equal. `make signoff` accepts only SIGNOFF PASS, so
+[views/](views/README.md), and release 1.0 rebuilt every level identical byte
+for byte to its previous build, and its views equal. `make signoff` accepts only SIGNOFF PASS, so
 its top step fails on that row.
 
 In the drop (revision 2), the tile (`signoff/ssa_tile_drop.toml`) and the
@@ -54,7 +57,8 @@ from files committed for route-1: rebuilt (route-1's Liberty views), record
 (route-1's cell area, 4.6% higher) and faults (the two fault items now pass,
 so their pending rows had to go). The views and recorded figures were then
 renewed from release 1.0's build (commits e08ed80 and 076d9b8), after which
-`signoff run --only rebuilt,lock` on that build passed; the rows are gone.
+`signoff run --only rebuilt,lock` on that build passed, and the two fault
+rows left the pending list.
 No whole `signoff run` of the drop's top has run since, so its verdict at
 HEAD is expected to be SIGNOFF OPEN on the drc row and is not shown. The
 open items stand in [signoff/pending](signoff/pending), and the history of
