@@ -180,12 +180,15 @@ ci:
 	scripts/ci.sh
 
 # own checks: scan shift through every chain of a level, timing and clock across the hierarchy,
-# and the four-state run after reset
+# the four-state run after reset and the reset pulse in mid-drain
 include scripts/scan_shift.mk
 include scripts/hierarchy.mk
-.PHONY: four-state
+.PHONY: four-state reset-pulse
 four-state:
 	scripts/four_state.sh
+# a core reset pulse shorter than a cycle in mid-drain
+reset-pulse:
+	scripts/reset_pulse.sh
 
 # every level to GDS from a clean build, the sign-off command and the own checks
 .PHONY: signoff

@@ -17,6 +17,8 @@ function_checks() {
   step model "$python" -m model.selftest
   step four-state scripts/four_state.sh
   step reset-structure "$python" scripts/reset_structure.py
+  step reset-pulse scripts/reset_pulse.sh
+  step reset-pulse-drop build/drop/tree/scripts/reset_pulse.sh
   for level in ssa_tile ssa_merge ssa_top ssa_tile_drop ssa_merge_drop ssa_top_drop; do
     step "function-$level" signoff_step run signoff/$level.toml --only lock,design,bench,coverage,mutants \
       -j "$jobs" --out build/signoff/ci-function-$level
@@ -59,4 +61,4 @@ function_checks &
 flow_checks &
 wait
 
-summary ci 21
+summary ci 23

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # A flop that is cleared asynchronously changes at any time, so its output may reach only
-# the first of two plain flops in a row, and the reset ports only asynchronous clears.
+# the first of two plain flops in a row, and the reset ports only asynchronous clears, by
+# one synchronizer of each pin in each clock.
 
 import json
 import os
@@ -102,6 +103,36 @@ def main():
                 cell = cells.get(cell_name)
                 if cell is None or cell["type"] not in ASYNC_FLOPS or port not in ("ARST", "ALOAD", "CLR", "SET") or not direct:
                     faults.append("%s reaches %s.%s" % (reset["port"], cell_name or "port", port))
+
+    # each reset pin is caught by one synchronizer in each clock: the flops that a pin clears,
+    # grouped by clock, form one chain, each flop's output feeding the next one's D directly.
+    # two synchronizers of one pin and clock can resolve a short pulse in different cycles
+    for reset in resets:
+        for bit in module["ports"][reset["port"]]["bits"]:
+            cleared = sorted(set(cell_name for cell_name, port, direct in endpoints(bit)
+                                 if cell_name in cells and cells[cell_name]["type"] in ASYNC_FLOPS))
+            by_clock = {}
+            for cell_name in cleared:
+                clock = tuple(cells[cell_name]["connections"].get("CLK", []))
+                by_clock.setdefault(clock, []).append(cell_name)
+            for clock, members in sorted(by_clock.items()):
+                group = {name: name for name in members}
+
+                def find(name):
+                    while group[name] != name:
+                        name = group[name]
+                    return name
+
+                for name in members:
+                    for q_bit in cells[name]["connections"]["Q"]:
+                        for reader, port, direct in endpoints(q_bit):
+                            if reader in group and port == "D" and direct:
+                                group[find(reader)] = find(name)
+                chains = sorted(set(find(name) for name in members))
+                if len(chains) > 1:
+                    faults.append("%s is caught by %d synchronizers of clock %s: %s" % (
+                        reset["port"], len(chains), ", ".join(names.get(clock_bit, str(clock_bit)) for clock_bit in clock),
+                        ", ".join(sorted(chains))))
 
     # the output of every asynchronously cleared flop reaches two plain flops in a row
     for cell_name, cell in sorted(cells.items()):

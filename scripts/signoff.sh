@@ -86,6 +86,7 @@ top_checks() {
   own_checks "$tree" ssa_top "$suffix"
   step "four-state$suffix" "$tree/scripts/four_state.sh"
   step "reset-structure$suffix" env -C "$tree" "$python" scripts/reset_structure.py
+  step "reset-pulse$suffix" "$tree/scripts/reset_pulse.sh"
   # across the hierarchy
   step "flat-timing$suffix" make ${targets}flat-timing
   step "clock-skew$suffix" make ${targets}clock-skew
@@ -100,4 +101,4 @@ step layout-ssa_top-drop make drop-place-ssa_top drop-timing-ssa_top
 top_checks $drop -drop signoff/ssa_top_drop.toml 11 drop-
 wait $base_top
 
-summary signoff 41
+summary signoff 43

@@ -579,8 +579,8 @@ reason = "the core holds the read data from before it raises the acknowledge, an
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_reset_control.u_core_sync.catch1_n", "u_reset_control.u_core_sync.catch2_n", "u_reset_control.u_drain_sync.catch1_n", "u_reset_control.u_drain_sync.catch2_n"]
-reason = "core_rst_n is asynchronous and reaches only the catch flops of the core and drain synchronizers"
+to = ["u_reset_control.u_core_sync.catch1_n", "u_reset_control.u_core_sync.catch2_n"]
+reason = "core_rst_n is asynchronous and reaches only the catch flops of the core synchronizer"
 
 [[crossing]]
 scheme = "reset"
