@@ -551,13 +551,23 @@ corner (SS, 0.63 V, 100 C) and the fast corner (FF, 0.77 V, 0 C) with 5% OCV
 derates early and late, and 10% on the macros, which have typical views only.
 
 ``core_rst_n`` and ``cfg_rst_n`` are asynchronous and active low. Each is
-synchronized in its own domain by ``ssa_reset_sync``. Two catch flops are
-cleared at once by the pin, and two plain flops of the clock follow them, so
-the reset that the logic uses changes only on a clock edge, and a flop that
-goes metastable on either edge of the reset has a cycle to settle before the
-next one reads it. The partitions receive a
-registered synchronous reset ``rst`` from the top. Control flops use that
-synchronous reset and datapath flops have none. Only the catch flops keep an
+synchronized by ``ssa_reset_sync``, once in each clock that uses it:
+``core_rst_n`` in ``core_clk``, ``cfg_rst_n`` in ``cfg_clk`` and in
+``core_clk``. Two catch flops are cleared at once by the pin, and two plain
+flops of the clock follow them, so the reset that the logic uses changes only
+on a clock edge, and a flop that goes metastable on either edge of the reset
+has a cycle to settle before the next one reads it. A pulse shorter than a
+cycle whose fall meets the setup window of the first plain flop leaves the
+synchronizer's output high for one cycle only, so the core reset also holds
+the cycle after its first one, which makes it two cycles long at least.
+
+The partitions receive a registered synchronous reset ``rst`` from the top,
+so they enter and leave reset one cycle after the top's logic, which is still
+in reset at their first reset edge and drops what they sent before it. The
+drain port takes beats from the merge by a handshake, so its reset lasts
+while either the core reset or the merge's reset is high, and it leaves
+reset one cycle after the top's logic. Control flops use the synchronous
+resets and datapath flops have none. Only the catch flops keep an
 asynchronous reset, because the scan flops of ASAP7 have none, and they stay
 off the chains.
 
@@ -582,8 +592,8 @@ There are four chains per partition instance and four at the top, 24 in all.
 Scan ports are declared in the RTL of every partition and of the top, with
 ``scan_out`` tied low. The chains are stitched after synthesis. No chain
 crosses a clock domain, so the top's ``cfg_clk`` flops form a chain of their
-own. No chain ends on the first stage of a synchronizer, and the reset
-synchronizers stay off the chains. Clock gates are made transparent by
+own. No chain ends on the first stage of a synchronizer, and the catch
+flops of the reset synchronizers stay off the chains. Clock gates are made transparent by
 ``scan_en`` through their test enable.
 
 .. list-table::

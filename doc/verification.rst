@@ -434,12 +434,10 @@ Not checked
   resolves cleanly in simulation, so the structure that contains it is
   checked by ``scripts/reset_structure.py`` instead. Every asynchronously
   cleared flop of the design must reach only the first of two plain flops
-  in a row, and the reset pins only asynchronous clears. One weakness
-  stands: the drain port has a synchronizer of its own (``u_drain_sync``),
-  apart from the one whose output the merge takes a cycle later, and the two
-  can resolve the release of a reset pulse that no edge samples a cycle
-  apart. The overlap that keeps a stale drain beat from leaving then has no
-  margin. No test or check covers this.
+  in a row, the reset pins only asynchronous clears, and each reset pin
+  must be caught by one synchronizer in each clock. The outcomes of a core
+  reset pulse whose fall meets a setup window are forced in the reset pulse
+  bench below, which is the only bench that looks inside the design.
 - The first edges after power-up. Registers start at random, and the reset
   reaches the logic on the third edge, so the RTL checks wait for a flag that
   the first reset sets. Sign-off's gate-level runs start from random states.
@@ -448,6 +446,37 @@ Not checked
   final RTL drop is tested by the drop's bench (section Final RTL drop).
 - The wrap of the ``COUNT`` fields.
 - The exact cycle in which ``STATUS`` fields change, beyond the polls above.
+
+Reset pulse
+-----------
+
+``tb/reset/ssa_reset_pulse_tb.sv`` drives a ``core_rst_n`` pulse of 200 ps,
+with no rising edge in it, in the middle of a drain with ``dr_ready`` high.
+No drain beat may be taken from the fourth ``core_clk`` edge after the fall
+until a later ``DRAIN``, the core must be in reset for two cycles at least,
+and the next ``DRAIN`` must give 512 beats with ``dr_last`` on the last.
+``scripts/reset_pulse.sh`` (``make reset-pulse``) runs it under Icarus three
+times:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Force
+   * - ``plain``
+     - None.
+   * - ``merge_late``
+     - The merge's reset is held one cycle behind its place, as a second
+       synchronizer of ``core_rst_n`` that resolved the pulse a cycle later
+       would leave it.
+   * - ``single_cycle``
+     - The first plain flop of the core synchronizer misses the fall at the
+       first edge, which leaves the synchronizer's output high for one cycle.
+
+On the RTL that had a second synchronizer for the drain port, both forced
+runs let a beat of the abandoned drain leave at the sixth edge after the
+pulse, and ``single_cycle`` also held the core in reset for one cycle.
 
 Mutants
 -------
