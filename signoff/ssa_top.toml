@@ -26,6 +26,21 @@ build = "sed -i '/dr_last <= 1.b0;/d' rtl/top/ssa_drain_port.sv"
 command = "scripts/four_state.sh"
 says = "dr_last x at core edge 1 after the release"
 
+# a drain port that leaves reset with the top's logic lets a beat of a cut drain out when the
+# merge's reset comes a cycle late
+[[fault]]
+name = "drain_port_reset_early"
+build = "sed -i 's/drain_reset = core_reset | merge_reset;/drain_reset = core_reset;/' rtl/top/ssa_reset_control.sv"
+command = "scripts/reset_pulse.sh merge_late"
+says = "while no drain is due"
+
+# a second synchronizer of core_rst_n in core_clk fails the reset structure check
+[[fault]]
+name = "second_core_sync"
+patch = "tests/faults/second_core_sync.patch"
+command = "python3 scripts/reset_structure.py"
+says = "caught by 2 synchronizers of clock core_clk"
+
 # the floorplan check fails on a channel of about 20 um between the quad and the merge
 [[fault]]
 name = "wide_merge_channel"
