@@ -139,6 +139,11 @@ sum chain (rows 0 to 7 in cycles c+2 to c+10), and the output register. The
 ``out_*`` pins are low (``out_valid``, ``out_step_valid``) in every cycle
 that carries no sample.
 
+The merge does not read ``out_first``. Its output register and the bit of
+the step pipeline that carries ``act_first`` to it therefore serve no
+function, which departs from the rule that every cell serves the function.
+They are kept because the tile's pins are frozen.
+
 ``pf_valid`` is high for one cycle, exactly 32 cycles before sample 0 of the
 step whose block it names is at the ``act_*`` pins. Within a pass this is
 the cycle of sample 0 of the step before. Row r takes the new weights when
@@ -236,7 +241,7 @@ with the same layout within a tile as the tile's ``out_*`` pins.
    * - ``in_first``
      - in
      - 4
-     - Tile t's ``out_first``.
+     - Tile t's ``out_first``. The merge does not read it.
    * - ``in_last``
      - in
      - 4
@@ -291,7 +296,8 @@ with the same layout within a tile as the tile's ``out_*`` pins.
 A sample at the ``in_*`` pins in cycle c is written into its bank at the end
 of cycle c+5 for even lanes and c+6 for odd lanes: merge input register, lane
 match, four-input add, sample pairing, accumulate and write. The merge reads
-the step fields of tile 0. The other tiles' copies are equal by construction.
+``in_step_valid`` of every tile, and ``in_last`` and ``in_sample`` of tile 0
+alone. The other tiles' copies of these two are equal by construction.
 
 ``drain_ready`` comes from a register in the top and is high while the top
 can take two more beats. The top raises ``drain_start`` only when no pass is

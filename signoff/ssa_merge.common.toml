@@ -91,5 +91,10 @@ reason = "scan flops are swapped in and stitched after floorplan; the RTL declar
 # pins); the other tiles' copies come with the partition's pins and are equal by construction
 [[allow]]
 what = "unread_input"
-names = ["in_first", "in_last[1]", "in_last[2]", "in_last[3]", "in_sample[5]", "in_sample[6]", "in_sample[7]", "in_sample[8]", "in_sample[9]", "in_sample[10]", "in_sample[11]", "in_sample[12]", "in_sample[13]", "in_sample[14]", "in_sample[15]", "in_sample[16]", "in_sample[17]", "in_sample[18]", "in_sample[19]"]
+names = ["in_last[1]", "in_last[2]", "in_last[3]", "in_sample[5]", "in_sample[6]", "in_sample[7]", "in_sample[8]", "in_sample[9]", "in_sample[10]", "in_sample[11]", "in_sample[12]", "in_sample[13]", "in_sample[14]", "in_sample[15]", "in_sample[16]", "in_sample[17]", "in_sample[18]", "in_sample[19]"]
 reason = "the merge reads the step fields of tile 0 alone; the copies of tiles 1 to 3 are equal by construction and kept so that every tile drives the same pins"
+
+[[allow]]
+what = "unread_input"
+names = ["in_first"]
+reason = "the merge does not use the first-step flag; its four pins stay because the tile's pins are frozen"
