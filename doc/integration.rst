@@ -165,9 +165,10 @@ On the register port the master raises ``cfg_req`` with ``cfg_we``,
 ``cfg_addr`` and ``cfg_wdata`` stable and holds them until it sees
 ``cfg_ack`` high. ``cfg_req`` passes through a synchronizer into
 ``core_clk``, and the other inputs are read in the core domain only after it.
-``cfg_ack`` and ``cfg_rdata`` come from ``cfg_clk`` registers. An access
-takes about five ``cfg_clk`` cycles. The register map is in the interface
-specification, section Registers.
+``cfg_ack`` and ``cfg_rdata`` come from ``cfg_clk`` registers. ``cfg_ack``
+rises about five ``cfg_clk`` cycles after ``cfg_req`` rises and falls about
+five after it falls. The register map is in the interface specification,
+section Registers.
 
 Resets
 ------

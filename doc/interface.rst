@@ -30,7 +30,8 @@ Ports
    * - ``ld_valid``
      - in
      - 1
-     - A load beat is on ``ld_tag`` and ``ld_data``.
+     - A load beat is on ``ld_tag`` and ``ld_data``. The source may lower
+       it before the beat is taken.
    * - ``ld_ready``
      - out
      - 1
@@ -134,9 +135,11 @@ contribution of the last step.
 A pass is started 32 cycles before its first step so that the first block's
 weights are in the shadow registers. With N blocks in the fullest tile and no
 idle step, a pass takes 32·(N + 1) + 25 cycles, as ``PASS_CYCLES`` counts
-it. The 25 cycles cover the pipeline of 20 cycles from a bank read to
-its accumulator write, and the cycles that begin the pass and report its end. Within a pass every tile retires one block every 32 cycles, which is
-16·ROWS multiply-accumulates a cycle on kept columns.
+it. The 25 cycles cover the pipeline of 20 cycles from a bank read to its
+accumulator write, and the cycles that begin the pass and report its end. A
+pass in which every tile's count is 0 takes one idle step, 89 cycles. Within
+a pass every tile retires one block every 32 cycles, which is 16·ROWS
+multiply-accumulates a cycle on kept columns.
 
 A write of ``DRAIN`` to ``COMMAND`` reads all 2,048 results out of the drain
 port and writes zero behind each one. The drain ends when its last beat has
@@ -167,7 +170,7 @@ Load beats
 ----------
 
 A beat carries data for one tile. Beats for one tile are applied in the order
-in which they arrive. Beats for different tiles are independent.
+in which they arrive.
 
 .. list-table:: ``ld_tag``
    :header-rows: 1
@@ -229,21 +232,26 @@ the count of the running pass, even when it goes into a buffer that the
 running pass has already reopened. A tile
 takes blocks 0 to a(4)-1 of its first buffer, or fewer if its count is
 smaller. If its count exceeds that buffer's a(4), the tile continues with
-blocks 0 and up of its other buffer until it has taken count blocks. The
-packer fills a first buffer to a(4) = 32 whenever the count exceeds 32.
+blocks 0 and up of its other buffer until it has taken count blocks, past
+a(4) of the other buffer if the count requires. The packer fills a first
+buffer to a(4) = 32 whenever the count exceeds 32.
 
 Each tile has a next-buffer pointer, A after reset. A pass starts each tile
 at its next buffer and leaves the pointer at the buffer after the last one
-the tile used, so passes of up to 32 blocks alternate between A and B. A
-count of zero uses the first buffer for its segment table alone, and moves
-the pointer like any other pass that stays in one buffer. A
-committed buffer is reopened for writes once the tile has read its last
-block's weights and map entry, and a buffer that a pass does not use (a count
-of zero) once the pass has started. A tile's activation bank is reopened
-when the pass ends.
+the tile used, so passes of up to 32 blocks alternate between A and B. The
+pointer moves when the pass ends. A count of zero uses the first buffer for
+its segment table alone, and moves the pointer like any other pass that stays
+in one buffer. A committed buffer is reopened for writes once the tile has
+read its last block's weights and map entry, and a buffer that a pass does
+not use (a count of zero) once the pass has started. A tile's activation bank
+is reopened when the pass ends.
 
-A beat whose target is closed waits in the tile's beat register until the
-target is reopened. Beats are never dropped.
+A beat whose target is closed waits in its tile's beat register until the
+target is reopened, and the next beat for that tile stops the port with every
+beat behind it, whatever its tile. Beats are never dropped. A host therefore
+sends every beat of a pass, its second buffers included, before any beat of a
+later pass. A beat that waits for a pass needs that pass's ``START``, so the
+``START`` must not wait on the load port.
 
 Sustained load rate
 ^^^^^^^^^^^^^^^^^^^
@@ -302,7 +310,8 @@ zero.
        running, bit 3 clear sweep running, bit 4 any ``ERROR`` bit set,
        bits 11:8 activation bank committed (bit 8+t for tile t), bits 19:12
        buffer committed (bit 12+2t+b for buffer b of tile t), bits 23:20
-       next buffer of each tile (bit 20+t).
+       next buffer of each tile (bit 20+t). A committed bit stays high
+       until its bank or buffer is reopened.
    * - 0x00C
      - ``ERROR``
      - RW1C
@@ -318,6 +327,7 @@ zero.
      - RO
      - Bits 15:0 cycles of the last pass, from the cycle it began to the
        cycle it ended. Bits 31:16 its block steps, idle steps included.
+       Zero after a core reset. Both fields wrap.
    * - 0x020
      - ``ZERO_POINT``
      - RW
@@ -339,7 +349,9 @@ zero.
 
 A ``START`` written while a start is already pending, or a ``DRAIN`` written
 while a drain is pending or running, is dropped and sets the command overrun
-bit. A write with both bits set queues the start first.
+bit. A command performed in the cycle in which the pending start begins or
+the running drain ends may be queued or dropped, and ``ERROR`` bit 2 tells
+which. A write with both bits set queues the start first.
 
 Register port handshake
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -349,8 +361,9 @@ stable, and holds them until it sees ``cfg_ack`` high. The engine performs
 the access once, raises ``cfg_ack`` (with ``cfg_rdata`` for a read), and
 lowers it after ``cfg_req`` falls. The master may raise ``cfg_req`` again in
 the first ``cfg_clk`` cycle in which it sees ``cfg_ack`` low. ``cfg_rdata`` is
-held from the rise of ``cfg_ack`` until the next read is acknowledged. One
-access takes about five ``cfg_clk`` cycles.
+held from the rise of ``cfg_ack`` until the next read is acknowledged.
+``cfg_ack`` rises about five ``cfg_clk`` cycles after ``cfg_req`` rises and
+falls about five after it falls.
 
 Where requests meet
 -------------------
@@ -407,7 +420,8 @@ Where requests meet
        with different window slots. For that lane the slot of the
        lowest-numbered tile with a valid column stands, the contribution of
        every higher-numbered tile with another slot is dropped, and the slot
-       conflict bit is set.
+       conflict bit is set. The rule within a tile is applied first, and a
+       column that it drops takes no part in the rule between tiles.
    * - Core reset alone, in mid-traffic
      - Once the reset reaches the core (see `Resets`_), any pass or drain
        ends, commits and pending commands are cleared, registers return to

@@ -82,8 +82,10 @@ block 32 would drain other results and set the slot conflict bit.
 Load beats
 ----------
 
-The beats of a pass are sent in three groups, each interleaved over the tiles
-in the order 0, 1, 2, 3, 0 and so on, skipping a tile that has no beat left:
+Every beat of a pass is sent before any beat of the next pass, as the
+interface specification requires in section Load beats. The beats of a pass
+are sent in three groups, each interleaved over the tiles in the order 0, 1,
+2, 3, 0 and so on, skipping a tile that has no beat left:
 
 1. each tile's first buffer: weight beats (two per block), map beats (one per
    four blocks), and the segment beat with the commit flag,
@@ -144,11 +146,6 @@ of the last pass that ran stands for the tiles' copies (``tile_setting``).
 ``row_input`` gives the row input of an activation byte in either mode, and
 an expected result is the plain matrix product of those row inputs and the
 weights.
-
-When a lane conflict and a slot conflict fall on the same lane in one step,
-the order of the two rules decides the outcome, and the specification does
-not give it. The ``breach`` case therefore keeps its lane conflicts on lanes
-that no other tile uses in that step.
 
 Case files
 ----------

@@ -192,6 +192,10 @@ listed below.
      - 512
      - One beat a cycle while ``dr_ready`` is high. The activation reload
        runs at the same time.
+   * - Drain hand-over
+     - 10
+     - From the end of the pass to the drain's first beat, and from the
+       drain's last beat to the beginning of the next pass.
    * - Start after the pass
      - about 42
      - About five ``cfg_clk`` cycles (40 ns) for the handshake. None if the
@@ -199,12 +203,12 @@ listed below.
 
 Back-to-back accumulating passes thus take 1,081 + 256 = 1,337 cycles for
 1,024 cycles of blocks, which is 77% of the rate within a pass. A pass that is
-followed by a drain takes 1,081 + 512 = 1,593 cycles, or 64%. A start that is
-written only once the engine is idle adds about 42 cycles and lowers these to
-75% and 63%. The weights of the next pass do not add to the overhead. A full
-buffer with its map and segment beats is 73 beats per tile, 292 for the four
-tiles, which load during the current pass. The testbench's workload run
-measures the cycles per block, which must not exceed 32, and
+followed by a drain takes 1,081 + 512 + 10 = 1,603 cycles, or 64%. A start
+that is written only once the engine is idle adds about 42 cycles and lowers
+these to 74% and 62%. The weights of the next pass do not add to the
+overhead. A full buffer with its map and segment beats is 73 beats per tile,
+292 for the four tiles, which load during the current pass. The testbench's
+workload run measures the cycles per block, which must not exceed 32, and
 prints the overhead of each pass.
 
 Pipeline and latency
