@@ -485,7 +485,7 @@ The sign-off tool's mutant check runs this bench against mutants of the RTL
 drawn at each level. The tool sets aside mutants that show only in scan mode,
 which every run keeps off with ``scan_en`` at 0, and, where its analysis
 finishes, those that change only a memory's idle pins or add reads that
-nothing uses. The mutants below survive, because they change no
+nothing uses. The mutants below survive. All but top mutant 23 change no
 port of ``ssa_top`` under any legal input. Their numbers are those of the
 current draw, which stays as long as the RTL does.
 
@@ -541,11 +541,22 @@ current draw, which stays as long as the RTL does.
      - The accumulate and drain paths take read data only in the cycle after
        a read that they requested, from that read.
    * - top
-     - 18
+     - 19
      - Tile 0's ``out_last`` stuck high
      - The same pass-end reports as tile mutant 96, for the same reason.
    * - top
-     - 24
+     - 23
+     - The core reset synchronizer's output, delayed by one register, stuck
+       high
+     - The core reset loses the cycle that it holds after its first one. It
+       differs only when the synchronizer's output is high for a single
+       cycle, which needs a fall of ``core_rst_n`` in the setup window of
+       its first plain flop, and no simulation from the ports gives that.
+       The ``single_cycle`` run of the reset pulse bench forces that
+       outcome and fails on this mutant (one cycle of core reset), but it
+       looks inside the design, so the sign-off tool does not run it.
+   * - top
+     - 25
      - Tile 1's column map memory clocked on the falling edge of
        ``core_clk``
      - Every read and write happens half a cycle early with the same inputs.
@@ -555,10 +566,10 @@ current draw, which stays as long as the RTL does.
 The drop's draws (the drop's configurations, same seed) leave the same kinds
 and no others, under other numbers, since the patch moves the text: tile 2
 (``out_first`` inverted), 4, 91, 97 (``out_last`` on every valid sample), 104
-and 109, and top 13 (bank 2 read in every cycle), 19 (tile 0's ``out_last``)
-and 25 (tile 1's column map memory on the falling edge), in the signoff runs
-of ssa_tile_drop-route-1 and ssa_top_drop-route-1; the merge's draw leaves
-none. The patch does not change ``ssa_tile_output.sv``, the read and prefetch
+and 109 in the signoff run of ssa_tile_drop-route-1, and top 13 (bank 2 read
+in every cycle), 20 (tile 0's ``out_last``), 24 (the delayed core reset stuck
+high) and 26 (tile 1's column map memory on the falling edge); the merge's
+draw leaves none. The patch does not change ``ssa_tile_output.sv``, the read and prefetch
 logic of ``ssa_tile_control.sv``, the merge or the memory wrappers, so the
 reasons above were read again for these units and stand; the one timing that
 mutant 91's reason counts on, the earliest write into a block's buffer after
