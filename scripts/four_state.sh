@@ -14,15 +14,11 @@ while [ $# -gt 0 ]; do
   esac
 done
 
-# packages ahead of the modules that import them
-design=$(ls rtl/common/*.sv rtl/tile/*.sv rtl/merge/*.sv rtl/top/*.sv)
-packages=$(echo "$design" | grep '_pkg\.sv$' | grep -v '^rtl/common/ssa_pkg\.sv$' || true)
-modules=$(echo "$design" | grep -v '_pkg\.sv$')
-sources="rtl/common/ssa_pkg.sv $packages $modules $(ls tb/models/*.sv) tb/four_state/ssa_top_four_state_tb.sv"
+sources="$(scripts/rtl_sources.sh) tb/four_state/ssa_top_four_state_tb.sv"
 
 mkdir -p "$build"
 log=$build/compile.log
-if ! iverilog -g2012 $defines -o "$build/four_state.vvp" -s ssa_top_four_state_tb $sources > "$log" 2>&1; then
+if ! iverilog -g2012 -I tb $defines -o "$build/four_state.vvp" -s ssa_top_four_state_tb $sources > "$log" 2>&1; then
   grep -i error "$log" | head -20
   echo "FOUR-STATE FAIL: compile, see $log"
   exit 1

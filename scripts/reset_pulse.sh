@@ -13,15 +13,11 @@ if [ $# -gt 0 ]; then
   cases="$*"
 fi
 
-# packages ahead of the modules that import them
-design=$(ls rtl/common/*.sv rtl/tile/*.sv rtl/merge/*.sv rtl/top/*.sv)
-packages=$(echo "$design" | grep '_pkg\.sv$' | grep -v '^rtl/common/ssa_pkg\.sv$' || true)
-modules=$(echo "$design" | grep -v '_pkg\.sv$')
-sources="rtl/common/ssa_pkg.sv $packages $modules $(ls tb/models/*.sv) tb/reset/ssa_reset_pulse_tb.sv"
+sources="$(scripts/rtl_sources.sh) tb/reset/ssa_reset_pulse_tb.sv"
 
 mkdir -p "$build"
 log=$build/compile.log
-if ! iverilog -g2012 -o "$build/reset_pulse.vvp" -s ssa_reset_pulse_tb $sources > "$log" 2>&1; then
+if ! iverilog -g2012 -I tb -o "$build/reset_pulse.vvp" -s ssa_reset_pulse_tb $sources > "$log" 2>&1; then
   grep -i error "$log" | head -20
   echo "RESET-PULSE FAIL: compile, see $log"
   exit 1
