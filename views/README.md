@@ -6,15 +6,16 @@ scan definition of each level, as `make views` (`scripts/views.sh`, `flow/script
 
 ## Base (revision 1)
 
-`views/LEVEL/` holds the base's views of `ssa_tile`, `ssa_merge` and `ssa_top`. They were written
-by `make do-abstract-ssa_top` and `scripts/views.sh` (commit 2b749ff) on the build of the release
-run of commit 0f9530e (`make signoff`), whose databases are identical byte for byte to those of
-run ssa_top-route-6 and of the release of commit 8a9ef15. The Liberty views were then put through
-`scripts/liberty_order.py`, which `scripts/views.sh` runs since commit 9540095. It sorts each pin's
-timing groups by related pin and timing type and leaves every other line where it is, since the
-model writer gave the groups of the top's `cfg_rst_n`, timed against both clocks, in another order
-in two runs on identical databases (and in another order at each corner of one run). The release
-run of commit 1cc1684 rebuilt every level and found its views equal to these.
+`views/LEVEL/` holds the base's views of `ssa_tile`, `ssa_merge` and `ssa_top`. Those of the
+partitions were written by `make do-abstract-LEVEL` and `scripts/views.sh` (commit 2b749ff) on the
+build of the release run of commit 0f9530e (`make signoff`); the release runs of commits 1cc1684
+and 8738fb2 and the build of commit 5c13e9a gave them again. Those of `ssa_top` come from run
+ssa_top-route-7, the top rebuilt with the single core reset synchronizer of commit c4f36b9 (build
+of commit 5c13e9a); its LEF is the earlier one byte for byte. `scripts/views.sh` puts every
+Liberty view through `scripts/liberty_order.py` (since commit 9540095). It sorts each pin's timing
+groups by related pin and timing type and leaves every other line where it is, since the model
+writer gave the groups of the top's `cfg_rst_n`, timed against both clocks, in another order in
+two runs on identical databases (and in another order at each corner of one run).
 
 ## Final RTL drop (revision 2)
 
@@ -23,10 +24,9 @@ run of commit 1cc1684 rebuilt every level and found its views equal to these.
 `build/drop/views/LEVEL/`, and they are copied here after the drop's build. Those of `ssa_tile` come
 from the tile's build after its assertion guard (run ssa_tile_drop-route-1, built by the
 `make signoff` run of commit 21fc8bc, and again identical in the release run of commit 8738fb2),
-those of `ssa_top` from run ssa_top_drop-route-2, the drop's top built by the release run of commit
-8738fb2 with the clock tree that feeds the merge from the register tree. Its scan definition is that
-of run ssa_top_drop-route-1, byte for byte; its Liberty views replace route-1's. `signoff run` of
-`ssa_tile_drop` found the tile's rebuilt 5 of 5 against them.
+those of `ssa_top` from run ssa_top_drop-route-3, the drop's top rebuilt with the single core reset
+synchronizer (build of commit 5c13e9a). `signoff run` of `ssa_tile_drop` found the tile's rebuilt
+5 of 5 against them.
 
 The drop has no LEF here. Its LEF must equal `views/ssa_tile/ssa_tile.lef` and
 `views/ssa_top/ssa_top.lef` pin for pin, since it is built into the base's outlines and pin
