@@ -16,8 +16,10 @@ ECO_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/scripts/top_eco
 # input ports keep 28 ps of hold here: flat timing read port paths into u_tile2 20.3 ps shorter than
 # this stage (7.7 ps of it the mean arrival taken over the whole engine, the rest the view's hold
 # figure), and the stage's extraction reads about 2 ps above sign-off's (run ssa_top-route-3)
+# register clock pins are held to 56 ps at SS, about 53 ps at the typical corner, against sign-off's
+# 60 ps there (run ssa_top-route-7 had seven pins over it after the change)
 ECO_SETTINGS = CLOCK_ECO_LATEST_PS=560 CLOCK_ECO_WINDOW_PS=80 ECO_SETUP_MARGIN_PS=5 ECO_HOLD_MARGIN_PS=8 \
-	ECO_SLEW_TARGET_PS=288 ECO_SLEW_GROUP_UM=20 ECO_SLEW_SIZE_UM=60 ECO_SLEW_BUFFER=BUFx4_ASAP7_75t_R \
+	ECO_SLEW_TARGET_PS=288 ECO_CLOCK_SLEW_TARGET_PS=56 ECO_SLEW_GROUP_UM=20 ECO_SLEW_SIZE_UM=60 ECO_SLEW_BUFFER=BUFx4_ASAP7_75t_R \
 	ECO_PORT_HOLD_MARGIN_PS=28 ECO_PORT_HOLD_MAX=4 ECO_PORT_HOLD_BUFFER=BUFx2_ASAP7_75t_R \
 	ECO_PORT_HOLD_PORTS="ld_valid ld_tag* ld_data* dr_ready scan_in*"
 # the router passes over the whole top again, however few nets changed, so the change runs on

@@ -6,6 +6,8 @@
 # slew: a resized driver routes its net again, and on a long net the new route decides the slew
 # (run ssa_top-route-3: drivers sized on their old routes left 17 merge pins at up to 472 ps)
 
+set ::slew_buffers 0
+
 # pins over their limit, which the caller lowers to the target for every pin
 proc slew_violators {} {
   sta::redirect_string_begin
@@ -117,9 +119,9 @@ proc outside_blocks {x y} {
   return [list $x $y]
 }
 
-# loads over the target get a buffer halfway from the driver, out of the partitions; loads within
-# a reach of each other share one
-proc split_net {net driver loads} {
+# loads over the target get a buffer of the given cell halfway from the driver, out of the
+# partitions; loads within a reach of each other share one
+proc split_net {net driver loads cell prefix} {
   set block [ord::get_db_block]
   set reach [ord::microns_to_dbu $::env(ECO_SLEW_GROUP_UM)]
   lassign [pin_location $driver] dx dy
@@ -144,8 +146,8 @@ proc split_net {net driver loads} {
     lassign [outside_blocks [expr {($dx + $gx) / 2}] [expr {($dy + $gy) / 2}]] mx my
     set x [ord::dbu_to_microns $mx]
     set y [ord::dbu_to_microns $my]
-    set name eco_slew_[incr ::slew_buffers]
-    insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net [get_full_name $net] \
+    set name ${prefix}_[incr ::slew_buffers]
+    insert_buffer -buffer_cell $cell -net [get_full_name $net] \
       -load_pins [lmap pin $members {get_full_name $pin}] -location [list $x $y] -buffer_name $name
     utl::info FLW 951 "$name halfway from [get_full_name $driver] to [llength $members] load(s) at\
       ([format %.1f [ord::dbu_to_microns $gx]], [format %.1f [ord::dbu_to_microns $gy]])."
@@ -166,7 +168,7 @@ proc net_reach {driver net} {
 proc repair_slew_extracted {} {
   set reach [ord::microns_to_dbu $::env(ECO_SLEW_SIZE_UM)]
   set ::slew_target $::env(ECO_SLEW_TARGET_PS)
-  set ::slew_buffers 0
+  set first $::slew_buffers
   set_max_transition $::slew_target [current_design]
   set violators [slew_violators]
   set before [dict size $violators]
@@ -218,10 +220,41 @@ proc repair_slew_extracted {} {
       }
     }
     if {[llength $loads]} {
-      split_net $net $driver $loads
+      split_net $net $driver $loads $::env(ECO_SLEW_BUFFER) eco_slew
       incr split
     }
   }
   utl::info FLW 952 "Slew over [format %.0f $::slew_target] ps at $before pins: $sized drivers sized up,\
-    $split nets split with $::slew_buffers buffers."
+    $split nets split with [expr {$::slew_buffers - $first}] buffers."
+}
+
+# register clock pins over the clock target: their loads split off behind a clock buffer halfway
+# from the leaf's driver. Sign-off holds clock pins to 60 ps at the typical corner, which this stage
+# does not time; its slow corner reads about 5% higher (run ssa_top-route-7: a trim buffer 90 um
+# from its one flop gave 91.3 ps here and 87.3 ps at TT). The blocks' clock pins keep their feed
+proc repair_clock_slew {} {
+  set target $::env(ECO_CLOCK_SLEW_TARGET_PS)
+  set first $::slew_buffers
+  set nets {}
+  set over 0
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $target} continue
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      utl::warn FLW 958 "Block clock pin [get_full_name $pin] at [format %.1f $slew] ps is left."
+      continue
+    }
+    incr over
+    dict lappend nets [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  dict for {name loads} $nets {
+    set net [get_nets $name]
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      utl::error FLW 959 "Clock net $name has no single driver."
+    }
+    split_net $net $driver $loads $::env(CLOCK_BALANCE_BUFFER) eco_clock_slew
+  }
+  utl::info FLW 957 "Clock slew over [format %.0f $target] ps at $over register pins:\
+    [dict size $nets] nets split with [expr {$::slew_buffers - $first}] buffers."
 }

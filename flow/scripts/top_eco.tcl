@@ -197,6 +197,7 @@ utl::info FLW 933 "Clock sinks planned: [format %.1f [tcl::mathfunc::min {*}[lma
 # slew, then setup and hold, on the extracted wires; the new nets have none until they are routed
 remove_fillers
 source $::env(FLOW_SCRIPTS)/eco_slew.tcl
+repair_clock_slew
 repair_slew_extracted
 repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN_PS) -hold_margin $::env(ECO_HOLD_MARGIN_PS) \
   -skip_pin_swap -skip_gate_cloning -verbose
