@@ -10,8 +10,9 @@ scan definition of each level, as `make views` (`scripts/views.sh`, `flow/script
 partitions were written by `make do-abstract-LEVEL` and `scripts/views.sh` (commit 2b749ff) on the
 build of the release run of commit 0f9530e (`make signoff`); the release runs of commits 1cc1684
 and 8738fb2 and the build of commit 5c13e9a gave them again. Those of `ssa_top` come from run
-ssa_top-route-7, the top rebuilt with the single core reset synchronizer of commit c4f36b9 (build
-of commit 5c13e9a); its LEF is the earlier one byte for byte. `scripts/views.sh` puts every
+ssa_top-route-7, the top rebuilt with the single core reset synchronizer of commit c4f36b9 and the
+change stage's clock slew repair of commit fb058c0; its LEF and scan definition are those of the
+same build before that repair, and its LEF is the earlier one byte for byte. `scripts/views.sh` puts every
 Liberty view through `scripts/liberty_order.py` (since commit 9540095). It sorts each pin's timing
 groups by related pin and timing type and leaves every other line where it is, since the model
 writer gave the groups of the top's `cfg_rst_n`, timed against both clocks, in another order in
@@ -25,7 +26,8 @@ two runs on identical databases (and in another order at each corner of one run)
 from the tile's build after its assertion guard (run ssa_tile_drop-route-1, built by the
 `make signoff` run of commit 21fc8bc, and again identical in the release run of commit 8738fb2),
 those of `ssa_top` from run ssa_top_drop-route-3, the drop's top rebuilt with the single core reset
-synchronizer (build of commit 5c13e9a). `signoff run` of `ssa_tile_drop` found the tile's rebuilt
+synchronizer (build of commit 5c13e9a, whose change stage gave the same views again with the clock
+slew repair of commit fb058c0). `signoff run` of `ssa_tile_drop` found the tile's rebuilt
 5 of 5 against them.
 
 The drop has no LEF here. Its LEF must equal `views/ssa_tile/ssa_tile.lef` and
