@@ -72,34 +72,34 @@ ssa_top,bench_cycles_per_block,32
 ssa_top,bench_drain_cycles,512
 ssa_top,bench_pass_start_cycles,57
 ssa_top,bench_sustained_cycles_per_block,53.56
-ssa_top,cell_area_um2,2457.36
+ssa_top,cell_area_um2,2468.32
 ssa_top,core_area_um2,66986.8
 ssa_top,die_area_um2,69288.5
-ssa_top,excepted_endpoints,368
+ssa_top,excepted_endpoints,364
 ssa_top,exceptions,15
-ssa_top,hold_slack_ns,0.007843
+ssa_top,hold_slack_ns,0.008025
 ssa_top,max_delays_ns,18.943
 ssa_top,period_ns,0.943
-ssa_top,power_mw,254.45
-ssa_top,setup_slack_ns,0.014405
-ssa_top,synth_cells,10494
-ssa_top,timed_endpoints,14760
-ssa_top,wire_length_um,229518
+ssa_top,power_mw,254.415
+ssa_top,setup_slack_ns,0.008311
+ssa_top,synth_cells,10491
+ssa_top,timed_endpoints,14756
+ssa_top,wire_length_um,229479
 ssa_top_drop,bench_activation_reload_cycles,250
 ssa_top_drop,bench_cycles_per_block,32
 ssa_top_drop,bench_drain_cycles,512
 ssa_top_drop,bench_pass_start_cycles,57
 ssa_top_drop,bench_sustained_cycles_per_block,53.56
-ssa_top_drop,cell_area_um2,2397.58
+ssa_top_drop,cell_area_um2,2458.01
 ssa_top_drop,core_area_um2,66986.8
 ssa_top_drop,die_area_um2,69288.5
-ssa_top_drop,excepted_endpoints,368
+ssa_top_drop,excepted_endpoints,364
 ssa_top_drop,exceptions,15
-ssa_top_drop,hold_slack_ns,0.008149
+ssa_top_drop,hold_slack_ns,0.005375
 ssa_top_drop,max_delays_ns,18.943
 ssa_top_drop,period_ns,0.943
-ssa_top_drop,power_mw,254.917
-ssa_top_drop,setup_slack_ns,0.025072
-ssa_top_drop,synth_cells,10773
-ssa_top_drop,timed_endpoints,14872
-ssa_top_drop,wire_length_um,227915
+ssa_top_drop,power_mw,254.53
+ssa_top_drop,setup_slack_ns,0.020463
+ssa_top_drop,synth_cells,10770
+ssa_top_drop,timed_endpoints,14868
+ssa_top_drop,wire_length_um,231082
