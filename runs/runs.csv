@@ -29,3 +29,5 @@ ssa_top-route-6,ssa_top,final (GDS) and change stage twice (west band's own cloc
 ssa_tile_drop-route-1,ssa_tile (drop),final (GDS) and views; row 0 add split after one carry level and rows 1 to 7 adding in the skew stage (earlier versions: whole subtract -60.0 ps placed; split after two levels -4.4 ps routed),18.6,0.0,5.4 (FF),0,0 (router),not measured
 ssa_top_drop-route-1,ssa_top (drop),final (GDS) after both change passes; flat timing -25.9 ps in func at SS and clock check failed (merge clocked up to 642.9 ps; skew 160.8 ps),14.3,0.0,8.0 (FF),0,0 (router),not measured
 ssa_top_drop-route-2,ssa_top (drop),final (GDS) after both change passes in release 1.0 (8738fb2); merge fed from the register tree; flat timing and clock check pass (skew 69.9 ps at SS),25.1,0.0,8.1 (FF),0,0 (router),2398
+ssa_top-route-7,ssa_top,final (GDS) after both change passes; single core reset synchronizer (c4f36b9); change stage again with the clock slew repair (fb058c0) after a first signoff run failed clocks (7 clock pins over 60 ps at TT); flat timing and clock check pass (skew 63.3 ps at SS); signoff OPEN on the M4.W.3 tool row alone,8.3,0.0,8.0 (FF),0,0 (router),2468
+ssa_top_drop-route-3,ssa_top (drop),final (GDS) after both change passes; single core reset synchronizer (c4f36b9); flat timing and clock check pass (skew 53.5 ps at SS); signoff OPEN on the M4.W.3 tool row alone,20.5,0.0,5.4 (FF),0,0 (router),2458
