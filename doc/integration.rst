@@ -11,8 +11,10 @@ placement. The base (revision 1) reads every activation as INT8. The final
 RTL drop (revision 2) adds UINT8 activations with a per-layer zero point and a
 9 x 8 multiply in every PE. Unless a section names a revision, what it says
 holds for both. Figures of the base are measured on the runs named beside
-them, those of the drop on its runs ssa_tile_drop-route-1 and
-ssa_top_drop-route-2, both built again by the release run of commit 8738fb2.
+them, those of the drop on its runs ssa_tile_drop-route-1, built again by
+the release run of commit 8738fb2 and by the build of commit 5c13e9a, and
+ssa_top_drop-route-3, the top rebuilt in that build with the single core
+reset synchronizer.
 
 Outline and pins
 ----------------
@@ -83,33 +85,29 @@ to ``core_clk``, so the chip needs no relation between the two.
      - Base
      - Drop
    * - Insertion at SS, flat timing with the constraints' derates
-     - 481.8 to 558.4 ps
-     - 484.9 to 554.9 ps
+     - 485.6 to 549.0 ps
+     - 498.4 to 552.0 ps
    * - Skew at SS
-     - 76.6 ps
-     - 69.9 ps
+     - 63.3 ps
+     - 53.5 ps
    * - Insertion at FF
-     - 321.9 to 395.8 ps
-     - 309.8 to 377.2 ps
+     - 316.7 to 373.4 ps
+     - 334.0 to 376.8 ps
    * - Skew at FF
-     - 73.8 ps
-     - 67.3 ps
+     - 56.7 ps
+     - 42.8 ps
    * - Mean arrival over the ``core_clk`` flops, SS and FF
-     - 537.9 ps and 367.7 ps over 16,816 flops
-     - 528.0 ps and 345.9 ps over 17,180 flops (the clock check's mean)
+     - 525.7 ps and 346.1 ps over 16,814 flops
+     - 523.4 ps and 348.9 ps over 17,178 flops
    * - ``max_clock_tree_path`` and ``min_clock_tree_path`` of ``core_clk``
        in the top's Liberty views, rising edge, SS and FF
-     - 510.3 and 425.3 ps, 368.1 and 290.4 ps
-     - 503.0 and 283.4 ps, 349.4 and 278.6 ps; the minimum at SS lies
-       142 ps under the base's, while the clock check reads the drop's
-       earliest flop 3.1 ps later than the base's; the cause has not been
-       traced
+     - 504.8 and 426.1 ps, 348.0 and 282.9 ps
+     - 504.8 and 422.9 ps, 350.3 and 290.7 ps
 
 The insertion and skew figures are those of the clock check across the
-hierarchy (``scripts/clock_hierarchy.tcl``) on run ssa_top-route-6, repeated
-by the release runs of commits 1cc1684 and 8738fb2, and for the drop on run
-ssa_top_drop-route-2. The mean arrival is computed from the
-late arrivals that flat timing wrote in that release run. The Liberty arcs
+hierarchy (``scripts/clock_hierarchy.tcl``) on runs ssa_top-route-7 and
+ssa_top_drop-route-3. The mean arrival is that check's mean over the flops,
+which the late arrivals that flat timing wrote give as well. The Liberty arcs
 carry no derate and read lower than the flat figures, by more than the 5%
 derate accounts for. The cause has not been traced. The port budgets below
 count from the flat reading.
@@ -243,13 +241,12 @@ is in the scan definition handed over with each level.
      - 38
 
 The scan shift simulation of the base passed through every chain with
-1,101 shift cycles each (run ssa_top-route-6 and the release run of commit
-1cc1684). The drop has 2,637 flops in each tile against the base's 2,553
+1,101 shift cycles each (runs ssa_top-route-6 and ssa_top-route-7). The
+drop has 2,637 flops in each tile against the base's 2,553
 (its tile register among them), and new registers in the top, so its
 chain lengths come from its own scan definition. Its scan shift passed
 through all 24 chains with 1,110 shift cycles each (runs
-ssa_top_drop-route-1 and ssa_top_drop-route-2, whose scan definitions are
-identical).
+ssa_top_drop-route-1, ssa_top_drop-route-2 and ssa_top_drop-route-3).
 
 Power
 -----
@@ -288,14 +285,12 @@ integration must confirm. The analysis assumes that each SRAM macro draws
      - the base's merge
    * - ``ssa_top``, ``VDD`` and ``VSS``
      - 2.0%
-     - 1.62% and 1.83% (release run of commit 1cc1684)
-     - 1.62% and 1.84% (ssa_top_drop-route-2, release run of commit
-       8738fb2)
+     - 1.62% and 1.83% (ssa_top-route-7)
+     - 1.62% and 1.83% (ssa_top_drop-route-3)
 
 The power of the engine on the testbench's workload at the typical corner
-was 254.45 mW with the partitions in the base (release run of commit
-1cc1684; 254.28 mW in that of commit 8738fb2), and 254.92 mW in the drop
-(ssa_top_drop-route-2, release run of commit 8738fb2).
+is 254.41 mW with the partitions in the base (ssa_top-route-7) and 254.53 mW
+in the drop (ssa_top_drop-route-3), from the tops' sign-off runs.
 
 Revisions
 ---------
@@ -442,6 +437,7 @@ and what is open. For chip integration:
   markers all lie on the memories inside the partitions.
 * The top's IR drop rests on the assumed bump pitch of 50 um, which chip
   integration must confirm, and on the assumed 4 mW per macro.
-* Both revisions are delivered. The drop's figures above come from its
-  builds of the release run of commit 8738fb2 (ssa_tile_drop-route-1 built
-  again, ssa_top_drop-route-2).
+* Both revisions are delivered. The tops' figures above come from their
+  rebuild with the single core reset synchronizer (ssa_top-route-7,
+  ssa_top_drop-route-3), the partitions' from builds that the build of
+  commit 5c13e9a repeated. No whole ``make signoff`` run has built them.

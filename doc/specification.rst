@@ -395,17 +395,18 @@ both revisions.
    * - ``ssa_top``
      - 1
      - 10,000
-     - 10,494
-     - 18,319 after the change stage (11,576 placed, run ssa_top-route-4)
-     - ssa_top-route-6
+     - 10,491
+     - 18,484 after the change stage, with 2,213 hold buffers from the tree
+       stage and 1,178 from global route; 18,319 in run ssa_top-route-6
+     - ssa_top-route-7
    * - ``ssa_top``
      - 2
      - 10,000
-     - 10,773 (+2.7%)
-     - 17,378 after the change stage (−5.1%; 11,797 placed), with 1,556
-       hold buffers from the tree stage and 1,143 from global route; 18,970
-       in run ssa_top_drop-route-1, with 1,484 and 1,904
-     - ssa_top_drop-route-2
+     - 10,770 (+2.7%)
+     - 18,324 after the change stage (−0.9%), with 3,256 hold buffers from
+       the tree stage and 2 from global route; 17,378 in run
+       ssa_top_drop-route-2, with 1,556 and 1,143
+     - ssa_top_drop-route-3
 
 The merge's cells and flops by unit are given below.
 
@@ -721,8 +722,8 @@ its core from its cell area.
    * - ``ssa_top``
      - 366.8 x 188.9 um (1.94:1)
      - 362.8 x 184.9 um at (2.0, 2.0)
-     - west band 31.5 um wide, 47.4% after the change stage
-     - ssa_top-route-6
+     - west band 31.5 um wide, 47.5% after the change stage
+     - ssa_top-route-7
 
 The height of 158 um is two strips of 10 um, two tile cores of 63 um and the
 centre channel of 12 um. The width of 324 um is the west band, two tile cores
@@ -834,8 +835,12 @@ the same layout and takes about 30 ps less at SS. Every register leaf,
 partition and bank is then given its range of arrival, a partition from its
 view's earliest and latest paths. Groups later than 560 ps lose the balancing
 buffers above them, from the leaf up, and groups earlier than 480 ps gain
-buffers on their own net while they stay under 560 ps. Hold, setup and slew
-are repaired on the same parasitics, and the changed nets are routed again.
+buffers on their own net while they stay under 560 ps. A register clock pin
+over 56 ps of slew at SS is split off its leaf behind a clock buffer halfway
+from the leaf's driver, since sign-off holds clock pins to 60 ps at the
+typical corner, which the change does not time (run ssa_top-route-7). Hold,
+setup and signal slew are then repaired on the same parasitics, and the
+changed nets are routed again.
 The change then runs a second time on the extraction of its own result: the
 new wires add coupling to nets that the first pass left alone, and raised the
 slew at one merge input from 217 to 345 ps on an unchanged route (run

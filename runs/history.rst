@@ -218,3 +218,30 @@ by the release run of that commit (run ``ssa_top_drop-route-2``), passes its
 clock check (69.9 ps of skew at SS, every flop at most 554.9 ps) and flat
 timing in all four sessions, with +25.1 ps of setup and +8.1 ps of hold in
 its own timing.
+
+Core reset mend
+---------------
+
+After release 1.0 the top's reset control caught ``core_rst_n`` twice in
+``core_clk``, once for the drain port alone. A reset pulse shorter than a
+cycle in mid-drain could let a beat of the abandoned drain leave the port
+when the two synchronizers resolved it a cycle apart, or when one resolved
+it into a single cycle. Commit c4f36b9 catches the pin once, holds the core
+reset for two cycles at least, and keeps the drain port in reset until the
+merge's reset has cleared its drain output. The reset pulse bench and the
+reset structure check fail on the earlier RTL and pass on the new one.
+
+Both tops were rebuilt from synthesis on a new machine with an empty build
+folder, from a clean clone of commit 5c13e9a, with the release script's
+commands run by hand (runs ``ssa_top-route-7`` and
+``ssa_top_drop-route-3``). The partitions gave views equal to the committed
+ones and SIGNOFF PASS at both revisions. The base top's first ``signoff
+run`` failed its clocks check on seven register clock pins over 60 ps of
+slew at the typical corner, which the change stage did not time. The change
+stage now splits such clock leaves (commit fb058c0), and, run again on the
+same routed databases, mended the base and left the drop as it was. Both
+tops then gave SIGNOFF OPEN on their drc 'tool:' row alone, and every own
+check passed: scan shift, floorplan, SLVT, four-state, reset structure,
+reset pulse, the drc stand-in, flat timing (base +2.3 ps setup at SS, +5.6
+ps hold at FF; drop +3.9 ps and +5.4 ps) and the clock check (skew 63.3 ps
+base, 53.5 ps drop, at SS).
