@@ -13,21 +13,8 @@ if [ $# -gt 0 ]; then
   cases="$*"
 fi
 
-sources="$(scripts/rtl_sources.sh) tb/reset/ssa_reset_pulse_tb.sv"
-
 mkdir -p "$build"
-log=$build/compile.log
-if ! iverilog -g2012 -I tb -o "$build/reset_pulse.vvp" -s ssa_reset_pulse_tb $sources > "$log" 2>&1; then
-  grep -i error "$log" | head -20
-  echo "RESET-PULSE FAIL: compile, see $log"
-  exit 1
-fi
-unsupported=$(grep -i sorry "$log" | grep -v 'constant selects in always_\* processes are not fully supported' || true)
-if [ -n "$unsupported" ]; then
-  echo "$unsupported" | head -20
-  echo "RESET-PULSE FAIL: constructs that Icarus does not support, see $log"
-  exit 1
-fi
+scripts/icarus_build.sh ssa_reset_pulse_tb tb/reset/ssa_reset_pulse_tb.sv "$build/reset_pulse.vvp" RESET-PULSE
 
 status=0
 for case in $cases; do
