@@ -125,6 +125,13 @@ the drc 'tool:' row stays open.
        top SIGNOFF FAIL on rebuilt, record and faults, from files committed
        for its earlier build, with drc open on its own 'tool:' row. Every
        own check passed (``ssa_top-route-6``, ``ssa_top_drop-route-2``).
+   * - 5206d78 (release 1.1)
+     - 21:29, 2026-12-23
+     - 2 h 21 min
+     - Both revisions, in the script's order with no step run by hand. 41 of 43
+       steps passed. Every partition SIGNOFF PASS; both tops SIGNOFF OPEN
+       on their drc 'tool:' row alone. Every own check passed
+       (``ssa_top-route-7``, ``ssa_top_drop-route-3``).
 
 The release of commit 1cc1684 rebuilt every level with the same timing
 figures as before and wrote each level's hand-over views, which the rebuilt
@@ -245,3 +252,17 @@ check passed: scan shift, floorplan, SLVT, four-state, reset structure,
 reset pulse, the drc stand-in, flat timing (base +2.3 ps setup at SS, +5.6
 ps hold at FF; drop +3.9 ps and +5.4 ps) and the clock check (skew 63.3 ps
 base, 53.5 ps drop, at SS).
+
+Release 1.1 is the run of ``make signoff`` that started at 21:29 from a
+clean clone of commit 0e55bef; commit 5206d78, whose changes since are
+documents, run records and the two Icarus benches' build script, was
+checked out in that clone at about 21:55, while the partitions' layouts
+ran and before any step that reads those files. Every level of both
+revisions came out byte-identical to the build of runs ``ssa_top-route-7``
+and ``ssa_top_drop-route-3`` (``6_final.odb`` of tile, merge, drop tile
+and both tops after the change), and every hand-over view was equal to the
+committed one. It ran the script's order as written, the drop top's checks
+beside the base top's, in 2 h 21 min: 41 of 43 steps passed, and the two
+tops' sign-off steps failed because ``make signoff`` accepts only SIGNOFF
+PASS (``ssa_top`` SIGNOFF OPEN (31 checks passed), ``ssa_top_drop`` SIGNOFF OPEN (32 checks passed), each on its drc
+'tool:' row alone).

@@ -155,6 +155,6 @@ faults 6 of 6 (among them the two of the reset mend), lvs, gatesim,
 coverage (100%) and mutants (26 of 30, 20 of 20; survivors 12, 19, 23 and
 25, verification plan, section Mutants).
 
-Not run on this build: a whole ``make signoff``; its steps were run by hand
-with the script's commands.
+Release 1.1 (``make signoff`` of commit 5206d78, 2 h 21 min) built this top again
+byte for byte (``eco/6_final.odb``), with equal views and the same verdict.
 

@@ -92,3 +92,5 @@ partitions), faults 6 of 6, lvs, gatesim, coverage (100%) and mutants (26 of
 stage before the repair (commit a5c4539, 1,272 s) had given the same
 verdict.
 
+Release 1.1 (``make signoff`` of commit 5206d78, 2 h 21 min) built this top again
+byte for byte (``eco/6_final.odb``), with equal views and the same verdict.

@@ -46,9 +46,14 @@ figures of both tops come from that build (runs ssa_top-route-7 and
 ssa_top_drop-route-3), made from a clean clone of commit 5c13e9a with the
 release script's commands run by hand, the partitions first and both tops
 side by side. The partitions came out with the same views as before, so
-their figures stand. Their sign-off runs in that build, the tops' at commit
-cb790d8 with `--record`. A whole `make signoff` of these commits has not
-ended yet.
+their figures stand. The partitions were signed off in that build, the tops
+at commit cb790d8 with `--record`. Release 1.1, `make signoff` from a clean clone of
+commit 0e55bef with commit 5206d78 checked out before any stage that reads
+its changes, built every level of both revisions again byte for byte equal
+to that build, with equal views, in 2 h 21 min: 41 of 43 steps passed, every
+partition SIGNOFF PASS, `ssa_top` SIGNOFF OPEN (31 checks passed) and
+`ssa_top_drop` SIGNOFF OPEN (32 checks passed) on the drc row alone, and
+every own check passed (runs/history.rst, section Core reset mend).
 
 In the table, a run is named by its record in `runs/` and the commit it was
 built at: ssa_tile-route-3 and ssa_merge-route-4 from the RTL of commit
@@ -135,7 +140,7 @@ targets:
 
 | Target | What it builds |
 |---|---|
-| `make signoff` | both revisions, every level from its RTL to GDS with its hand-over views, `signoff run` at each level and the project's own checks (`scripts/signoff.sh`); release 1.0 (commit 8738fb2) took 5 h 35 min on the machine's 15 cores, with the drop top's checks run by hand beside the base top's, in the order that the script now follows |
+| `make signoff` | both revisions, every level from its RTL to GDS with its hand-over views, `signoff run` at each level and the project's own checks (`scripts/signoff.sh`); release 1.1 (commit 5206d78) took 2 h 21 min on the machine's 15 cores in the script's order, release 1.0 (commit 8738fb2) 5 h 35 min with the drop top's checks run by hand |
 | `make views`, `make views-LEVEL` | the base's hand-over views of every routed level (or one) in `build/views/LEVEL/`: GDS, LEF, Liberty for each corner, netlist, SPEF, the SDC of each mode and the scan definition, with a manifest (`scripts/views.sh`); the LEF, Liberty and scan files are committed under [views/](views/README.md) |
 | `make drop-tree` | the drop's copy of the tree in `build/drop/tree`, the patches of `eco/` applied, with the base's routed merge and its views linked in |
 | `make drop-TARGET` | any target below on the drop, in `build/drop/`, for example `make drop-place-ssa_tile`, `make drop-timing-ssa_top`, `make drop-views-ssa_tile` |
